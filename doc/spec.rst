@@ -1,0 +1,469 @@
+==============================
+Mayhaw-MEQ design specification
+==============================
+
+Mayhaw-MEQ is the uplink massive-MIMO equalizer of a 64T64R radio baseband
+chip. It equalizes eight layers from 64 antennas with the fully decentralized
+(FD) architecture of "Decentralized Equalization with Feedforward
+Architectures for Massive MU-MIMO" (Jeon, Li, Cavallaro, Studer), Sections
+II-D and IV-A. The array is cut into four clusters of 16 antennas. Each
+cluster is the hardened partition ``meq_cluster``, which forms a regularized
+L-MMSE filter and an error variance for every layer from its own antennas
+alone and filters its own samples. The top, ``meq_top``, distributes samples
+and estimates and fuses the four local estimates with the inverse-error-
+variance weights of Lemma 4 and Eq. (12) of that paper. The ports and
+registers are given in the interface specification.
+
+The design is built in ASAP7 at a long-life grade and runs at 1.40 GHz
+(714 ps) at SS, 0.63 V and 100 C.
+
+1 Rates and sizes
+=================
+
+The sizes below follow from two 100 MHz carriers at 30 kHz spacing and fix
+the memory budgets.
+
+.. table:: Rates and sizes
+
+   ==========================  ==================================================================
+   Item                        Value
+   ==========================  ==================================================================
+   Core period                 714 ps
+   Lanes L                     16, set by LANES in the package; 8 is also accepted
+   Vector time                 128/L cycles, 8 at 16 lanes
+   Sample word                 8 antennas of 12-bit I and Q, 192 bits
+   Vector                      8 words; partition c takes words 2c and 2c + 1
+   Subband                     4 RB, 48 subcarriers; 69 per carrier, the last of 1 RB
+   Subbands                    138, indices 0 to 68 on carrier 0 and 69 to 137 on carrier 1
+   Estimate beat               4 entries of 24 bits, 96 bits; 128 beats a subband
+   Vector rate needed          157 M/s over a slot, 183.5 M/s within a data symbol
+   Vector rate at 16 lanes     175 M/s
+   ==========================  ==================================================================
+
+Within a data symbol the upstream sends vectors back to back and catches up
+in the pilot symbols, so the data lanes have no free cycles while data flows.
+The Gram section and the solver therefore have their own multipliers.
+
+2 Partition meq_cluster
+=======================
+
+2.1 Units
+---------
+
+The partition contains the units below, in data-flow order.
+
+.. table:: Units of the partition
+
+   ==================  ============================  =================================================
+   Unit                Module                        Function
+   ==================  ============================  =================================================
+   Sample buffer       meq_sample_buffer             Two vectors of 16 antennas, so that one fills
+                                                     while the other is filtered
+   Estimate stage      meq_estimate_stage            Five staging slots in one 64x256 macro
+   Gram section        meq_gram                      Four complex 12 x 12 MACs forming G = H^H H
+   LDL solver          meq_solver                    Factor, inverse, variances and filter, with the
+                                                     pivot reciprocal meq_reciprocal
+   Commit buffers      meq_commit_buffer             Two solved subbands of 2,688 bits in registers,
+                                                     arranged by layer
+   Filter store        meq_filter_store              Twelve 256x128 macros
+   MAC array           meq_mac_array                 L data lanes and an adder tree
+   Output stage        meq_output_stage              Rounding, saturation, invalid subbands
+   Commit control      meq_commit_control            Valid bits and the copy into the filter store
+   ==================  ============================  =================================================
+
+2.2 Solver pipeline
+-------------------
+
+The solver is a pipeline of three stages, each holding one subband, so up to
+three subbands are in the solver at once. This is the interleave that hides
+the pivot reciprocal's loop: the factor stage needs 1/d_k before column k + 1,
+and one subband's columns run back to back while the other two stages work on
+other subbands.
+
+.. table:: Solver stages
+
+   =========  ============================================  ===================
+   Stage      Work                                          Budget at 16 lanes
+   =========  ============================================  ===================
+   Factor     A = G + rho I, A = L D L^H, 1/d_k             at most 300 cycles
+   Inverse    M = L^-1, P = A^-1 = M^H D^-1 M, mu, sigma^2  at most 300 cycles
+   Filter     W = diag(1/mu) P H^H, 1,024 complex MACs      at most 300 cycles
+   =========  ============================================  ===================
+
+A full update of 138 subbands at 300 cycles a subband takes 41,400 cycles plus
+the pipeline's fill, within the 50,000-cycle limit at any data traffic. The
+Gram section takes 144 cycles a subband.
+
+2.3 Staging slots
+-----------------
+
+The 64x256 macro holds five slots of 3,072 bits (16 antennas x 8 layers x
+24 bits), 12 words each. Slot k holds words 12k to 12k + 11, and antenna a's
+eight entries lie at bits 192a to 192a + 191 of the slot's image. One slot
+fills from the link, up to three are in the Gram section or the solver, and
+one is kept for the filter stage, which reads H again. A slot is freed when
+the filter stage has written the subband to a commit buffer.
+
+2.4 Commit buffers
+------------------
+
+A solved subband waits in one of two commit buffers, each the 2,688-bit image
+of its 21 filter-store words, until the top commits it. Arranging the image
+by layer in registers lets a commit copy 21 words in one vector time; the
+staging macro could deliver only 2,048 bits in 8 cycles, in antenna order.
+Two buffers let a solved subband commit while another is blocked by the
+sample stream (Section 4).
+
+2.5 Filter store
+----------------
+
+The store holds the 2,688-bit image of each of the 138 subbands, laid
+round-robin over twelve macros.
+
+.. table:: Filter store capacity
+
+   ========================  ===================================
+   Item                      Value
+   ========================  ===================================
+   Coefficients a subband    8 layers x 16 antennas x 20 bits = 2,560
+   Variances a subband       8 x 16 bits = 128
+   Words a subband           21 of 128 bits
+   Words for 138 subbands    2,898 of 3,072 (94.3%)
+   ========================  ===================================
+
+Word w of subband s is global word g = 21s + w, stored in macro g mod 12 at
+address floor(g / 12). Coefficient f = 16u + a (layer u, antenna a) lies at
+bits 20f to 20f + 19 of words 0 to 19, I in the lower 10 bits. Word 20 holds
+the variance of layer u at bits 16u to 16u + 15. A layer needs 320 bits, so
+the array reads three macros a cycle.
+
+2.6 Latency in the partition
+----------------------------
+
+Layer 0 of a vector leaves the partition's pins LOCAL_LATENCY = 10 cycles
+after smp_start reaches them, and layer u 16/L cycles after layer u - 1.
+
+3 Number formats and arithmetic
+===============================
+
+3.1 Notation
+------------
+
+Every value is an integer. The formats below give the scale, value = integer
+x 2^-F. For a shift n of at least 1, rnd(x, n) = floor((x + 2^(n-1)) / 2^n),
+and sat(x, w) clamps x to the signed range of w bits. A complex value is a
+pair of integers, and rnd and sat act on each part. Sums are exact; each is
+rounded once, after its last term, so their order is free.
+
+.. table:: Number formats
+
+   ========================  ========  ===================  =====================================
+   Quantity                  Bits      Scale 2^-F           Note
+   ========================  ========  ===================  =====================================
+   Sample y, estimate h      12 + 12   F = 11               Signed I and Q
+   rho                       16        F = 16               Unsigned, below 1
+   Gram entry G              29 + 29   F = 22               Exact
+   A, U (factor)             18 + 18   F = 16
+   L, M (unit triangles)     18 + 18   F = 14
+   Pivot d                   18        F = 16               At least 1
+   V = D^-1 M                20 + 20   F = 12
+   P = A^-1                  20 + 20   F = 10
+   t = rho P_uu, mu          17        F = 16               Unsigned
+   1/mu                      23        F = 12               Unsigned
+   R' = P H^H                24 + 24   F = 14
+   Filter W                  10 + 10   F = 7
+   Variance                  16        F = 12               Unsigned, 1 to 0xFFFF
+   Local estimate            16 + 16   F = 12
+   Weight nu                 12        F = 11               Unsigned, at most 2048
+   Inverse variance I        29        F = 16               Unsigned
+   Fused estimate            16 + 16   F = 12
+   ========================  ========  ===================  =====================================
+
+The formats assume estimates scaled so that an entry has an rms of 1/8, as
+for a Rayleigh channel of variance 1/B with B = 64, and symbols of unit
+energy. Values outside the formats saturate.
+
+3.2 Reciprocal
+--------------
+
+One reciprocal serves the pivots, 1/mu and the fusion weights. For an integer
+x of 1 to 2^17 - 1, recip(x) gives a shift e and a mantissa m:
+
+- e = 16 - floor(log2 x), so that x 2^e lies in [2^16, 2^17);
+- m = min(floor(2^33 / (x 2^e)), 2^17 - 1).
+
+Then 1/x is m 2^(e - 33). The hardware takes a seed from a table, refines it
+by Newton-Raphson steps and corrects the last bit, so that m is exact.
+
+3.3 Gram matrix and regularization
+----------------------------------
+
+For a subband, with h_au the entry of antenna a (0 to 15) and layer u, the
+Gram section forms the 36 entries with i <= j:
+
+    G_ij = sum over a of conj(h_ai) h_aj.
+
+The factor stage forms A_ij = sat(rnd(G_ij, 6) + [i = j] rho, 18) for i <= j,
+and A_ji = conj(A_ij). The imaginary part of a diagonal entry is 0.
+
+3.4 Factor
+----------
+
+For column j = 0 to 7, and for i = j to 7:
+
+    U_ij = sat(rnd(2^14 A_ij - sum for k < j of U_ik conj(L_jk), 14), 18)
+
+Then d_j = max(Re U_jj, 1), (m_j, e_j) = recip(d_j), and for i > j:
+
+    L_ij = sat(rnd(U_ij m_j, 19 - e_j), 18).
+
+L has a unit diagonal, which is not stored.
+
+3.5 Inverse
+-----------
+
+M = L^-1 has a unit diagonal (2^14). For i > j:
+
+    M_ij = sat(rnd(-(2^14 L_ij + sum for k = j+1 to i-1 of L_ik M_kj), 14), 18).
+
+For k >= j, V_kj = sat(rnd(M_kj m_k, 19 - e_k), 20), with M_jj = 2^14. For
+i <= j:
+
+    P_ij = sat(rnd(sum for k = j to 7 of conj(M_ki) V_kj, 16), 20)
+
+and P_ji = conj(P_ij).
+
+3.6 Variance and filter
+-----------------------
+
+For each layer u, with p = max(Re P_uu, 0):
+
+- t_u = min(rnd(rho p, 10), 2^16 - 2^6), and mu_u = 2^16 - t_u;
+- (m, e) = recip(mu_u), and 1/mu_u is q_u = floor(m 2^(e - 5));
+- the variance is sigma2_u = min(max(rnd(t_u q_u, 16), 1), 2^16 - 1).
+
+This is sigma^2 = Es (1 - mu)/mu with mu = 1 - rho (A^-1)_uu and Es = 1. A
+shift by a negative amount is a floor division. The filter of layer u and
+antenna a is
+
+    R'_ua = sat(rnd(sum for j = 0 to 7 of P_uj conj(h_aj), 7), 24)
+    W_ua  = sat(rnd(R'_ua q_u, 19), 10).
+
+W = diag(1/mu) A^-1 H^H is the unbiased L-MMSE filter, so that the local
+estimates suit Eq. (12).
+
+3.7 Local estimate
+------------------
+
+For layer u, z_u = sat(rnd(sum for a = 0 to 15 of W_ua y_a, 6), 16). With 8
+lanes the sum takes two cycles; the result is the same. A vector of a subband
+whose valid bit is clear leaves with z = 0.
+
+3.8 Fusion weights
+------------------
+
+For subband s and layer u, with sigma_c the variance of partition c:
+
+- (m_c, e_c) = recip(sigma_c), and I_c = floor(m_c 2^(e_c - 5));
+- S = I_0 + I_1 + I_2 + I_3, k = max(0, bits(S) - 17), S' = floor(S / 2^k),
+  and (m_s, e_s) = recip(S');
+- the fused variance is sigma2 = min(max(floor(m_s 2^(e_s - k - 5)), 1), 2^16 - 1);
+- the weight is nu_c = min(floor(I_c m_s 2^(e_s - k - 22)), 2048).
+
+bits(S) is the number of bits of S without leading zeros. These are the
+weights nu_c = sigma^2 / sigma_c^2 of Lemma 4, which sum to 1 within
+rounding.
+
+3.9 Fusion
+----------
+
+The fused estimate is z = sat(rnd(sum over c of nu_c z_c, 11), 16), and the
+fused variance is sigma2 of the weight entry. A vector of a subband whose
+valid bit is clear at the top leaves with z = 0 and variance 0xFFFF.
+
+4 Commit of a channel update
+============================
+
+The filter of a subband is replaced in place, since the store has no room for
+a second copy. A replacement is atomic across the four partitions and the
+weight store, by the rules below.
+
+1. Each partition reports the eight variances of a solved subband once its
+   image is in a commit buffer. Reports come in the order in which subbands
+   were completed, the same at every partition.
+2. When all four partitions have reported subband s, the normalizer computes
+   its eight weight entries and holds them in one of two pending entries.
+3. The top commits s when it is allowed: at the smp_start of a vector if
+   neither that vector nor the next one in the configured order can be of s,
+   or in a cycle in which no vector is on its way (no word of a vector has
+   arrived and no vector is in the array or the fusion tree). Any solved
+   subband that is allowed commits, in any order, so a subband that the stream
+   blocks does not hold up the others.
+4. On a commit the partitions copy the 21 words of s from their commit buffer
+   within 8 cycles, writing only macros that the array does not read in that
+   cycle, and set the valid bit of s.
+5. The top writes the eight weight entries of s and sets its own valid bit
+   FUSION_DELAY cycles after the commit, the cycles from a vector's start at
+   the partitions to its fusion read. The weight update so follows the last
+   earlier vector through the fusion tree and still precedes the next vector
+   of s.
+
+The next vector of the configured order is known from the vector count, and
+at the end of a symbol it is vector 0 of the next. A commit blocked by the
+stream waits at most one run of s plus one vector time. With no samples
+flowing, rule 3 lets every subband commit, including the one that the next
+vector will use, and the copy of 8 cycles ends before a new vector's first
+word can reach the array.
+
+5 Top meq_top
+=============
+
+5.1 Units
+---------
+
+The top contains the units below.
+
+.. table:: Units of the top
+
+   ==================  =====================  ============================================================
+   Unit                Module                 Function
+   ==================  =====================  ============================================================
+   Sample distributor  meq_distributor        Counts words, vectors and subcarriers from smp_sos, drops
+                                              overruns, sends words to the partitions and starts them
+   Estimate router     meq_estimate_router    Skid buffer at the pins; routes beat b to partition
+                                              floor(b / 32); captures rho at the first beat
+   Normalizer          meq_normalizer         Collects the variances, computes weights, places commits
+   Weight store        meq_weight_store       Three 256x128 macros of weight entries
+   Fusion tree         meq_fusion             Weighted sum of four local estimates, output registers
+   Register port       meq_register_port      Request/acknowledge port and register file in clk_reg
+   Configuration sync  meq_config_sync        Handshake crossing of configuration and counters
+   ==================  =====================  ============================================================
+
+5.2 Weight store
+----------------
+
+An entry holds four 12-bit weights (nu_0 at bits 11 to 0 up to nu_3 at 47 to
+36) and the 16-bit fused variance at bits 63 to 48. Two entries share a
+word, so no entry straddles two words and each update is a plain write.
+
+.. table:: Weight store capacity
+
+   ========================  ===========================
+   Item                      Value
+   ========================  ===========================
+   Entries                   138 x 8 = 1,104
+   Words                     552 of 768
+   Entry (s, u)              e = 8s + u, word floor(e / 2), half e mod 2
+   Word placement            macro word mod 3, address floor(word / 3)
+   ========================  ===========================
+
+5.3 Latency
+-----------
+
+The latency from the last word of a vector at the pins to its layer 7 at the
+pins is counted below for 16 lanes.
+
+.. table:: Latency count at 16 lanes
+
+   ===================================  ======
+   Step                                 Cycles
+   ===================================  ======
+   Input register at the pins           1
+   Distribution along the strip         2
+   Partition input and start            0
+   Partition, start to layer 0          10
+   Layers 1 to 7                        7
+   Transport to the strip               1
+   Fusion read, multiply and sum        3
+   Output register at the pins          1
+   Total                                25
+   ===================================  ======
+
+The limit is 20 + 128/L, 28 at 16 lanes and 36 at 8.
+
+6 Resets
+========
+
+Each clock domain has its own reset, and a reset of one domain alone leaves
+the other running. The interface specification, Section 4, gives what each
+reset does at the ports. Inside the design the core uses synchronous resets,
+since the kit's scan flops have no asynchronous reset, and only the reset
+synchronizers are reset asynchronously. A clock gate is open while its
+domain's reset is asserted, so that gated flops see their reset.
+
+7 Floorplan
+===========
+
+Both outline ratios are height to width. A partition is 1.30 times as tall as
+it is wide and the top 1.60 times, each within 1%, since the partitions keep
+their layer directions and cannot be turned. The first estimate of a
+partition is about 190 x 247 um: 18,410 um2 of macros and about 11,000 um2 of
+cells at 62%. The top is then about 392 x 627 um.
+
+The top places the four partitions at its corners. The north pair stands at
+R0 with all signal pins on the south edge, and the south pair is mirrored
+about the x axis (MX), so its pins face north. A channel of 12 um separates
+the west and east columns, and a strip of about 133 um runs west to east
+between the rows and holds the top's logic and its three weight macros.
+Samples, estimates, clk and rst_n enter the strip's west end, and the output
+leaves its east end. The register port, clk_reg, rst_reg_n and the scan ports
+enter on the north edge. The distributor lies at the west end of the strip,
+the normalizer and weight macros in the middle, and the fusion tree towards
+the east end.
+
+Inside a partition the MAC array lies at the south centre beside the pins.
+The filter macros stand in two banks of six along the west and east edges,
+three columns of two macros, with their pin edges towards the array. The
+staging macro and the solver lie north of the array. The partition routes on
+M1 to M6.
+
+8 Clocks
+========
+
+clk enters the top's west edge. The top's trunk runs on M6 and M7 to each
+partition's clock pin, in the middle of its pin edge, and to the top's own
+leaf clusters; each partition's trunk runs on M5 and M6 from its pin. Skew is
+at most 60 ps within a partition and 120 ps across the hierarchy, and
+registers on top-level ports lie within 30 ps of their mean clock arrival.
+clk_reg has its own small tree in the register block. Clock gates turn off
+idle lanes, the solver stages and the Gram section.
+
+9 Power grid
+============
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps, with M5 straps
+across the macros' M4 pins; its supply pins are its M6 straps. The top adds
+M7 straps and an M8 and M9 mesh, fed at bumps on a 50 um pitch for each rail,
+each a 16 um pad over the M9 straps. The static drop of 3% is shared as 0.5%
+inside a partition and 2.5% from the bumps to the partition pins and the
+top's cells. Power assumes 6 mW for each 256x128 macro and 4 mW for each
+64x256 macro; the macros alone draw about 1.6 W/mm2 over a partition.
+
+10 Scan
+=======
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement. A chain stays in one clock domain, holds at most
+2,000 flops and never ends on a synchronizer's first stage. A partition has
+16 chains, which pass to top-level ports; the top has three chains of its own
+in clk and one in clk_reg. Reset synchronizers and synchronizer stages are
+not scanned.
+
+11 Grade
+========
+
+The long-life grade is applied by one setup script that copies the kit for a
+run and only tightens it.
+
+.. table:: Grade
+
+   ==========================  =========================================
+   Item                        Value
+   ==========================  =========================================
+   Cell delay derate           1.10 late (5% OCV and 5% aging), 0.95 early
+   Net delay derate            1.05 late, 0.95 early
+   SRAM derate                 1.15 late, 0.90 early (typical views only)
+   Transition limit            70 ps data, 40 ps clock
+   Clock trunk layers          M5-M6 in a partition, M6-M7 at the top
+   SLVT share                  At most 25% of instances
+   ==========================  =========================================
