@@ -133,7 +133,9 @@ round-robin over twelve macros.
 
 Word w of subband s is global word g = 21s + w, stored in macro g mod 12 at
 address floor(g / 12). Coefficient f = 16u + a (layer u, antenna a) lies at
-bits 20f to 20f + 19 of words 0 to 19, I in the lower 10 bits. Word 20 holds
+bits 20f to 20f + 19 of the 2,560-bit field formed by words 0 to 19 (word w
+holds bits 128w to 128w + 127), I in the lower 10 bits, so some
+coefficients straddle two words. Word 20 holds
 the variance of layer u at bits 16u to 16u + 15. A layer needs 320 bits, so
 the array reads three macros a cycle.
 
@@ -231,7 +233,8 @@ i <= j:
 
     P_ij = sat(rnd(sum for k = j to 7 of conj(M_ki) V_kj, 16), 20)
 
-and P_ji = conj(P_ij).
+and P_ji = conj(P_ij). P is Hermitian, so the imaginary part of a diagonal
+entry P_uu is set to 0 wherever P_uu is used.
 
 3.6 Variance and filter
 -----------------------
@@ -268,11 +271,12 @@ For subband s and layer u, with sigma_c the variance of partition c:
 - S = I_0 + I_1 + I_2 + I_3, k = max(0, bits(S) - 17), S' = floor(S / 2^k),
   and (m_s, e_s) = recip(S');
 - the fused variance is sigma2 = min(max(floor(m_s 2^(e_s - k - 5)), 1), 2^16 - 1);
-- the weight is nu_c = min(floor(I_c m_s 2^(e_s - k - 22)), 2048).
+- the weight is nu_c = min(rnd(I_c m_s, 22 + k - e_s), 2048).
 
-bits(S) is the number of bits of S without leading zeros. These are the
-weights nu_c = sigma^2 / sigma_c^2 of Lemma 4, which sum to 1 within
-rounding.
+bits(S) is the number of bits of S without leading zeros, and the shift of
+the weight is always at least 6. These are the weights nu_c = sigma^2 /
+sigma_c^2 of Lemma 4. They are rounded, not truncated, so that they sum to 1
+within 2 LSB and four equal variances give exactly 512 each.
 
 3.9 Fusion
 ----------
@@ -353,7 +357,8 @@ word, so no entry straddles two words and each update is a plain write.
    ========================  ===========================
    Entries                   138 x 8 = 1,104
    Words                     552 of 768
-   Entry (s, u)              e = 8s + u, word floor(e / 2), half e mod 2
+   Entry (s, u)              e = 8s + u, word floor(e / 2), half h = e mod 2
+                             at bits 64h to 64h + 63
    Word placement            macro word mod 3, address floor(word / 3)
    ========================  ===========================
 
