@@ -68,6 +68,9 @@ package meq_pkg;
   // Largest variance, sent for a subband that holds no filter
   localparam logic [VARIANCE_BITS-1:0] VARIANCE_INVALID = '1;
 
+  // Cycles from in_valid to out_valid of meq_reciprocal
+  localparam int RECIPROCAL_LATENCY    = 10;
+
   // ===========================================================================
   // Memories
   // ===========================================================================
