@@ -29,8 +29,8 @@ the memory budgets.
    Item                        Value
    ==========================  ==================================================================
    Core period                 714 ps
-   Lanes L                     16, set by LANES in the package; 8 is also accepted
-   Vector time                 128/L cycles, 8 at 16 lanes
+   Lanes L                     8, set by LANES in the package; 16 also builds (Section 1.1)
+   Vector time                 128/L cycles, 16 at 8 lanes
    Sample word                 8 antennas of 12-bit I and Q, 192 bits
    Vector                      8 words; partition c takes words 2c and 2c + 1
    Subband                     4 RB, 48 subcarriers; 69 per carrier, the last of 1 RB
@@ -38,11 +38,22 @@ the memory budgets.
    Estimate beat               4 entries of 24 bits, 96 bits; 128 beats a subband
    Vector rate needed          157 M/s over a slot, 183.5 M/s within a data symbol
    Vector rate at 16 lanes     175 M/s
+   Vector rate at 8 lanes      87.5 M/s, one carrier
    ==========================  ==================================================================
 
 Within a data symbol the upstream sends vectors back to back and catches up
 in the pilot symbols, so the data lanes have no free cycles while data flows.
 The Gram section and the solver therefore have their own multipliers.
+
+1.1 Lane count
+--------------
+
+The lane count is the design's sizing parameter. Trial synthesis of the
+partition gave about 135,000 cells at 16 lanes, against an estimate of
+76,000, because the solver and its commit buffers take about 100,000 cells at
+any lane count. Eight lanes come nearest the estimate, so the partition is
+built with 8 lanes and the design carries one 100 MHz carrier at full rate.
+The run records give the figures of each synthesis.
 
 2 Partition meq_cluster
 =======================
@@ -92,7 +103,8 @@ other subbands.
 
 A full update of 138 subbands at 300 cycles a subband takes 41,400 cycles plus
 the pipeline's fill, within the 50,000-cycle limit at any data traffic. The
-Gram section takes 144 cycles a subband.
+Gram section takes about 200 cycles a subband, including the hand-over of A
+to the factor stage.
 
 2.3 Staging slots
 -----------------
@@ -101,8 +113,15 @@ The 64x256 macro holds five slots of 3,072 bits (16 antennas x 8 layers x
 24 bits), 12 words each. Slot k holds words 12k to 12k + 11, and antenna a's
 eight entries lie at bits 192a to 192a + 191 of the slot's image. One slot
 fills from the link, up to three are in the Gram section or the solver, and
-one is kept for the filter stage, which reads H again. A slot is freed when
-the filter stage has written the subband to a commit buffer.
+one is kept for the filter stage, which reads H again. A slot is freed once
+the filter stage has read its last word of H.
+
+The partition takes its 32 beats of a subband only into a free slot. A new
+first beat while a subband is open discards the open one, and so does
+est_complete after fewer than 32 beats. Beats with no open subband are
+dropped. est_ready is high while any slot is free; the top sends a
+partition's first beat only then, and the round trip of est_ready is far
+shorter than the 96 beats between two first beats of one partition.
 
 2.4 Commit buffers
 ------------------
@@ -143,7 +162,18 @@ the array reads three macros a cycle.
 ----------------------------
 
 Layer 0 of a vector leaves the partition's pins LOCAL_LATENCY = 10 cycles
-after smp_start reaches them, and layer u 16/L cycles after layer u - 1.
+after smp_start reaches them, and layer u 16/L cycles after layer u - 1. A
+word 0 that arrives in the same cycle as smp_start belongs to the next
+vector.
+
+2.7 Commits in the partition
+----------------------------
+
+A commit at the pins in cycle C writes the 21 words in the 8 cycles after
+its input register, on three write lanes (one for each word index modulo 3),
+each avoiding the macro that the array reads in that cycle. The buffer is
+released by cycle C + 10. Commits come at least 8 cycles apart. A commit of a
+subband that no buffer holds is ignored.
 
 3 Number formats and arithmetic
 ===============================

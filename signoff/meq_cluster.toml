@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------------
+# meq_cluster.toml  Sign-off configuration of the partition
+# ------------------------------------------------------------------------------
+
+include = "signoff/meq_cluster.limits.toml"
+design  = "designs/meq_cluster.json"
+patience = 3
+
+[files]
+synth = "build/meq_cluster/synth/meq_cluster.v"
+def   = "build/meq_cluster/final/meq_cluster.def"
+gds   = "build/meq_cluster/final/meq_cluster.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/meq_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/meq_cluster_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/meq_cluster_capture.sdc"]
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"

@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# meq_top.toml  Sign-off configuration of the top level
+# ------------------------------------------------------------------------------
+
+include = "signoff/meq_top.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/meq_top/synth/meq_top.v"
+def   = "build/meq_top/final/meq_top.def"
+gds   = "build/meq_top/final/meq_top.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/meq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/meq_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/meq_top_capture.sdc"]
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ==============================================================================
+# Partition
+# ==============================================================================
+
+[[macro]]
+name = "meq_cluster"
+lef  = "build/meq_cluster/abstract/meq_cluster.lef"
+gds  = "build/meq_cluster/final/meq_cluster.gds"
+lib  = { slow = "build/meq_cluster/abstract/meq_cluster_slow.lib", fast = "build/meq_cluster/abstract/meq_cluster_fast.lib", typical = "build/meq_cluster/abstract/meq_cluster_typical.lib" }
