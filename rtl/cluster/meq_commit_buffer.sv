@@ -94,11 +94,18 @@ module meq_commit_buffer import meq_pkg::*; (
   // Chain g of a buffer takes the coefficients of antennas 4g to 4g + 3 in
   // the order the filter stage makes them: layer, antenna, I then Q. After
   // 64 shifts layer u lies at bits 80u to 80u + 79.
+  //
+  // Odd ten-bit stages hold their coefficient inverted, so that each stage
+  // loads the inverted output of the next one and the chain needs no
+  // inverters between its registers.
+  localparam logic [639:0] ODD_STAGES = {32{{10{1'b1}}, {10{1'b0}}}};
+
   logic [COMMIT_BUFFERS-1:0][127:0] variance_word;
 
   for (genvar b = 0; b < COMMIT_BUFFERS; b++) begin : g_buffer
     logic [127:0]      variance_value;
     logic              variance_clk;
+    logic [3:0][639:0] chain_value;
 
     for (genvar g = 0; g < 4; g++) begin : g_chain
       logic [639:0] chain;
@@ -112,8 +119,10 @@ module meq_commit_buffer import meq_pkg::*; (
       );
 
       always_ff @(posedge chain_clk) begin
-        chain <= {coefficient_data, chain[639:10]};
+        chain <= ~{coefficient_data, chain[639:10]};
       end
+
+      assign chain_value[g] = chain ^ ODD_STAGES;
     end
 
     meq_clock_gate u_variance_gate (
@@ -129,7 +138,7 @@ module meq_commit_buffer import meq_pkg::*; (
 
     for (genvar u = 0; u < 8; u++) begin : g_layer
       for (genvar g = 0; g < 4; g++) begin : g_group
-        assign buffer_image[b][320 * u + 80 * g +: 80] = g_chain[g].chain[80 * u +: 80];
+        assign buffer_image[b][320 * u + 80 * g +: 80] = chain_value[g][80 * u +: 80];
       end
     end
 

@@ -99,10 +99,10 @@ module meq_factor import meq_pkg::*; (
           end
         end
 
-        // The multiplier-accumulator needs six cycles to write the column
+        // The multiplier-accumulator needs seven cycles to write the column
         // back, and the lower entries need the pivot reciprocal.
         SETTLE: begin
-          if (settle_count != 3'd6) begin
+          if (settle_count != 3'd7) begin
             settle_count <= settle_count + 3'd1;
           end else if (pivot_ready) begin
             if (column == 3'd7) begin
@@ -138,7 +138,7 @@ module meq_factor import meq_pkg::*; (
     end
   end
 
-  assign settle_exit = (state == SETTLE) && (settle_count == 3'd6) && pivot_ready;
+  assign settle_exit = (state == SETTLE) && (settle_count == 3'd7) && pivot_ready;
   assign load_ready  = (state == IDLE);
   assign done       = (state == FINISHED);
 

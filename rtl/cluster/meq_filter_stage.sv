@@ -10,7 +10,8 @@ module meq_filter_stage import meq_pkg::*; (
   // P and 1/mu from the inverse stage
   input  logic                  inverse_done,
   output logic                  take,
-  input  logic [35:0][39:0]     inverse_value,
+  input  logic [27:0][39:0]     inverse_lower,
+  input  logic [7:0][19:0]      inverse_diagonal,
   input  logic [7:0][22:0]      inverse_scale,
   input  logic [2:0]            inverse_slot,
 
@@ -31,8 +32,8 @@ module meq_filter_stage import meq_pkg::*; (
   output logic                  fill_done
 );
 
-  function automatic logic [5:0] upper_index(input logic [2:0] row, input logic [2:0] column);
-    return 6'((32'(row) * (15 - 32'(row))) / 2 + 32'(column));
+  function automatic logic [4:0] lower_index(input logic [2:0] row, input logic [2:0] column);
+    return 5'((32'(row) * (32'(row) - 1)) / 2 + 32'(column));
   endfunction
 
   // ===========================================================================
@@ -165,12 +166,16 @@ module meq_filter_stage import meq_pkg::*; (
     .gated_clk (store_clk)
   );
 
-  logic [39:0] inverse_store [36];
+  logic [39:0] lower_store [28];
+  logic [19:0] diagonal_store [8];
   logic [22:0] scale_store [8];
 
   always_ff @(posedge store_clk) begin
-    for (int i = 0; i < 36; i++) begin
-      inverse_store[i] <= inverse_value[i];
+    for (int i = 0; i < 28; i++) begin
+      lower_store[i] <= inverse_lower[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      diagonal_store[i] <= inverse_diagonal[i];
     end
     for (int i = 0; i < 8; i++) begin
       scale_store[i] <= inverse_scale[i];
@@ -199,31 +204,53 @@ module meq_filter_stage import meq_pkg::*; (
 
   assign issue_valid = (state == COMPUTE);
   assign issue_conj  = (layer > term);
-  assign p_value     = issue_conj ? inverse_store[upper_index(term, layer)]
-                                  : inverse_store[upper_index(layer, term)];
+  // P_uj for u < j lies at lower index (j, u)
+  always_comb begin
+    if (layer == term) begin
+      p_value = {20'd0, diagonal_store[layer]};
+    end else if (issue_conj) begin
+      p_value = lower_store[lower_index(layer, term)];
+    end else begin
+      p_value = lower_store[lower_index(term, layer)];
+    end
+  end
+
+  // Three real products for each complex one:
+  //   k1 = P_re (h_re - h_im), k2 = h_im x, k3 = h_re y
+  //   re = k1 + k2, im = k1 - k3
+  // with x = P_re + P_im and y = P_re - P_im, or the two swapped below the
+  // diagonal, where P is conjugated.
+  logic signed [20:0] p_sum;
+  logic signed [20:0] p_difference;
+
+  assign p_sum        = 21'(signed'(p_value[19:0])) + 21'(signed'(p_value[39:20]));
+  assign p_difference = 21'(signed'(p_value[19:0])) - 21'(signed'(p_value[39:20]));
 
   logic                     valid_operand;
   logic                     first_operand;
   logic                     last_operand;
-  logic                     conj_operand;
   logic [2:0]               layer_operand;
   logic [1:0]               group_operand;
-  logic signed [19:0]       p_re_operand;
-  logic signed [19:0]       p_im_operand;
+  logic signed [19:0]       p_operand;
+  logic signed [20:0]       x_operand;
+  logic signed [20:0]       y_operand;
   logic signed [3:0][11:0]  h_re_operand;
   logic signed [3:0][11:0]  h_im_operand;
+  logic signed [3:0][12:0]  h_difference_operand;
 
   always_ff @(posedge gated_clk) begin
     first_operand <= (term == 3'd0);
     last_operand  <= (term == 3'd7);
-    conj_operand  <= issue_conj;
     layer_operand <= layer;
     group_operand <= group;
-    p_re_operand  <= p_value[19:0];
-    p_im_operand  <= p_value[39:20];
+    p_operand     <= p_value[19:0];
+    x_operand     <= issue_conj ? p_difference : p_sum;
+    y_operand     <= issue_conj ? p_sum : p_difference;
     for (int n = 0; n < 4; n++) begin
-      h_re_operand[n] <= group_store[192 * n + 24 * term +: 12];
-      h_im_operand[n] <= group_store[192 * n + 24 * term + 12 +: 12];
+      h_re_operand[n]         <= group_store[192 * n + 24 * term +: 12];
+      h_im_operand[n]         <= group_store[192 * n + 24 * term + 12 +: 12];
+      h_difference_operand[n] <= 13'(signed'(group_store[192 * n + 24 * term +: 12]))
+                               - 13'(signed'(group_store[192 * n + 24 * term + 12 +: 12]));
     end
   end
 
@@ -231,45 +258,57 @@ module meq_filter_stage import meq_pkg::*; (
   // Products and lane accumulators
   // ===========================================================================
 
+  // Each product is formed as two partial products over the high (signed)
+  // and low (unsigned) six bits of its h operand, to fit the clock.
   logic                      valid_product;
   logic                      first_product;
   logic                      last_product;
-  logic                      conj_product;
   logic [2:0]                layer_product;
   logic [1:0]                group_product;
-  logic signed [31:0]        rr [4];
-  logic signed [31:0]        ii [4];
-  logic signed [31:0]        ri [4];
-  logic signed [31:0]        ir [4];
+  logic signed [26:0]        k1_high [4];
+  logic signed [26:0]        k1_low [4];
+  logic signed [26:0]        k2_high [4];
+  logic signed [27:0]        k2_low [4];
+  logic signed [26:0]        k3_high [4];
+  logic signed [27:0]        k3_low [4];
 
   always_ff @(posedge gated_clk) begin
     first_product <= first_operand;
     last_product  <= last_operand;
-    conj_product  <= conj_operand;
     layer_product <= layer_operand;
     group_product <= group_operand;
     for (int n = 0; n < 4; n++) begin
-      rr[n] <= p_re_operand * $signed(h_re_operand[n]);
-      ii[n] <= p_im_operand * $signed(h_im_operand[n]);
-      ri[n] <= p_re_operand * $signed(h_im_operand[n]);
-      ir[n] <= p_im_operand * $signed(h_re_operand[n]);
+      k1_high[n] <= p_operand * $signed(h_difference_operand[n][12:6]);
+      k1_low[n]  <= p_operand * $signed({1'b0, h_difference_operand[n][5:0]});
+      k2_high[n] <= x_operand * $signed(h_im_operand[n][11:6]);
+      k2_low[n]  <= x_operand * $signed({1'b0, h_im_operand[n][5:0]});
+      k3_high[n] <= y_operand * $signed(h_re_operand[n][11:6]);
+      k3_low[n]  <= y_operand * $signed({1'b0, h_re_operand[n][5:0]});
     end
   end
 
-  // P conj(h) or, below the diagonal, conj(P) conj(h)
+  // The accumulators start at half an LSB of R', so that rounding is a
+  // plain shift.
   logic signed [35:0] acc_re [4];
   logic signed [35:0] acc_im [4];
+  logic signed [35:0] k1_full [4];
   logic               done_acc;
   logic [2:0]         layer_acc;
   logic [1:0]         group_acc;
 
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      k1_full[n] = (36'(k1_high[n]) <<< 6) + 36'(k1_low[n]);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (valid_product) begin
       for (int n = 0; n < 4; n++) begin
-        acc_re[n] <= (first_product ? 36'sd0 : acc_re[n]) + 36'(rr[n])
-                   + (conj_product ? -36'(ii[n]) : 36'(ii[n]));
-        acc_im[n] <= (first_product ? 36'sd0 : acc_im[n]) - 36'(ri[n])
-                   + (conj_product ? -36'(ir[n]) : 36'(ir[n]));
+        acc_re[n] <= (first_product ? 36'sd64 : acc_re[n]) + k1_full[n]
+                   + (36'(k2_high[n]) <<< 6) + 36'(k2_low[n]);
+        acc_im[n] <= (first_product ? 36'sd64 : acc_im[n]) + k1_full[n]
+                   - (36'(k3_high[n]) <<< 6) - 36'(k3_low[n]);
       end
     end
     layer_acc <= layer_product;
@@ -293,10 +332,10 @@ module meq_filter_stage import meq_pkg::*; (
   // ===========================================================================
 
   function automatic logic signed [23:0] round_product(input logic signed [35:0] value);
-    logic signed [36:0] rounded;
-    rounded = (37'(value) + 37'sd64) >>> 7;
-    if (rounded > 37'sd8388607) return 24'sh7FFFFF;
-    if (rounded < -37'sd8388608) return 24'sh800000;
+    logic signed [28:0] rounded;
+    rounded = 29'(value >>> 7);
+    if (rounded > 29'sd8388607) return 24'sh7FFFFF;
+    if (rounded < -29'sd8388608) return 24'sh800000;
     return 24'(rounded);
   endfunction
 
@@ -349,19 +388,22 @@ module meq_filter_stage import meq_pkg::*; (
 
   logic                valid_part;
   logic [1:0]          group_part;
-  logic signed [35:0]  part_high;
-  logic signed [36:0]  part_low;
+  logic signed [31:0]  part_high;
+  logic signed [32:0]  part_middle;
+  logic signed [32:0]  part_low;
 
   always_ff @(posedge gated_clk) begin
-    part_high  <= r_scale * $signed({1'b0, q_scale[22:12]});
-    part_low   <= r_scale * $signed({1'b0, q_scale[11:0]});
-    group_part <= group_scale;
+    part_high   <= r_scale * $signed({1'b0, q_scale[22:16]});
+    part_middle <= r_scale * $signed({1'b0, q_scale[15:8]});
+    part_low    <= r_scale * $signed({1'b0, q_scale[7:0]});
+    group_part  <= group_scale;
   end
 
   logic signed [48:0] scaled_sum;
   logic signed [48:0] scaled;
 
-  assign scaled_sum = (49'(part_high) <<< 12) + 49'(part_low) + 49'sd262144;
+  assign scaled_sum = (49'(part_high) <<< 16) + (49'(part_middle) <<< 8) + 49'(part_low)
+                    + 49'sd262144;
   assign scaled     = scaled_sum >>> 19;
 
   always_ff @(posedge gated_clk) begin

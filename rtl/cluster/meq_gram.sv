@@ -261,23 +261,26 @@ module meq_gram import meq_pkg::*; (
   // Accumulator ring, G exact in 29 bits
   // ===========================================================================
 
+  // Odd places hold their entry inverted, so that each place loads the
+  // inverted output of the next one and the ring needs no inverters.
   logic [35:0][57:0] ring;
+  logic [57:0]        tail;
   logic signed [28:0] head_re;
   logic signed [28:0] head_im;
 
   assign head_re = ring[0][28:0];
   assign head_im = ring[0][57:29];
 
-  always_ff @(posedge rotate_clk) begin
-    for (int p = 0; p < 35; p++) begin
-      ring[p] <= ring[p + 1];
-    end
+  always_comb begin
+    tail = ring[0];
     if (sum_valid) begin
-      ring[35] <= {(first_sum ? 29'sd0 : head_im) + sum_im,
-                   (first_sum ? 29'sd0 : head_re) + sum_re};
-    end else begin
-      ring[35] <= ring[0];
+      tail = {(first_sum ? 29'sd0 : head_im) + sum_im,
+              (first_sum ? 29'sd0 : head_re) + sum_re};
     end
+  end
+
+  always_ff @(posedge rotate_clk) begin
+    ring <= ~{tail, ring[35:1]};
   end
 
   // ===========================================================================

@@ -30,29 +30,14 @@ module meq_inverse import meq_pkg::*; (
   // P, 1/mu and variances to the filter stage
   output logic                  done,
   input  logic                  filter_take,
-  output logic [35:0][39:0]     inverse_value,
+  output logic [27:0][39:0]     inverse_lower,
+  output logic [7:0][19:0]      inverse_diagonal,
   output logic [7:0][22:0]      inverse_scale,
   output logic [7:0][15:0]      variance
 );
 
-  function automatic logic [5:0] upper_index(input logic [2:0] row, input logic [2:0] column);
-    return 6'((32'(row) * (15 - 32'(row))) / 2 + 32'(column));
-  endfunction
-
   function automatic logic [4:0] lower_index(input logic [2:0] row, input logic [2:0] column);
     return 5'((32'(row) * (32'(row) - 1)) / 2 + 32'(column));
-  endfunction
-
-  // Row of a diagonal entry from its upper index
-  function automatic logic [2:0] upper_row(input logic [5:0] index);
-    logic [2:0] found;
-    found = '0;
-    for (int r = 0; r < 8; r++) begin
-      if (index == upper_index(3'(r), 3'(r))) begin
-        found = 3'(r);
-      end
-    end
-    return found;
   endfunction
 
   // ===========================================================================
@@ -75,7 +60,7 @@ module meq_inverse import meq_pkg::*; (
   logic [2:0] age;
   logic       variance_done;
 
-  // Issue of M rows and of the P entries of a column may start only six
+  // Issue of M rows and of the P entries of a column may start only seven
   // cycles after the rows or scaled column they read were started, which is
   // when their first results are written back.
   logic       start_allowed;
@@ -84,7 +69,7 @@ module meq_inverse import meq_pkg::*; (
   logic       last_row_term;
   logic       last_product_term;
 
-  assign start_allowed     = (age == 3'd6);
+  assign start_allowed     = (age == 3'd7);
   assign row_stall         = (state == ROWS) && (column == 3'd0) && (term == 3'd0) && !start_allowed;
   assign product_stall     = (state == PRODUCT) && (row == 3'd0) && (term == column) && !start_allowed;
   assign last_row_term     = (3'(column + term + 3'd1) == row);
@@ -101,7 +86,7 @@ module meq_inverse import meq_pkg::*; (
       term   <= '0;
       age    <= '0;
     end else begin
-      if (age != 3'd6) begin
+      if (age != 3'd7) begin
         age <= age + 3'd1;
       end
       case (state)
@@ -111,7 +96,7 @@ module meq_inverse import meq_pkg::*; (
             row    <= 3'd1;
             column <= '0;
             term   <= '0;
-            age    <= 3'd6;
+            age    <= 3'd7;
           end
         end
 
@@ -218,28 +203,31 @@ module meq_inverse import meq_pkg::*; (
   );
 
   // ===========================================================================
-  // Storage: L then M by lower index, pivots, one column of V, P upper
+  // Storage: L, then M, then P by lower index, pivots, one column of V
   // ===========================================================================
 
-  logic [35:0] lower_store [28];
+  // P_ij (i < j) takes the place of M_ji, which only the products of column
+  // j read, and its diagonal has a store of its own. Entries are held as
+  // two 20-bit halves, L and M sign-extended.
+  logic [39:0] lower_store [28];
+  logic [19:0] diagonal_store [8];
   logic [16:0] mantissa_store [8];
   logic [4:0]  shift_store [8];
   logic [39:0] scaled_store [8];
-  logic [39:0] inverse_store [36];
 
   // ===========================================================================
   // Issue
   // ===========================================================================
 
-  localparam logic [35:0] UNIT = 36'd16384;
+  localparam logic [39:0] UNIT = 40'd16384;
 
   logic        issue_rows;
   logic        issue_scale;
   logic        issue_product;
   logic        issue_valid;
   logic [4:0]  x_index;
-  logic [35:0] x_value;
-  logic [35:0] m_value;
+  logic [39:0] x_value;
+  logic [39:0] m_value;
   logic [39:0] y_value;
   logic        issue_first;
   logic        issue_last;
@@ -266,7 +254,7 @@ module meq_inverse import meq_pkg::*; (
 
   always_comb begin
     x_value     = lower_store[x_index];
-    y_value     = {{2{m_value[35]}}, m_value[35:18], {2{m_value[17]}}, m_value[17:0]};
+    y_value     = m_value;
     issue_first = 1'b1;
     issue_last  = 1'b1;
     issue_shift = 5'd14;
@@ -276,7 +264,7 @@ module meq_inverse import meq_pkg::*; (
       issue_last  = last_row_term;
       if (term == 3'd0) begin
         x_value = lower_store[lower_index(row, column)];
-        y_value = 40'(UNIT);
+        y_value = UNIT;
       end
     end
     if (issue_scale) begin
@@ -295,7 +283,7 @@ module meq_inverse import meq_pkg::*; (
       issue_first = (term == column);
       issue_last  = last_product_term;
       issue_shift = 5'd16;
-      issue_tag   = {1'b1, row == column, upper_index(row, column)};
+      issue_tag   = {1'b1, row == column, 1'b0, (row == column) ? 5'(column) : lower_index(column, row)};
     end
   end
 
@@ -315,7 +303,7 @@ module meq_inverse import meq_pkg::*; (
     .issue_first  (issue_first),
     .issue_last   (issue_last),
     .x_re         (x_value[17:0]),
-    .x_im         (x_value[35:18]),
+    .x_im         (x_value[37:20]),
     .y_re         (y_value[19:0]),
     .y_im         (y_value[39:20]),
     .conj_x       (issue_product),
@@ -336,39 +324,43 @@ module meq_inverse import meq_pkg::*; (
 
   // P is Hermitian, so the imaginary part of its diagonal is dropped.
   logic        result_product;
+  logic        result_diagonal;
   logic        result_scale;
   logic        result_rows;
-  logic [19:0] result_imag_kept;
 
-  assign result_product   = result_valid && result_tag[7];
-  assign result_scale     = result_valid && (result_tag[7:6] == 2'b01);
-  assign result_rows      = result_valid && (result_tag[7:6] == 2'b00);
-  assign result_imag_kept = result_tag[6] ? 20'd0 : result_im;
+  assign result_product  = result_valid && result_tag[7];
+  assign result_diagonal = result_product && result_tag[6];
+  assign result_scale    = result_valid && (result_tag[7:6] == 2'b01);
+  assign result_rows     = result_valid && (result_tag[7:6] == 2'b00);
 
   always_ff @(posedge gated_clk) begin
     if (take) begin
       for (int i = 0; i < 28; i++) begin
-        lower_store[i] <= lower_value[i];
+        lower_store[i] <= {{2{lower_value[i][35]}}, lower_value[i][35:18],
+                           {2{lower_value[i][17]}}, lower_value[i][17:0]};
       end
       for (int i = 0; i < 8; i++) begin
         mantissa_store[i] <= pivot_mantissa[i];
         shift_store[i]    <= pivot_shift[i];
       end
     end
-    if (result_rows) begin
-      lower_store[result_tag[4:0]] <= {result_im[17:0], result_re[17:0]};
+    if (result_rows || (result_product && !result_tag[6])) begin
+      lower_store[result_tag[4:0]] <= {result_im, result_re};
     end
     if (result_scale) begin
       scaled_store[result_tag[2:0]] <= {result_im, result_re};
     end
-    if (result_product) begin
-      inverse_store[result_tag[5:0]] <= {result_imag_kept, result_re};
+    if (result_diagonal) begin
+      diagonal_store[result_tag[2:0]] <= result_re;
     end
   end
 
   always_comb begin
-    for (int i = 0; i < 36; i++) begin
-      inverse_value[i] = inverse_store[i];
+    for (int i = 0; i < 28; i++) begin
+      inverse_lower[i] = lower_store[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      inverse_diagonal[i] = diagonal_store[i];
     end
   end
 
@@ -401,7 +393,7 @@ module meq_inverse import meq_pkg::*; (
   logic [18:0]  diagonal_clipped;
 
   assign variance_done = (layer_state == LAYER_DONE);
-  assign diagonal_re      = inverse_store[upper_index(layer, layer)][19:0];
+  assign diagonal_re      = diagonal_store[layer];
   assign diagonal_clipped = diagonal_re[19] ? 19'd0 : diagonal_re[18:0];
 
   // t = min(rnd(rho p, 10), 2^16 - 2^6) and sigma2 = rnd(t q, 16) in [1, 2^16 - 1]
@@ -484,8 +476,8 @@ module meq_inverse import meq_pkg::*; (
   always_ff @(posedge clk) begin
     if (!reset_n || take) begin
       diagonal_ready <= '0;
-    end else if (result_product && result_tag[6]) begin
-      diagonal_ready[upper_row(result_tag[5:0])] <= 1'b1;
+    end else if (result_diagonal) begin
+      diagonal_ready[result_tag[2:0]] <= 1'b1;
     end
   end
 

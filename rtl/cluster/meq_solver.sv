@@ -118,7 +118,8 @@ module meq_solver import meq_pkg::*; (
 
   logic                 inverse_done;
   logic [2:0]           inverse_slot;
-  logic [35:0][39:0]    inverse_matrix;
+  logic [27:0][39:0]    inverse_lower;
+  logic [7:0][19:0]     inverse_diagonal;
   logic [7:0][22:0]     inverse_scale;
 
   meq_inverse u_inverse (
@@ -141,7 +142,8 @@ module meq_solver import meq_pkg::*; (
     .recip_mantissa (recip_mantissa),
     .done           (inverse_done),
     .filter_take    (fill_start),
-    .inverse_value  (inverse_matrix),
+    .inverse_lower    (inverse_lower),
+    .inverse_diagonal (inverse_diagonal),
     .inverse_scale  (inverse_scale),
     .variance       (fill_variance)
   );
@@ -158,7 +160,8 @@ module meq_solver import meq_pkg::*; (
     .test_mode         (test_mode),
     .inverse_done      (inverse_done),
     .take              (fill_start),
-    .inverse_value     (inverse_matrix),
+    .inverse_lower     (inverse_lower),
+    .inverse_diagonal  (inverse_diagonal),
     .inverse_scale     (inverse_scale),
     .inverse_slot      (inverse_slot),
     .read_request      (read_request),

@@ -29,8 +29,8 @@ module meq_solver_mac #(
 );
 
   localparam int LOW_BITS     = 10;
-  localparam int HIGH_BITS    = Y_BITS - LOW_BITS;
-  localparam int PART_BITS    = X_BITS + LOW_BITS + 1;
+  localparam int SUM_BITS     = X_BITS + 1;
+  localparam int YSUM_BITS    = Y_BITS + 1;
   localparam int PRODUCT_BITS = X_BITS + Y_BITS + 1;
   localparam int ACC_BITS     = 43;
 
@@ -38,6 +38,12 @@ module meq_solver_mac #(
   // Operand registers
   // ===========================================================================
 
+  // With x = a + jb and y = c + jd after the conjugations, the product takes
+  // three real multipliers:
+  //   k1 = a (c + d), k2 = y_im (a + b), k3 = c (a - b)
+  //   re = k1 - sign(d) k2, im = k1 - k3
+  // The sums and differences are formed between the input and the operand
+  // registers.
   logic                      valid_operand;
   logic                      valid_part;
   logic                      valid_product;
@@ -45,95 +51,125 @@ module meq_solver_mac #(
   logic                      done_result;
   logic                      first_operand;
   logic                      last_operand;
-  logic signed [X_BITS-1:0]  x_re_operand;
-  logic signed [X_BITS-1:0]  x_im_operand;
-  logic signed [Y_BITS-1:0]  y_re_operand;
+  logic signed [X_BITS-1:0]  a_operand;
+  logic signed [SUM_BITS-1:0] sum_operand;
+  logic signed [SUM_BITS-1:0] difference_operand;
+  logic signed [Y_BITS-1:0]  c_operand;
   logic signed [Y_BITS-1:0]  y_im_operand;
-  logic [3:0]                sign_operand;
+  logic signed [YSUM_BITS-1:0] y_sum_operand;
+  logic                      negate_k2_operand;
+  logic                      subtract_operand;
   logic [4:0]                shift_operand;
   logic                      wide_operand;
   logic [TAG_BITS-1:0]       tag_operand;
 
-  // Signs of the terms rr, ii, ri and ir
-  logic [3:0] sign_issue;
-
-  assign sign_issue[0] = subtract;
-  assign sign_issue[1] = (conj_x == conj_y) ^ subtract;
-  assign sign_issue[2] = conj_y ^ subtract;
-  assign sign_issue[3] = conj_x ^ subtract;
+  logic                      valid_input;
+  logic                      first_input;
+  logic                      last_input;
+  logic signed [X_BITS-1:0]  x_re_input;
+  logic signed [X_BITS-1:0]  x_im_input;
+  logic signed [Y_BITS-1:0]  y_re_input;
+  logic signed [Y_BITS-1:0]  y_im_input;
+  logic                      conj_x_input;
+  logic                      conj_y_input;
+  logic                      subtract_input;
+  logic [4:0]                shift_input;
+  logic                      wide_input;
+  logic [TAG_BITS-1:0]       tag_input;
 
   always_ff @(posedge clk) begin
-    first_operand  <= issue_first;
-    last_operand   <= issue_last;
-    x_re_operand   <= x_re;
-    x_im_operand   <= x_im;
-    y_re_operand   <= y_re;
-    y_im_operand   <= y_im;
-    sign_operand   <= sign_issue;
-    shift_operand  <= shift;
-    wide_operand   <= wide;
-    tag_operand    <= tag;
+    first_input    <= issue_first;
+    last_input     <= issue_last;
+    x_re_input     <= x_re;
+    x_im_input     <= x_im;
+    y_re_input     <= y_re;
+    y_im_input     <= y_im;
+    conj_x_input   <= conj_x;
+    conj_y_input   <= conj_y;
+    subtract_input <= subtract;
+    shift_input    <= shift;
+    wide_input     <= wide;
+    tag_input      <= tag;
+  end
+
+  logic signed [SUM_BITS-1:0] x_sum;
+  logic signed [SUM_BITS-1:0] x_difference;
+
+  assign x_sum        = SUM_BITS'(x_re_input) + SUM_BITS'(x_im_input);
+  assign x_difference = SUM_BITS'(x_re_input) - SUM_BITS'(x_im_input);
+
+  always_ff @(posedge clk) begin
+    first_operand      <= first_input;
+    last_operand       <= last_input;
+    a_operand          <= x_re_input;
+    sum_operand        <= conj_x_input ? x_difference : x_sum;
+    difference_operand <= conj_x_input ? x_sum : x_difference;
+    c_operand          <= y_re_input;
+    y_im_operand       <= y_im_input;
+    y_sum_operand      <= conj_y_input ? YSUM_BITS'(y_re_input) - YSUM_BITS'(y_im_input)
+                                       : YSUM_BITS'(y_re_input) + YSUM_BITS'(y_im_input);
+    negate_k2_operand  <= !conj_y_input;
+    subtract_operand   <= subtract_input;
+    shift_operand      <= shift_input;
+    wide_operand       <= wide_input;
+    tag_operand        <= tag_input;
   end
 
   // ===========================================================================
-  // Partial products, y split into a signed high and an unsigned low part
+  // Partial products, the y side split into a signed high and an unsigned
+  // low part
   // ===========================================================================
 
-  logic signed [HIGH_BITS-1:0] y_re_high;
-  logic signed [HIGH_BITS-1:0] y_im_high;
-  logic signed [LOW_BITS:0]    y_re_low;
-  logic signed [LOW_BITS:0]    y_im_low;
+  localparam int K1_HIGH_BITS = X_BITS + YSUM_BITS - LOW_BITS;
+  localparam int K_HIGH_BITS  = SUM_BITS + Y_BITS - LOW_BITS;
+  localparam int K1_LOW_BITS  = X_BITS + LOW_BITS + 1;
+  localparam int K_LOW_BITS   = SUM_BITS + LOW_BITS + 1;
 
-  assign y_re_high = y_re_operand[Y_BITS-1:LOW_BITS];
-  assign y_im_high = y_im_operand[Y_BITS-1:LOW_BITS];
-  assign y_re_low  = {1'b0, y_re_operand[LOW_BITS-1:0]};
-  assign y_im_low  = {1'b0, y_im_operand[LOW_BITS-1:0]};
-
-  logic signed [PART_BITS-1:0] rr_high;
-  logic signed [PART_BITS-1:0] rr_low;
-  logic signed [PART_BITS-1:0] ii_high;
-  logic signed [PART_BITS-1:0] ii_low;
-  logic signed [PART_BITS-1:0] ri_high;
-  logic signed [PART_BITS-1:0] ri_low;
-  logic signed [PART_BITS-1:0] ir_high;
-  logic signed [PART_BITS-1:0] ir_low;
-  logic                        first_part;
-  logic                        last_part;
-  logic [3:0]                  sign_part;
-  logic [4:0]                  shift_part;
-  logic                        wide_part;
-  logic [TAG_BITS-1:0]         tag_part;
+  logic signed [K1_HIGH_BITS-1:0] k1_high;
+  logic signed [K1_LOW_BITS-1:0]  k1_low;
+  logic signed [K_HIGH_BITS-1:0]  k2_high;
+  logic signed [K_LOW_BITS-1:0]   k2_low;
+  logic signed [K_HIGH_BITS-1:0]  k3_high;
+  logic signed [K_LOW_BITS-1:0]   k3_low;
+  logic                           first_part;
+  logic                           last_part;
+  logic                           negate_k2_part;
+  logic                           subtract_part;
+  logic [4:0]                     shift_part;
+  logic                           wide_part;
+  logic [TAG_BITS-1:0]            tag_part;
 
   always_ff @(posedge clk) begin
-    rr_high     <= x_re_operand * y_re_high;
-    rr_low      <= x_re_operand * y_re_low;
-    ii_high     <= x_im_operand * y_im_high;
-    ii_low      <= x_im_operand * y_im_low;
-    ri_high     <= x_re_operand * y_im_high;
-    ri_low      <= x_re_operand * y_im_low;
-    ir_high     <= x_im_operand * y_re_high;
-    ir_low      <= x_im_operand * y_re_low;
-    first_part  <= first_operand;
-    last_part   <= last_operand;
-    sign_part   <= sign_operand;
-    shift_part  <= shift_operand;
-    wide_part   <= wide_operand;
-    tag_part    <= tag_operand;
+    k1_high        <= a_operand * $signed(y_sum_operand[YSUM_BITS-1:LOW_BITS]);
+    k1_low         <= a_operand * $signed({1'b0, y_sum_operand[LOW_BITS-1:0]});
+    k2_high        <= sum_operand * $signed(y_im_operand[Y_BITS-1:LOW_BITS]);
+    k2_low         <= sum_operand * $signed({1'b0, y_im_operand[LOW_BITS-1:0]});
+    k3_high        <= difference_operand * $signed(c_operand[Y_BITS-1:LOW_BITS]);
+    k3_low         <= difference_operand * $signed({1'b0, c_operand[LOW_BITS-1:0]});
+    first_part     <= first_operand;
+    last_part      <= last_operand;
+    negate_k2_part <= negate_k2_operand;
+    subtract_part  <= subtract_operand;
+    shift_part     <= shift_operand;
+    wide_part      <= wide_operand;
+    tag_part       <= tag_operand;
   end
 
   // ===========================================================================
   // Complex product
   // ===========================================================================
 
-  logic signed [PRODUCT_BITS-1:0] rr_full;
-  logic signed [PRODUCT_BITS-1:0] ii_full;
-  logic signed [PRODUCT_BITS-1:0] ri_full;
-  logic signed [PRODUCT_BITS-1:0] ir_full;
+  logic signed [PRODUCT_BITS+1:0] k1_full;
+  logic signed [PRODUCT_BITS+1:0] k2_full;
+  logic signed [PRODUCT_BITS+1:0] k3_full;
+  logic signed [PRODUCT_BITS+1:0] sum_re;
+  logic signed [PRODUCT_BITS+1:0] sum_im;
 
-  assign rr_full = (PRODUCT_BITS'(rr_high) <<< LOW_BITS) + PRODUCT_BITS'(rr_low);
-  assign ii_full = (PRODUCT_BITS'(ii_high) <<< LOW_BITS) + PRODUCT_BITS'(ii_low);
-  assign ri_full = (PRODUCT_BITS'(ri_high) <<< LOW_BITS) + PRODUCT_BITS'(ri_low);
-  assign ir_full = (PRODUCT_BITS'(ir_high) <<< LOW_BITS) + PRODUCT_BITS'(ir_low);
+  assign k1_full = ((PRODUCT_BITS+2)'(k1_high) <<< LOW_BITS) + (PRODUCT_BITS+2)'(k1_low);
+  assign k2_full = ((PRODUCT_BITS+2)'(k2_high) <<< LOW_BITS) + (PRODUCT_BITS+2)'(k2_low);
+  assign k3_full = ((PRODUCT_BITS+2)'(k3_high) <<< LOW_BITS) + (PRODUCT_BITS+2)'(k3_low);
+  assign sum_re  = negate_k2_part ? k1_full - k2_full : k1_full + k2_full;
+  assign sum_im  = k1_full - k3_full;
 
   logic signed [PRODUCT_BITS:0] product_re;
   logic signed [PRODUCT_BITS:0] product_im;
@@ -144,10 +180,8 @@ module meq_solver_mac #(
   logic [TAG_BITS-1:0]          tag_product;
 
   always_ff @(posedge clk) begin
-    product_re     <= (sign_part[0] ? -(PRODUCT_BITS+1)'(rr_full) : (PRODUCT_BITS+1)'(rr_full))
-                    + (sign_part[1] ? -(PRODUCT_BITS+1)'(ii_full) : (PRODUCT_BITS+1)'(ii_full));
-    product_im     <= (sign_part[2] ? -(PRODUCT_BITS+1)'(ri_full) : (PRODUCT_BITS+1)'(ri_full))
-                    + (sign_part[3] ? -(PRODUCT_BITS+1)'(ir_full) : (PRODUCT_BITS+1)'(ir_full));
+    product_re     <= (PRODUCT_BITS+1)'(subtract_part ? -sum_re : sum_re);
+    product_im     <= (PRODUCT_BITS+1)'(subtract_part ? -sum_im : sum_im);
     first_product  <= first_part;
     last_product   <= last_part;
     shift_product  <= shift_part;
@@ -186,13 +220,15 @@ module meq_solver_mac #(
   // Only the valid bits are reset, so that no stale result is written back.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      valid_input   <= 1'b0;
       valid_operand <= 1'b0;
       valid_part    <= 1'b0;
       valid_product <= 1'b0;
       done_acc      <= 1'b0;
       done_result   <= 1'b0;
     end else begin
-      valid_operand <= issue_valid;
+      valid_input   <= issue_valid;
+      valid_operand <= valid_input;
       valid_part    <= valid_operand;
       valid_product <= valid_part;
       done_acc      <= valid_product & last_product;
