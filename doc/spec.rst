@@ -342,6 +342,13 @@ weight store, by the rules below.
    earlier vector through the fusion tree and still precedes the next vector
    of s.
 
+FUSION_DELAY is 8 cycles (LOCAL_LATENCY - 2), from smp_start at the
+partitions' pins to the weight read of layer 0. The top's four weight words
+are written within 4 cycles from that offset, and its valid bit is set with
+the last. The top places at most one commit in a vector time, idle commits
+included. No vector is on its way when no word of a vector has been taken or
+sits in the pin register, and no vector was started in the last 26 cycles.
+
 The next vector of the configured order is known from the vector count, and
 at the end of a symbol it is vector 0 of the next. A commit blocked by the
 stream waits at most one run of s plus one vector time. With no samples
@@ -396,25 +403,36 @@ word, so no entry straddles two words and each update is a plain write.
 -----------
 
 The latency from the last word of a vector at the pins to its layer 7 at the
-pins is counted below for 16 lanes.
+pins is counted below for both lane counts.
 
-.. table:: Latency count at 16 lanes
+.. table:: Latency count
 
-   ===================================  ======
-   Step                                 Cycles
-   ===================================  ======
-   Input register at the pins           1
-   Distribution along the strip         2
-   Partition input and start            0
-   Partition, start to layer 0          10
-   Layers 1 to 7                        7
-   Transport to the strip               1
-   Fusion read, multiply and sum        3
-   Output register at the pins          1
-   Total                                25
-   ===================================  ======
+   ===================================  ========  =========
+   Step                                 8 lanes   16 lanes
+   ===================================  ========  =========
+   Input register at the pins           1         1
+   Distribution along the strip         2         2
+   Partition input and start            0         0
+   Partition, start to layer 0          10        10
+   Layers 1 to 7                        14        7
+   Transport to the strip               1         1
+   Fusion read, multiply and sum        3         3
+   Output register at the pins          1         1
+   Total                                32        25
+   Limit, 20 + 128/L                    36        28
+   ===================================  ========  =========
 
-The limit is 20 + 128/L, 28 at 16 lanes and 36 at 8.
+5.4 Stream errors
+-----------------
+
+An overrun is measured from the previous completed vector, dropped or not.
+A vector beyond the configured subcarriers of a symbol is not sent to the
+partitions and counts once in FRAMING, as does a vector cut by smp_sos. On
+the estimate link, beats before the first est_first are not counted, and a
+cut subband of an invalid index is not counted twice. est_complete and
+est_discard take a cycle of their own, so a partition never sees them with
+the next first beat. The weights of a subband take about 91 cycles, with the
+shared reciprocal run three times.
 
 6 Resets
 ========

@@ -52,7 +52,6 @@ module meq_cluster
   localparam int GROUP_STAGE   = 5;
   localparam int FINAL_STAGE   = (LAYER_CYCLES == 1) ? 7 : 6;
   localparam int VECTOR_BITS   = CLUSTER_WORDS * SAMPLE_WORD_BITS;
-  localparam int LAYER_BITS    = CLUSTER_ANTENNAS * 2 * COEFFICIENT_BITS;
 
   typedef struct packed {
     logic       active;
@@ -102,6 +101,11 @@ module meq_cluster
   logic [7:0]                                   issue_address_q;
   logic [7:0]                                   address_next;
   logic [4:0]                                   macro_step;
+  logic [FILTER_MACROS-1:0]                     start_window;
+  logic [FILTER_MACROS-1:0]                     issue_window_q;
+  logic [FILTER_MACROS-1:0]                     window_next;
+  logic [FILTER_MACROS-1:0]                     step_window_q;
+  logic                                         step_next_q;
   logic [FILTER_MACROS-1:0]                     read_mask_q;
   logic [FILTER_MACROS-1:0]                     lookahead_mask;
   layer_state_t [FINAL_STAGE:1]                 stage_q;
@@ -111,14 +115,15 @@ module meq_cluster
   logic [2:0][7:0]                              write_address;
   logic [2:0][127:0]                            write_data;
 
-  logic [LAYER_BITS-1:0]                        layer_image;
+  logic [LANES*2*COEFFICIENT_BITS-1:0]          coefficients;
   logic [VECTOR_BITS-1:0]                       sample_vector;
+  logic                                         vector_load;
   logic                                         select_active;
   logic                                         product_active;
   logic                                         tree_active;
   logic                                         final_active;
-  logic [2*LAYER_CYCLES-1:0][25:0]              partial_real;
-  logic [2*LAYER_CYCLES-1:0][25:0]              partial_imag;
+  logic [1:0][25:0]                             partial_real;
+  logic [1:0][25:0]                             partial_imag;
 
   // ===========================================================================
   // Reset and scan
@@ -241,7 +246,7 @@ module meq_cluster
     .smp_data    (smp_data_q),
     .smp_start   (smp_start_q),
     .start_entry (start_entry),
-    .read_entry  (stage_q[SELECT_STAGE].entry),
+    .read_entry  (stage_q[SELECT_STAGE-1].entry),
     .read_vector (sample_vector)
   );
 
@@ -261,6 +266,16 @@ module meq_cluster
     endcase
   end
 
+  // The three macros that a layer reads, from its first
+  always_comb begin
+    case (smp_subband_q[1:0])
+      2'd0:    start_window = 12'h007;
+      2'd1:    start_window = 12'hE00;
+      2'd2:    start_window = 12'h1C0;
+      default: start_window = 12'h038;
+    endcase
+  end
+
   // Layer u starts at word floor(5u/2), so the first word steps by 2 after an
   // even layer and by 3 after an odd one.
   assign macro_step = 5'(issue_macro_q) + (issue_q.layer[0] ? 5'd3 : 5'd2);
@@ -269,6 +284,7 @@ module meq_cluster
     issue_next   = issue_q;
     macro_next   = issue_macro_q;
     address_next = issue_address_q;
+    window_next  = issue_window_q;
     if (smp_start_q) begin
       issue_next.active = 1'b1;
       issue_next.valid  = start_valid;
@@ -277,6 +293,7 @@ module meq_cluster
       issue_next.entry  = start_entry;
       macro_next        = start_macro;
       address_next      = 8'(start_address);
+      window_next       = start_window;
     end else if (issue_q.active) begin
       if (LAYER_CYCLES > 1 && !issue_q.half) begin
         issue_next.half = 1'b1;
@@ -285,6 +302,11 @@ module meq_cluster
         issue_next.layer = issue_q.layer + 3'd1;
         if (issue_q.layer == 3'(LAYERS - 1)) begin
           issue_next.active = 1'b0;
+        end
+        if (issue_q.layer[0]) begin
+          window_next = {issue_window_q[8:0], issue_window_q[11:9]};
+        end else begin
+          window_next = {issue_window_q[9:0], issue_window_q[11:10]};
         end
         if (macro_step >= 5'(FILTER_MACROS)) begin
           macro_next   = 4'(macro_step - 5'(FILTER_MACROS));
@@ -297,12 +319,22 @@ module meq_cluster
   end
 
   // The commit schedule looks one cycle ahead. It takes every layer as read,
-  // valid or not, which keeps the valid-bit lookup off its path.
-  always_comb begin
-    lookahead_mask = '0;
-    if (issue_next.active && !issue_next.half) begin
-      lookahead_mask = FILTER_MACROS'({12'b0, 12'b111} << macro_next)
-                     | FILTER_MACROS'({12'b0, 12'b111} << macro_next >> FILTER_MACROS);
+  // valid or not, which keeps the valid-bit lookup off its path. The window
+  // of the following layer, and whether the next cycle steps to it, are
+  // registered a cycle early, so that this path starts almost at registers.
+  assign lookahead_mask = smp_start_q ? start_window : (step_next_q ? step_window_q : '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      step_next_q <= 1'b0;
+    end else begin
+      step_next_q <= issue_next.active && (LAYER_CYCLES == 1 || issue_next.half)
+                  && issue_next.layer != 3'(LAYERS - 1);
+    end
+    if (issue_next.layer[0]) begin
+      step_window_q <= {window_next[8:0], window_next[11:9]};
+    end else begin
+      step_window_q <= {window_next[9:0], window_next[11:10]};
     end
   end
 
@@ -318,6 +350,7 @@ module meq_cluster
     end
     issue_macro_q   <= macro_next;
     issue_address_q <= address_next;
+    issue_window_q  <= window_next;
   end
 
   // ===========================================================================
@@ -336,13 +369,15 @@ module meq_cluster
     .write_slot    (write_slot),
     .write_address (write_address),
     .write_data    (write_data),
-    .layer_image   (layer_image)
+    .coefficients  (coefficients)
   );
 
   // ===========================================================================
   // MAC array
   // ===========================================================================
 
+  assign vector_load    = stage_q[SELECT_STAGE-1].active && stage_q[SELECT_STAGE-1].valid
+                       && stage_q[SELECT_STAGE-1].layer == '0 && !stage_q[SELECT_STAGE-1].half;
   assign select_active  = stage_q[SELECT_STAGE].active && stage_q[SELECT_STAGE].valid;
   assign product_active = stage_q[PRODUCT_STAGE].active && stage_q[PRODUCT_STAGE].valid;
   assign tree_active    = (stage_q[GROUP_STAGE].active && stage_q[GROUP_STAGE].valid)
@@ -352,11 +387,10 @@ module meq_cluster
     .clk            (clk),
     .reset_n        (reset_n),
     .test_mode      (test_mode),
-    .select_active  (select_active),
-    .select_first   (select_active && stage_q[SELECT_STAGE].layer == '0 && !stage_q[SELECT_STAGE].half),
-    .select_half    (stage_q[SELECT_STAGE].half),
-    .layer_image    (layer_image),
+    .vector_load    (vector_load),
     .sample_vector  (sample_vector),
+    .select_active  (select_active),
+    .coefficients   (coefficients),
     .product_active (product_active),
     .tree_active    (tree_active),
     .group_half     (stage_q[GROUP_STAGE].half),

@@ -36,7 +36,6 @@ module meq_commit_control
 
   localparam int WORD_BITS   = 128;
   localparam int LANE_WORDS  = FILTER_WORDS / 3;
-  localparam int ROWS        = 3;
 
   logic [SUBBANDS-1:0]                          subband_valid_q;
   logic [255:0]                                 valid_table;
@@ -50,19 +49,20 @@ module meq_commit_control
   logic                                         copy_active_q;
   logic                                         copy_buffer_q;
   logic [SUBBAND_BITS-1:0]                      copy_subband_q;
-  logic [1:0]                                   copy_class_q;
-  logic [ROWS-1:0][7:0]                         copy_row_address_q;
+  logic [LANE_WORDS-1:0][3:0]                   word_slot_q;
+  logic [LANE_WORDS-1:0][7:0]                   word_address_q;
   logic [2:0][LANE_WORDS-1:0]                   pending_q;
   logic [COMMIT_BUFFERS-1:0]                    release_q;
 
-  logic [LANE_WORDS-1:0][1:0]                   word_slot;
-  logic [LANE_WORDS-1:0][1:0]                   word_row;
+  logic [1:0]                                   start_class;
+  logic [2:0][3:0]                              lane_read;
+  logic [2:0][3:0]                              next_read;
+  logic [2:0][LANE_WORDS-1:0]                   free;
   logic [2:0][LANE_WORDS-1:0]                   chosen;
   logic [2:0][LANE_WORDS-1:0]                   pending_left;
   logic                                         copy_done;
 
-  logic                                         data_buffer_q;
-  logic [2:0][LANE_WORDS-1:0]                   data_word_q;
+  logic [2:0][COMMIT_BUFFERS-1:0][LANE_WORDS-1:0] data_select_q;
 
   // ===========================================================================
   // Valid bits
@@ -96,11 +96,17 @@ module meq_commit_control
   // ===========================================================================
 
   // Word w = lane + 3i lies in macro lane + 3((c + i) mod 4), row (c + i) / 4,
-  // with c = (9s mod 12) / 3.
+  // with c = (9s mod 12) / 3. Slot and address of each i are registered at the
+  // start of a copy, so that the schedule starts from registers.
+  assign start_class = 2'(-cmt_subband);
+
+  // Macros of each lane that this cycle and the next read
   always_comb begin
-    for (int i = 0; i < LANE_WORDS; i++) begin
-      word_slot[i] = 2'(copy_class_q + 2'(i));
-      word_row[i]  = 2'((4'(copy_class_q) + 4'(i)) >> 2);
+    for (int j = 0; j < 3; j++) begin
+      for (int c = 0; c < 4; c++) begin
+        lane_read[j][c] = read_mask[j + 3 * c];
+        next_read[j][c] = read_mask_next[j + 3 * c];
+      end
     end
   end
 
@@ -111,52 +117,72 @@ module meq_commit_control
   // Each read blocks one macro of every lane. A lane first writes the macros
   // that still hold two words, and among those the one that the next cycle
   // reads, so that no macro is left with words that a read keeps blocking.
+  // The next read is known late and blocks at most one macro of a lane, so
+  // the choice is made for each slot that it may block and for none, and the
+  // read then selects one of the five.
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      logic [LANE_WORDS-1:0] free;
-      logic [LANE_WORDS-1:0] double;
-      logic [LANE_WORDS-1:0] blocked_next;
-      logic [3:0][LANE_WORDS-1:0] rank;
-      logic [LANE_WORDS-1:0] pick;
+      logic [LANE_WORDS-1:0]      double;
+      logic [4:0][LANE_WORDS-1:0] choice;
 
       for (int i = 0; i < LANE_WORDS; i++) begin
-        free[i]         = pending_q[j][i] && !read_mask[j + 3 * int'(word_slot[i])];
-        blocked_next[i] = read_mask_next[j + 3 * int'(word_slot[i])];
-        double[i]       = ((i % 4) < 3) && pending_q[j][i % 4] && pending_q[j][(i % 4) + 4];
+        free[j][i] = pending_q[j][i] && ((word_slot_q[i] & lane_read[j]) == '0);
+        double[i]  = ((i % 4) < 3) && pending_q[j][i % 4] && pending_q[j][(i % 4) + 4];
       end
 
-      rank[0] = free &  double &  blocked_next;
-      rank[1] = free &  double & ~blocked_next;
-      rank[2] = free & ~double &  blocked_next;
-      rank[3] = free & ~double & ~blocked_next;
+      for (int c = 0; c < 5; c++) begin
+        logic [LANE_WORDS-1:0]      blocked_next;
+        logic [3:0][LANE_WORDS-1:0] rank;
+        logic [LANE_WORDS-1:0]      pick;
 
-      pick = '0;
-      for (int r = 3; r >= 0; r--) begin
-        if (|rank[r]) begin
-          pick = rank[r];
+        for (int i = 0; i < LANE_WORDS; i++) begin
+          blocked_next[i] = (c < 4) && word_slot_q[i][c % 4];
         end
+
+        rank[0] = free[j] &  double &  blocked_next;
+        rank[1] = free[j] &  double & ~blocked_next;
+        rank[2] = free[j] & ~double &  blocked_next;
+        rank[3] = free[j] & ~double & ~blocked_next;
+
+        pick = '0;
+        for (int r = 3; r >= 0; r--) begin
+          if (|rank[r]) begin
+            pick = rank[r];
+          end
+        end
+
+        choice[c] = pick & (~pick + LANE_WORDS'(1));
       end
 
-      chosen[j] = pick & (~pick + LANE_WORDS'(1));
+      chosen[j] = (next_read[j] == '0) ? choice[4] : '0;
+      for (int c = 0; c < 4; c++) begin
+        chosen[j] |= next_read[j][c] ? choice[c] : '0;
+      end
 
-      write_valid[j]   = |chosen[j];
+      write_valid[j]   = |free[j];
       write_slot[j]    = '0;
       write_address[j] = '0;
       for (int i = 0; i < LANE_WORDS; i++) begin
         if (chosen[j][i]) begin
-          write_slot[j]    = word_slot[i];
-          case (word_row[i])
-            2'd0:    write_address[j] = copy_row_address_q[0];
-            2'd1:    write_address[j] = copy_row_address_q[1];
-            default: write_address[j] = copy_row_address_q[2];
-          endcase
+          write_slot[j]    |= {word_slot_q[i][3] || word_slot_q[i][2], word_slot_q[i][3] || word_slot_q[i][1]};
+          write_address[j] |= word_address_q[i];
         end
       end
     end
   end
 
+  // A lane is done once it has no word left or writes its last one now, which
+  // is known without the choice.
+  always_comb begin
+    copy_done = copy_active_q;
+    for (int j = 0; j < 3; j++) begin
+      if ((pending_q[j] & (pending_q[j] - LANE_WORDS'(1))) != '0 || (pending_q[j] != '0 && free[j] == '0)) begin
+        copy_done = 1'b0;
+      end
+    end
+  end
+
   assign pending_left = pending_q & ~chosen;
-  assign copy_done    = copy_active_q && (pending_left == '0);
 
   // ===========================================================================
   // Copy state and valid bits
@@ -185,9 +211,11 @@ module meq_commit_control
     if (copy_start) begin
       copy_buffer_q  <= start_buffer;
       copy_subband_q <= cmt_subband;
-      copy_class_q   <= 2'(-cmt_subband);
-      for (int r = 0; r < ROWS; r++) begin
-        copy_row_address_q[r] <= 8'(start_base) + 8'(r);
+      for (int i = 0; i < LANE_WORDS; i++) begin
+        logic [3:0] position;
+        position          = {2'b00, start_class} + 4'(i);
+        word_slot_q[i]    <= 4'b0001 << position[1:0];
+        word_address_q[i] <= 8'(start_base) + 8'(position[3:2]);
       end
     end
   end
@@ -198,13 +226,18 @@ module meq_commit_control
   // Write data, from the buffer through registered selects
   // ===========================================================================
 
+  // One select a buffer word, so that no single register drives the whole
+  // multiplexer of the write data.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      data_word_q <= '0;
-    end else begin
-      data_word_q <= chosen;
+    for (int j = 0; j < 3; j++) begin
+      for (int b = 0; b < COMMIT_BUFFERS; b++) begin
+        if (!reset_n) begin
+          data_select_q[j][b] <= '0;
+        end else begin
+          data_select_q[j][b] <= (copy_buffer_q == b[0]) ? chosen[j] : '0;
+        end
+      end
     end
-    data_buffer_q <= copy_buffer_q;
   end
 
   always_comb begin
@@ -212,7 +245,7 @@ module meq_commit_control
       write_data[j] = '0;
       for (int i = 0; i < LANE_WORDS; i++) begin
         for (int b = 0; b < COMMIT_BUFFERS; b++) begin
-          write_data[j] |= {WORD_BITS{data_word_q[j][i] && (data_buffer_q == b[0])}}
+          write_data[j] |= {WORD_BITS{data_select_q[j][b][i]}}
                          & buffer_image[b][WORD_BITS * (j + 3 * i) +: WORD_BITS];
         end
       end
@@ -227,5 +260,10 @@ module meq_commit_control
   // still has words to write.
   assert property (@(posedge clk) disable iff (!reset_n) cmt_valid |-> (|buffer_match));
   assert property (@(posedge clk) disable iff (!reset_n) cmt_valid |-> (!copy_active_q || copy_done));
+
+  // A read takes three macros in a row, one of each lane.
+  for (genvar j = 0; j < 3; j++) begin : g_read_check
+    assert property (@(posedge clk) disable iff (!reset_n) (next_read[j] & (next_read[j] - 4'd1)) == '0);
+  end
 
 endmodule

@@ -21,33 +21,36 @@ module meq_filter_store
   input  logic [2:0][7:0]                               write_address,
   input  logic [2:0][127:0]                             write_data,
 
-  // Layer image, three cycles after its issue
-  output logic [CLUSTER_ANTENNAS*2*COEFFICIENT_BITS-1:0] layer_image
+  // Coefficients of the lanes, three cycles after the issue and at 8 lanes
+  // those of the second half a cycle later
+  output logic [LANES*2*COEFFICIENT_BITS-1:0]           coefficients
 );
 
   localparam int WORD_BITS    = 128;
   localparam int LAYER_WORDS  = 3;
   localparam int LAYER_BITS   = CLUSTER_ANTENNAS * 2 * COEFFICIENT_BITS;
   localparam int ODD_OFFSET   = LAYER_WORDS * WORD_BITS - LAYER_BITS;
+  localparam int HALF_BITS    = LANES * 2 * COEFFICIENT_BITS;
 
   logic [FILTER_MACROS-1:0]                     macro_write;
   logic [FILTER_MACROS-1:0][7:0]                macro_address;
   logic [FILTER_MACROS-1:0]                     enable_q;
   logic [FILTER_MACROS-1:0]                     write_q;
   logic [FILTER_MACROS-1:0][7:0]                address_q;
-  logic [FILTER_MACROS-1:0]                     capture_q;
   logic [FILTER_MACROS-1:0][WORD_BITS-1:0]      read_data;
-  logic [FILTER_MACROS-1:0][WORD_BITS-1:0]      read_q;
 
   logic                                         issue_read;
   logic [FILTER_MACROS-1:0]                     first_onehot;
-  logic [2:0]                                   flight_q;
-  logic [2:0][FILTER_MACROS-1:0]                flight_macro_q;
-  logic [2:0]                                   flight_odd_q;
+  logic [LAYER_CYCLES:0]                        flight_q;
+  logic [1:0][FILTER_MACROS-1:0]                flight_macro_q;
+  logic [1:0]                                   flight_odd_q;
 
   logic [LAYER_WORDS-1:0][FILTER_MACROS-1:0]    word_select;
   logic [LAYER_WORDS-1:0][WORD_BITS-1:0]        layer_words;
   logic [LAYER_WORDS*WORD_BITS-1:0]             layer_flat;
+  logic [LAYER_BITS-1:0]                        layer_image;
+  logic                                         coefficient_clk;
+  logic [HALF_BITS-1:0]                         coefficient_q;
 
   // ===========================================================================
   // Issue: reads and commit writes to each macro
@@ -67,19 +70,17 @@ module meq_filter_store
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      enable_q  <= '0;
-      write_q   <= '0;
-      capture_q <= '0;
+      enable_q <= '0;
+      write_q  <= '0;
     end else begin
-      enable_q  <= read_mask | macro_write;
-      write_q   <= macro_write;
-      capture_q <= enable_q & ~write_q;
+      enable_q <= read_mask | macro_write;
+      write_q  <= macro_write;
     end
     address_q <= macro_address;
   end
 
   // ===========================================================================
-  // Macros and their read registers
+  // Macros
   // ===========================================================================
 
   for (genvar k = 0; k < FILTER_MACROS; k++) begin : g_macro
@@ -91,30 +92,12 @@ module meq_filter_store
       .write_data (write_data[k % 3]),
       .read_data  (read_data[k])
     );
-
-    logic                 read_clk;
-    logic [WORD_BITS-1:0] word_q;
-
-    meq_clock_gate u_read_gate (
-      .clk       (clk),
-      .enable    (capture_q[k] || !reset_n),
-      .test_mode (test_mode),
-      .gated_clk (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-      word_q <= read_data[k];
-    end
-
-    assign read_q[k] = word_q;
   end
 
   // ===========================================================================
   // Layer position alongside the macro access
   // ===========================================================================
 
-  // Each stage holds until the next read passes, so that at 8 lanes the
-  // second half of a layer selects from the same words.
   assign issue_read = |read_mask;
 
   always_comb begin
@@ -126,35 +109,70 @@ module meq_filter_store
     if (!reset_n) begin
       flight_q <= '0;
     end else begin
-      flight_q <= {flight_q[1:0], issue_read};
+      flight_q <= {flight_q[LAYER_CYCLES-1:0], issue_read};
     end
-    if (issue_read) begin
-      flight_macro_q[0] <= first_onehot;
-      flight_odd_q[0]   <= read_odd;
-    end
-    for (int s = 1; s < 3; s++) begin
-      if (flight_q[s-1]) begin
-        flight_macro_q[s] <= flight_macro_q[s-1];
-        flight_odd_q[s]   <= flight_odd_q[s-1];
-      end
-    end
+    flight_macro_q <= {flight_macro_q[0], first_onehot};
+    flight_odd_q   <= {flight_odd_q[0], read_odd};
   end
 
   // ===========================================================================
   // Select of the three words and the layer's 320 bits
   // ===========================================================================
 
+  // The layer is selected as the words leave the macros, and the lanes'
+  // coefficients are registered at once.
   always_comb begin
     for (int j = 0; j < LAYER_WORDS; j++) begin
-      word_select[j] = FILTER_MACROS'({flight_macro_q[2], flight_macro_q[2]} >> (FILTER_MACROS - j));
+      word_select[j] = FILTER_MACROS'({flight_macro_q[1], flight_macro_q[1]} >> (FILTER_MACROS - j));
       layer_words[j] = '0;
       for (int k = 0; k < FILTER_MACROS; k++) begin
-        layer_words[j] |= {WORD_BITS{word_select[j][k]}} & read_q[k];
+        layer_words[j] |= {WORD_BITS{word_select[j][k]}} & read_data[k];
       end
     end
   end
 
   assign layer_flat  = layer_words;
-  assign layer_image = flight_odd_q[2] ? layer_flat[ODD_OFFSET +: LAYER_BITS] : layer_flat[0 +: LAYER_BITS];
+  assign layer_image = flight_odd_q[1] ? layer_flat[ODD_OFFSET +: LAYER_BITS] : layer_flat[0 +: LAYER_BITS];
+
+  if (LAYER_CYCLES == 1) begin : g_whole_layer
+    meq_clock_gate u_coefficient_gate (
+      .clk       (clk),
+      .enable    (flight_q[1] || !reset_n),
+      .test_mode (test_mode),
+      .gated_clk (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
+      coefficient_q <= layer_image;
+    end
+  end else begin : g_half_layers
+    // The second half waits a cycle beside the first.
+    logic                 upper_clk;
+    logic [HALF_BITS-1:0] upper_q;
+
+    meq_clock_gate u_upper_gate (
+      .clk       (clk),
+      .enable    (flight_q[1] || !reset_n),
+      .test_mode (test_mode),
+      .gated_clk (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      upper_q <= layer_image[HALF_BITS +: HALF_BITS];
+    end
+
+    meq_clock_gate u_coefficient_gate (
+      .clk       (clk),
+      .enable    (flight_q[1] || flight_q[2] || !reset_n),
+      .test_mode (test_mode),
+      .gated_clk (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
+      coefficient_q <= flight_q[1] ? layer_image[0 +: HALF_BITS] : upper_q;
+    end
+  end
+
+  assign coefficients = coefficient_q;
 
 endmodule

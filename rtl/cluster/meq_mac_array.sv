@@ -9,12 +9,13 @@ module meq_mac_array
   input  logic                                              reset_n,
   input  logic                                              test_mode,
 
+  // Vector load, the cycle before the select stage of its first layer
+  input  logic                                              vector_load,
+  input  logic [CLUSTER_WORDS*SAMPLE_WORD_BITS-1:0]         sample_vector,
+
   // Select stage
   input  logic                                              select_active,
-  input  logic                                              select_first,
-  input  logic                                              select_half,
-  input  logic [CLUSTER_ANTENNAS*2*COEFFICIENT_BITS-1:0]    layer_image,
-  input  logic [CLUSTER_WORDS*SAMPLE_WORD_BITS-1:0]         sample_vector,
+  input  logic [LANES*2*COEFFICIENT_BITS-1:0]               coefficients,
 
   // Later stages
   input  logic                                              product_active,
@@ -22,25 +23,26 @@ module meq_mac_array
   input  logic                                              group_half,
 
   // Exact partial sums of a layer, I and Q
-  output logic [2*LAYER_CYCLES-1:0][25:0]                   partial_real,
-  output logic [2*LAYER_CYCLES-1:0][25:0]                   partial_imag
+  output logic [1:0][25:0]                                  partial_real,
+  output logic [1:0][25:0]                                  partial_imag
 );
 
   localparam int COEFFICIENT_ENTRY = 2 * COEFFICIENT_BITS;
-  localparam int PRODUCT_BITS      = SAMPLE_BITS + COEFFICIENT_BITS;
-  localparam int GROUP_LANES       = (LAYER_CYCLES == 1) ? 2 : 4;
+  localparam int PIECES            = 3;
+  localparam int PIECE_SPAN        = SAMPLE_BITS / PIECES;
+  localparam int PIECE_BITS        = PIECE_SPAN + COEFFICIENT_BITS;
+  localparam int LANE_BITS         = SAMPLE_BITS + COEFFICIENT_BITS + 1;
+  localparam int GROUP_LANES       = 4;
   localparam int GROUPS            = LANES / GROUP_LANES;
-  localparam int GROUP_BITS        = 25;
+  localparam int GROUP_BITS        = (LAYER_CYCLES == 1) ? 25 : 26;
   localparam int PART_BITS         = 26;
 
   logic                                             sample_clk;
   logic [CLUSTER_ANTENNAS-1:0][ENTRY_BITS-1:0]      sample_q;
   logic [CLUSTER_ANTENNAS-1:0][ENTRY_BITS-1:0]      sample_next;
 
-  logic [LANES-1:0][PRODUCT_BITS-1:0]               product_ii_q;
-  logic [LANES-1:0][PRODUCT_BITS-1:0]               product_qq_q;
-  logic [LANES-1:0][PRODUCT_BITS-1:0]               product_iq_q;
-  logic [LANES-1:0][PRODUCT_BITS-1:0]               product_qi_q;
+  logic [LANES-1:0][LANE_BITS-1:0]                  lane_real_q;
+  logic [LANES-1:0][LANE_BITS-1:0]                  lane_imag_q;
 
   logic                                             tree_clk;
   logic signed [GROUPS-1:0][GROUP_BITS-1:0]         group_real;
@@ -52,11 +54,13 @@ module meq_mac_array
   // Sample operands
   // ===========================================================================
 
-  // The vector is taken at its first layer and held, because the sample
-  // buffer may refill its entry before the last layer. At 8 lanes the halves
-  // swap every cycle, so that the lanes always read antennas 0 to 7.
+  // The vector is taken a cycle ahead of its first layer and held, because
+  // the sample buffer may refill its entry before the last layer. At 8 lanes
+  // the halves swap after every select, so that the lanes always read
+  // antennas 0 to 7. A load takes precedence over the swap of the vector
+  // before it, whose last half is then in the select stage.
   always_comb begin
-    if (select_first) begin
+    if (vector_load) begin
       sample_next = sample_vector;
     end else begin
       sample_next = (CLUSTER_ANTENNAS * ENTRY_BITS)'({sample_q, sample_q} >> (LANES * ENTRY_BITS));
@@ -65,7 +69,7 @@ module meq_mac_array
 
   meq_clock_gate u_sample_gate (
     .clk       (clk),
-    .enable    (select_first || (LANES < CLUSTER_ANTENNAS && select_active) || !reset_n),
+    .enable    (vector_load || (LANES < CLUSTER_ANTENNAS && select_active) || !reset_n),
     .test_mode (test_mode),
     .gated_clk (sample_clk)
   );
@@ -75,60 +79,108 @@ module meq_mac_array
   end
 
   // ===========================================================================
-  // Lanes: coefficient register and four products
+  // Lanes: split products, then the lane's complex product
   // ===========================================================================
 
+  // The multiply starts in the select stage, straight from the sample and
+  // coefficient registers. Each sample is cut into three parts, the upper one
+  // with the sign, so that a product leaves the stage as three short ones
+  // that the product stage adds back together.
+  function automatic logic [PIECES-1:0][PIECE_BITS-1:0] split_product(
+    input logic [SAMPLE_BITS-1:0]      sample,
+    input logic [COEFFICIENT_BITS-1:0] weight
+  );
+    logic [PIECES-1:0][PIECE_BITS-1:0] piece;
+    logic signed [PIECE_SPAN:0]        part;
+    for (int p = 0; p < PIECES; p++) begin
+      if (p == PIECES - 1) begin
+        part = $signed({sample[SAMPLE_BITS-1], sample[PIECE_SPAN*p +: PIECE_SPAN]});
+      end else begin
+        part = $signed({1'b0, sample[PIECE_SPAN*p +: PIECE_SPAN]});
+      end
+      piece[p] = PIECE_BITS'(part * $signed(weight));
+    end
+    return piece;
+  endfunction
+
+  function automatic logic signed [LANE_BITS-1:0] join_product(input logic [PIECES-1:0][PIECE_BITS-1:0] piece);
+    logic signed [LANE_BITS-1:0] sum;
+    sum = '0;
+    for (int p = 0; p < PIECES; p++) begin
+      sum = sum + (LANE_BITS'($signed(piece[p])) <<< (PIECE_SPAN * p));
+    end
+    return sum;
+  endfunction
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic signed [SAMPLE_BITS-1:0]      sample_i;
-    logic signed [SAMPLE_BITS-1:0]      sample_q_part;
-    logic signed [COEFFICIENT_BITS-1:0] weight_i;
-    logic signed [COEFFICIENT_BITS-1:0] weight_q;
-    logic                               lane_clk;
-    logic [COEFFICIENT_ENTRY-1:0]       coefficient_q;
-    logic [PRODUCT_BITS-1:0]            ii_q;
-    logic [PRODUCT_BITS-1:0]            qq_q;
-    logic [PRODUCT_BITS-1:0]            iq_q;
-    logic [PRODUCT_BITS-1:0]            qi_q;
+    logic [SAMPLE_BITS-1:0]                 sample_real;
+    logic [SAMPLE_BITS-1:0]                 sample_imag;
+    logic [COEFFICIENT_ENTRY-1:0]           coefficient;
+    logic [COEFFICIENT_BITS-1:0]            weight_real;
+    logic [COEFFICIENT_BITS-1:0]            weight_imag;
+    logic                                   piece_clk;
+    logic                                   lane_clk;
+    logic [PIECES-1:0][PIECE_BITS-1:0]      ii_q;
+    logic [PIECES-1:0][PIECE_BITS-1:0]      qq_q;
+    logic [PIECES-1:0][PIECE_BITS-1:0]      iq_q;
+    logic [PIECES-1:0][PIECE_BITS-1:0]      qi_q;
+    logic [LANE_BITS-1:0]                   real_q;
+    logic [LANE_BITS-1:0]                   imag_q;
+
+    assign sample_real = sample_q[l][SAMPLE_BITS-1:0];
+    assign sample_imag = sample_q[l][ENTRY_BITS-1:SAMPLE_BITS];
+    assign coefficient = coefficients[COEFFICIENT_ENTRY * l +: COEFFICIENT_ENTRY];
+    assign weight_real = coefficient[COEFFICIENT_BITS-1:0];
+    assign weight_imag = coefficient[COEFFICIENT_ENTRY-1:COEFFICIENT_BITS];
+
+    meq_clock_gate u_piece_gate (
+      .clk       (clk),
+      .enable    (select_active || !reset_n),
+      .test_mode (test_mode),
+      .gated_clk (piece_clk)
+    );
+
+    always_ff @(posedge piece_clk) begin
+      ii_q <= split_product(sample_real, weight_real);
+      qq_q <= split_product(sample_imag, weight_imag);
+      iq_q <= split_product(sample_real, weight_imag);
+      qi_q <= split_product(sample_imag, weight_real);
+    end
 
     meq_clock_gate u_lane_gate (
       .clk       (clk),
-      .enable    (select_active || product_active || !reset_n),
+      .enable    (product_active || !reset_n),
       .test_mode (test_mode),
       .gated_clk (lane_clk)
     );
 
-    assign sample_i      = sample_q[l][SAMPLE_BITS-1:0];
-    assign sample_q_part = sample_q[l][ENTRY_BITS-1:SAMPLE_BITS];
-    assign weight_i      = coefficient_q[COEFFICIENT_BITS-1:0];
-    assign weight_q      = coefficient_q[COEFFICIENT_ENTRY-1:COEFFICIENT_BITS];
-
     always_ff @(posedge lane_clk) begin
-      coefficient_q <= layer_image[COEFFICIENT_ENTRY * (LANES * (int'(select_half) % LAYER_CYCLES) + l) +: COEFFICIENT_ENTRY];
-      ii_q          <= PRODUCT_BITS'(sample_i * weight_i);
-      qq_q          <= PRODUCT_BITS'(sample_q_part * weight_q);
-      iq_q          <= PRODUCT_BITS'(sample_i * weight_q);
-      qi_q          <= PRODUCT_BITS'(sample_q_part * weight_i);
+      real_q <= join_product(ii_q) - join_product(qq_q);
+      imag_q <= join_product(iq_q) + join_product(qi_q);
     end
 
-    assign product_ii_q[l] = ii_q;
-    assign product_qq_q[l] = qq_q;
-    assign product_iq_q[l] = iq_q;
-    assign product_qi_q[l] = qi_q;
+    assign lane_real_q[l] = real_q;
+    assign lane_imag_q[l] = imag_q;
   end
 
   // ===========================================================================
-  // Group sums of two lanes, or four at 8 lanes
+  // Group sums of four lanes
   // ===========================================================================
 
+  // At 8 lanes the second half adds its lanes to the first half's group sums,
+  // which wait in the group registers for that one cycle.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_real[g] = '0;
-      group_imag[g] = '0;
+      if (LAYER_CYCLES > 1 && group_half) begin
+        group_real[g] = group_real_q[g];
+        group_imag[g] = group_imag_q[g];
+      end else begin
+        group_real[g] = '0;
+        group_imag[g] = '0;
+      end
       for (int l = GROUP_LANES * g; l < GROUP_LANES * (g + 1); l++) begin
-        group_real[g] = group_real[g] + GROUP_BITS'($signed(product_ii_q[l]))
-                                      - GROUP_BITS'($signed(product_qq_q[l]));
-        group_imag[g] = group_imag[g] + GROUP_BITS'($signed(product_iq_q[l]))
-                                      + GROUP_BITS'($signed(product_qi_q[l]));
+        group_real[g] = group_real[g] + GROUP_BITS'($signed(lane_real_q[l]));
+        group_imag[g] = group_imag[g] + GROUP_BITS'($signed(lane_imag_q[l]));
       end
     end
   end
@@ -149,45 +201,24 @@ module meq_mac_array
   // Partial sums to the output stage
   // ===========================================================================
 
-  if (LAYER_CYCLES == 1) begin : g_two_parts
+  if (LAYER_CYCLES == 1) begin : g_halves
     logic [1:0][PART_BITS-1:0] half_real_q;
     logic [1:0][PART_BITS-1:0] half_imag_q;
 
     always_ff @(posedge tree_clk) begin
       for (int p = 0; p < 2; p++) begin
-        logic signed [PART_BITS-1:0] sum_real;
-        logic signed [PART_BITS-1:0] sum_imag;
-        sum_real = '0;
-        sum_imag = '0;
-        for (int g = p * GROUPS / 2; g < (p + 1) * GROUPS / 2; g++) begin
-          sum_real = sum_real + PART_BITS'($signed(group_real_q[g]));
-          sum_imag = sum_imag + PART_BITS'($signed(group_imag_q[g]));
-        end
-        half_real_q[p] <= sum_real;
-        half_imag_q[p] <= sum_imag;
+        half_real_q[p] <= PART_BITS'($signed(group_real_q[2*p])) + PART_BITS'($signed(group_real_q[2*p+1]));
+        half_imag_q[p] <= PART_BITS'($signed(group_imag_q[2*p])) + PART_BITS'($signed(group_imag_q[2*p+1]));
       end
     end
 
     assign partial_real = half_real_q;
     assign partial_imag = half_imag_q;
-  end else begin : g_four_parts
-    // The first half's group sums wait while the second half's are formed.
-    logic [GROUPS-1:0][GROUP_BITS-1:0] held_real_q;
-    logic [GROUPS-1:0][GROUP_BITS-1:0] held_imag_q;
-
-    always_ff @(posedge tree_clk) begin
-      if (group_half) begin
-        held_real_q <= group_real_q;
-        held_imag_q <= group_imag_q;
-      end
-    end
-
+  end else begin : g_groups
     always_comb begin
       for (int g = 0; g < GROUPS; g++) begin
-        partial_real[g]          = PART_BITS'($signed(held_real_q[g]));
-        partial_imag[g]          = PART_BITS'($signed(held_imag_q[g]));
-        partial_real[GROUPS + g] = PART_BITS'($signed(group_real_q[g]));
-        partial_imag[GROUPS + g] = PART_BITS'($signed(group_imag_q[g]));
+        partial_real[g] = PART_BITS'($signed(group_real_q[g]));
+        partial_imag[g] = PART_BITS'($signed(group_imag_q[g]));
       end
     end
   end

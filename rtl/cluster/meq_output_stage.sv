@@ -12,8 +12,8 @@ module meq_output_stage
   input  logic                              final_active,
   input  logic                              final_valid,
   input  logic [2:0]                        final_layer,
-  input  logic [2*LAYER_CYCLES-1:0][25:0]   partial_real,
-  input  logic [2*LAYER_CYCLES-1:0][25:0]   partial_imag,
+  input  logic [1:0][25:0]                  partial_real,
+  input  logic [1:0][25:0]                  partial_imag,
 
   // Output registers
   output logic                              loc_valid,
@@ -21,10 +21,9 @@ module meq_output_stage
   output logic [2*LOCAL_BITS-1:0]           loc_data
 );
 
-  localparam int PARTS      = 2 * LAYER_CYCLES;
+  localparam int PARTS      = 2;
   localparam int SUM_BITS   = 27;
   localparam int SHIFT      = 6;
-  localparam int ROUND_BITS = SUM_BITS - SHIFT;
 
   logic signed [SUM_BITS-1:0]   total_real;
   logic signed [SUM_BITS-1:0]   total_imag;
@@ -48,18 +47,15 @@ module meq_output_stage
   // Shift and saturation
   // ===========================================================================
 
-  localparam logic signed [ROUND_BITS-1:0] LARGEST  = ROUND_BITS'(2 ** (LOCAL_BITS - 1) - 1);
-  localparam logic signed [ROUND_BITS-1:0] SMALLEST = -ROUND_BITS'(2 ** (LOCAL_BITS - 1));
-
-  function automatic logic [LOCAL_BITS-1:0] saturate(input logic signed [SUM_BITS-1:0] sum);
-    logic signed [ROUND_BITS-1:0] rounded;
-    rounded = ROUND_BITS'(sum >>> SHIFT);
-    if (rounded > LARGEST) begin
-      return LOCAL_BITS'(LARGEST);
-    end else if (rounded < SMALLEST) begin
-      return LOCAL_BITS'(SMALLEST);
+  // The rounded sum fits exactly when the bits above the result's sign all
+  // equal it, which is known from the top bits of the sum alone.
+  function automatic logic [LOCAL_BITS-1:0] saturate(input logic [SUM_BITS-1:0] sum);
+    logic [SUM_BITS-SHIFT-LOCAL_BITS:0] top;
+    top = sum[SUM_BITS-1:SHIFT+LOCAL_BITS-1];
+    if (top == '0 || top == '1) begin
+      return sum[SHIFT +: LOCAL_BITS];
     end
-    return LOCAL_BITS'(rounded);
+    return {sum[SUM_BITS-1], {(LOCAL_BITS - 1){!sum[SUM_BITS-1]}}};
   endfunction
 
   assign estimate_real = saturate(total_real);

@@ -9,7 +9,7 @@ package meq_pkg;
   // ===========================================================================
 
   // The lane count sets the vector time, 128 / LANES cycles. It must divide 16.
-  localparam int LANES                 = 16;
+  localparam int LANES                 = 8;
   localparam int VECTOR_CYCLES         = 128 / LANES;
   localparam int LAYER_CYCLES          = 16 / LANES;
 
