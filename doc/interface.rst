@@ -64,15 +64,15 @@ The ports of ``meq_top`` are listed below. Direction is seen from the design.
    reg_read_data       out    32      clk_reg   Read data, valid while reg_ack is high
    scan_en             in     1       --        Scan shift enable
    test_mode           in     1       --        Test mode: clock gates open, resets from pins
-   scan_in             in     68      --        Scan chain inputs
-   scan_out            out    68      --        Scan chain outputs
+   scan_in             in     70      --        Scan chain inputs
+   scan_out            out    70      --        Scan chain outputs
    ==================  =====  ======  ========  ==============================================
 
 Every input is registered next to its pin in the first cycle, and every
 output is driven from a register next to its pin. The test ports are held at
 0 in the functional mode. Chains 0 to 63 pass through the four partitions
-(chain 16c + i is chain i of partition c), and chains 64 to 67 are the top's
-own; chain 67 is clocked by ``clk_reg``.
+(chain 16c + i is chain i of partition c), and chains 64 to 69 are the top's
+own; chains 64 to 68 are clocked by ``clk`` and chain 69 by ``clk_reg``.
 
 2.2 Sample stream
 -----------------

@@ -498,8 +498,8 @@ top's cells. Power assumes 6 mW for each 256x128 macro and 4 mW for each
 Flops are swapped to scan flops after the floorplan and stitched by location
 after global placement. A chain stays in one clock domain, holds at most
 2,000 flops and never ends on a synchronizer's first stage. A partition has
-16 chains, which pass to top-level ports; the top has three chains of its own
-in clk and one in clk_reg. Reset synchronizers and synchronizer stages are
+16 chains, which pass to top-level ports; the top has five chains of its own
+in clk, for its 8,000 flops in that domain, and one in clk_reg. Reset synchronizers and synchronizer stages are
 not scanned.
 
 11 Grade

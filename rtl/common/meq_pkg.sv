@@ -91,7 +91,7 @@ package meq_pkg;
   // ===========================================================================
 
   localparam int CLUSTER_SCAN_CHAINS   = 16;
-  localparam int TOP_OWN_SCAN_CHAINS   = 4;
+  localparam int TOP_OWN_SCAN_CHAINS   = 6;
   localparam int TOP_SCAN_CHAINS       = CLUSTERS * CLUSTER_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
   // ===========================================================================
