@@ -1,0 +1,79 @@
+# -----------------------------------------------------------------------------
+# common.mk  Flow settings shared by both levels
+# -----------------------------------------------------------------------------
+
+ifeq ($(MEQ_ROOT),)
+  MEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
+export MEQ_ROOT
+MEQ_BUILD     ?= $(MEQ_ROOT)/build
+MEQ_GRADE_DIR ?= $(MEQ_BUILD)/flow/grade/asap7
+MEQ_LEVELS    ?= $(MEQ_BUILD)
+export MEQ_BUILD MEQ_GRADE_DIR MEQ_LEVELS
+export MEQ_SCRIPTS  = $(MEQ_ROOT)/flow/scripts
+
+# =============================================================================
+# Kit: the graded copy, three thresholds with LVT first
+# =============================================================================
+
+export PLATFORM      = asap7
+export PLATFORM_DIR  = $(MEQ_GRADE_DIR)
+include $(PLATFORM_DIR)/grade.mk
+export MEQ_GRADE_SDC = $(PLATFORM_DIR)/grade.sdc
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export MEQ_MACRO_LIBS = $(foreach macro,$(GRADE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export MEQ_MACRO_LEFS = $(foreach macro,$(GRADE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# =============================================================================
+# Synthesis: the netlist comes from the project's own step
+# =============================================================================
+
+export SYNTH_NETLIST_FILES = $(MEQ_LEVELS)/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
+export MEQ_SDC             = $(MEQ_ROOT)/constraints/$(DESIGN_NAME)_func.sdc
+export SDC_FILE            = $(MEQ_SDC)
+
+# The flow leaves scan_en free, so that it gets a buffer tree and shift paths
+# get hold repair; sign-off holds it by case analysis.
+export MEQ_FLOW = 1
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+export MEQ_GEOMETRY        = $(MEQ_LEVELS)/$(DESIGN_NAME)/floorplan/geometry.tcl
+-include $(MEQ_LEVELS)/$(DESIGN_NAME)/floorplan/floorplan.mk
+
+export FOOTPRINT_TCL       = $(MEQ_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(MEQ_SCRIPTS)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(MEQ_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(MEQ_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(MEQ_ROOT)/flow/$(DESIGN_NAME)/pdn.tcl
+export MACRO_PLACE_HALO    = 4 4
+export MACRO_ROWS_HALO_X   = 4
+export MACRO_ROWS_HALO_Y   = 4
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MEQ_SCRIPTS)/place_stitch.tcl
+export POST_RESIZE_TCL        = $(MEQ_SCRIPTS)/resize_post.tcl
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# =============================================================================
+# Clock tree (for the later stages)
+# =============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(MEQ_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(MEQ_SCRIPTS)/cts_post.tcl
+export MEQ_TRUNK_LAYERS       = $(GRADE_TRUNK_LAYERS_$(DESIGN_NAME))
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1

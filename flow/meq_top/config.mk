@@ -1,0 +1,21 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout settings of the top
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME     = meq_top
+export DESIGN_NICKNAME = meq_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# The partition is placed from its abstract, one Liberty view per corner.
+export MEQ_CLUSTER_VIEWS = $(MEQ_LEVELS)/meq_cluster/abstract
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MEQ_CLUSTER_VIEWS)/meq_cluster.lef
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CLUSTER_VIEWS)/meq_cluster_slow.lib
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CLUSTER_VIEWS)/meq_cluster_slow.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CLUSTER_VIEWS)/meq_cluster_fast.lib
+
+# Routing stops at M7; M8 and M9 carry power only.
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.55
+
+export MEQ_SCAN_CHAINS = {clk 64 3} {clk_reg 67 1}

@@ -1,0 +1,24 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl  LEF or one corner's timing view of the placed partition
+# -----------------------------------------------------------------------------
+
+# One corner a session: with several loaded, the fast view takes the slow
+# corner's clock-to-output.
+set views  $::env(MEQ_VIEWS)
+set corner $::env(MEQ_CORNER)
+
+foreach library $::env(MEQ_CORNER_LIBS) {
+    read_liberty $library
+}
+read_db $::env(MEQ_ODB)
+
+# The view is written without drivers, so that none is counted into its arcs.
+set ::meq_abstract 1
+read_sdc $::env(MEQ_ROOT)/constraints/meq_cluster_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views meq_cluster.lef]
+}
+write_timing_model -library_name meq_cluster_$corner [file join $views meq_cluster_$corner.lib]
