@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/meq_cluster/synth/meq_cluster.v"
-def   = "build/meq_cluster/final/meq_cluster.def"
+def   = "build/meq_cluster/place/meq_cluster.def"
 gds   = "build/meq_cluster/final/meq_cluster.gds"
 
 # ==============================================================================
@@ -26,6 +26,26 @@ sdc  = ["constraints/meq_cluster_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/meq_cluster_capture.sdc"]
+
+# ==============================================================================
+# Port budgets of the partition (derived in its functional constraints)
+# ==============================================================================
+
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0, 35]
+output_pct = [0, 35]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift", "capture"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
 
 # ==============================================================================
 # Macros

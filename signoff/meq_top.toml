@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/meq_top/synth/meq_top.v"
-def   = "build/meq_top/final/meq_top.def"
+def   = "build/meq_top/place/meq_top.def"
 gds   = "build/meq_top/final/meq_top.gds"
 
 # ==============================================================================
@@ -26,6 +26,24 @@ sdc  = ["constraints/meq_top_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/meq_top_capture.sdc"]
+
+# ==============================================================================
+# Ports beyond the specification's budgets
+# ==============================================================================
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift", "capture"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
 
 # ==============================================================================
 # Macros

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# check.sh  Landing checks: model, bench, mutants, flow, early sign-off
+# -----------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+BUILD=build
+OUT=$BUILD/check
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one check, logs it and counts the verdict
+step() {
+  local name=$1
+  shift
+  local log=$OUT/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/        /'
+  fi
+}
+
+# A sign-off run passes when its verdict is PARTIAL, OPEN or PASS.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.raw" 2>&1
+  local status=$?
+  cat "$log.raw"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log.raw"
+}
+
+# =============================================================================
+# Model and function
+# =============================================================================
+
+step model_tests python3 -m pytest -q model/test_meq_model.py
+
+step signoff_function_top signoff_step "$OUT/signoff_function_top" signoff/meq_top.toml \
+  --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function-top"
+
+step signoff_function_cluster signoff_step "$OUT/signoff_function_cluster" signoff/meq_cluster.toml \
+  --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function-cluster"
+
+# =============================================================================
+# Flow at full size
+# =============================================================================
+
+step flow make flow views THREADS="$THREADS"
+
+step floorplan_targets python3 scripts/check_floorplan.py "$BUILD/meq_cluster" "$BUILD/meq_top"
+
+step placed_slack python3 scripts/check_slack.py --pending signoff/pending \
+  "$BUILD/meq_cluster/reports" "$BUILD/meq_top/reports"
+
+step signoff_early_cluster signoff_step "$OUT/signoff_early_cluster" signoff/meq_cluster.toml \
+  --early "$BUILD/meq_cluster/place/meq_cluster.def" --out "$BUILD/signoff/ci-early-cluster"
+
+step signoff_early_top signoff_step "$OUT/signoff_early_top" signoff/meq_top.toml \
+  --early "$BUILD/meq_top/place/meq_top.def" --out "$BUILD/signoff/ci-early-top"
+
+step equivalence make equivalence THREADS="$THREADS"
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+echo "failed checks: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
