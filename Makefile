@@ -72,6 +72,8 @@ SLOW_LIBS_meq_cluster = $(SYNTH_LIBERTY)
 SLOW_LIBS_meq_top     = $(SYNTH_LIBERTY) $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster_slow.lib
 FAST_LIBS             = $(subst _SS_,_FF_,$(SYNTH_LIBERTY))
 TYPICAL_LIBS          = $(subst _SS_,_TT_,$(SYNTH_LIBERTY))
+FAST_LIBS_meq_cluster = $(FAST_LIBS)
+FAST_LIBS_meq_top     = $(FAST_LIBS) $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster_fast.lib
 VIEW_LEFS_meq_cluster = $(SYNTH_LEFS)
 VIEW_LEFS_meq_top     = $(SYNTH_LEFS) $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
 
@@ -103,11 +105,18 @@ SETTINGS_$(1) := $(ROOT)/flow/common.mk $(ROOT)/flow/$(1)/config.mk $(ROOT)/tool
 FLOORPLAN_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/size.py $(ROOT)/flow/$(1)/pdn.tcl \
                 $(addprefix $(ROOT)/flow/scripts/,pins.tcl macros.tcl tapcell.tcl floorplan_post.tcl scan.tcl write_def.tcl)
 PLACE_HOOKS_$(1) := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,place_stitch.tcl scan.tcl resize_post.tcl)
+CTS_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl clock.tcl)
+GRT_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,grt_pre.tcl clock.tcl)
+FINAL_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/scripts/final_pre.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 synth-$(1):     $$(L_$(1))/synth/$(1).v
 floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
 place-$(1):     $$(L_$(1))/reports/place.done
+cts-$(1):       $$(L_$(1))/reports/cts.done
+grt-$(1):       $$(RESULTS_$(1))/5_1_grt.odb
+route-$(1):     $$(RESULTS_$(1))/5_route.odb
+final-$(1):     $$(L_$(1))/reports/final.done
 
 # Synthesis
 $$(STAMPS_$(1))/synth.stamp: FORCE $(GRADE_DIR)/grade.sdc
@@ -145,7 +154,8 @@ $$(RESULTS_$(1))/3_place.odb: $$(STAMPS_$(1))/place.stamp $$(RESULTS_$(1))/2_flo
 	touch $$@
 
 $$(STAMPS_$(1))/report.stamp: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/scripts/report_place.tcl $(ROOT)/flow/scripts/write_def.tcl $$(call SDC_FILES,$(1))
+	@$(STAMP) $$@ $(addprefix $(ROOT)/flow/scripts/,report_place.tcl report_timing.tcl write_def.tcl picture.tcl) \
+	    $(ROOT)/scripts/trunk_layers.py $$(call SDC_FILES,$(1))
 
 $$(L_$(1))/reports/place.done: $$(RESULTS_$(1))/3_place.odb $$(STAMPS_$(1))/report.stamp
 	mkdir -p $$(L_$(1))/reports $$(L_$(1))/place
@@ -157,20 +167,88 @@ $$(L_$(1))/reports/place.done: $$(RESULTS_$(1))/3_place.odb $$(STAMPS_$(1))/repo
 	    MEQ_ODB=$$(RESULTS_$(1))/3_place.odb MEQ_REPORT=$$(L_$(1))/reports/place_$$(mode).txt \
 	    MEQ_SLOW_LIBS="$$(SLOW_LIBS_$(1))") && head -1 $$(L_$(1))/reports/place_$$(mode).txt;)
 	touch $$@
+
+# Clock tree, then DEF, picture and timing of each mode at both corners
+$$(STAMPS_$(1))/cts.stamp: FORCE $$(STAMPS_$(1))/place.stamp $(CORNER_VIEWS_$(1))
+	@$(STAMP) $$@ $$(STAMPS_$(1))/place.stamp $$(CTS_HOOKS_$(1)) $$(call SDC_FILES,$(1)) $(CORNER_VIEWS_$(1))
+
+$$(RESULTS_$(1))/4_cts.odb: $$(STAMPS_$(1))/cts.stamp $$(RESULTS_$(1))/3_place.odb
+	cd $(ROOT) && $$(call orfs,$(1)) do-cts
+	touch $$@
+
+$$(L_$(1))/reports/cts.done: $$(RESULTS_$(1))/4_cts.odb $$(STAMPS_$(1))/report.stamp
+	$$(call stage_views,$(1),cts,4_cts.odb,)
+	touch $$@
+
+# Global route
+$$(STAMPS_$(1))/grt.stamp: FORCE $$(STAMPS_$(1))/cts.stamp
+	@$(STAMP) $$@ $$(STAMPS_$(1))/cts.stamp $$(GRT_HOOKS_$(1))
+
+$$(RESULTS_$(1))/5_1_grt.odb: $$(STAMPS_$(1))/grt.stamp $$(RESULTS_$(1))/4_cts.odb
+	cd $(ROOT) && $$(call orfs,$(1)) do-5_1_grt
+	touch $$@
+
+# Detailed route and fill
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb
+	cd $(ROOT) && $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+# Final database, DEF, netlist and parasitics, then the GDS
+$$(STAMPS_$(1))/final.stamp: FORCE $$(STAMPS_$(1))/grt.stamp
+	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $$(FINAL_HOOKS_$(1))
+
+$$(RESULTS_$(1))/6_final.odb: $$(STAMPS_$(1))/final.stamp $$(RESULTS_$(1))/5_route.odb
+	cd $(ROOT) && $$(call orfs,$(1)) do-finish
+	touch $$@
+
+$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/6_final.odb $(GDS_EXTRA_$(1))
+	cd $(ROOT) && $$(call orfs,$(1)) do-gds
+	touch $$@
+
+$$(L_$(1))/reports/final.done: $$(RESULTS_$(1))/6_final.gds $$(STAMPS_$(1))/report.stamp
+	$$(call stage_views,$(1),final,6_final.odb,$$(RESULTS_$(1))/6_final.spef)
+	$(PYTHON) $(ROOT)/scripts/trunk_layers.py $$(L_$(1))/final/$(1).def --layers $(TRUNK_LAYERS_$(1)) \
+	    | tee $$(L_$(1))/reports/trunk_layers.txt
+	touch $$@
 endef
 
-# The top is sized and placed around the partition's abstract.
+# stage_views: level, stage, database, SPEF (empty: placement estimate)
+define stage_views
+	mkdir -p $(LEVELS_DIR)/$(1)/reports $(LEVELS_DIR)/$(1)/$(2)
+	$(call run_layout_script,$(ROOT)/flow/scripts/write_def.tcl,$(LEVELS_DIR)/$(1)/$(2)/write_def.log, \
+	    MEQ_ODB=$(call results,$(1))/$(3) MEQ_DEF=$(LEVELS_DIR)/$(1)/$(2)/$(1).def)
+	QT_QPA_PLATFORM=offscreen MEQ_LEFS="$(VIEW_LEFS_$(1))" MEQ_DEF=$(LEVELS_DIR)/$(1)/$(2)/$(1).def \
+	    MEQ_IMAGE=$(LEVELS_DIR)/$(1)/$(2)/$(1).png \
+	    $(PICTURE_TOOL) -exit $(ROOT)/flow/scripts/picture.tcl > $(LEVELS_DIR)/$(1)/$(2)/picture.log 2>&1
+	$(foreach corner,slow fast,$(foreach mode,$(MODES), \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/report_timing.tcl, \
+	    $(LEVELS_DIR)/$(1)/reports/$(2)_$(mode)_$(corner).log, \
+	    MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_LEVEL=$(1) MEQ_MODE=$(mode) MEQ_CORNER=$(corner) \
+	    MEQ_STAGE=$(2) MEQ_ODB=$(call results,$(1))/$(3) MEQ_SPEF=$(4) \
+	    MEQ_REPORT=$(LEVELS_DIR)/$(1)/reports/$(2)_$(mode)_$(corner).txt \
+	    MEQ_CORNER_LIBS="$(if $(filter slow,$(corner)),$(SLOW_LIBS_$(1)),$(FAST_LIBS_$(1)))") \
+	    && head -1 $(LEVELS_DIR)/$(1)/reports/$(2)_$(mode)_$(corner).txt;))
+endef
+
+TRUNK_LAYERS_meq_cluster := M5 M6
+TRUNK_LAYERS_meq_top     := M6 M7
+
+# The top is sized and placed around the partition's abstract, timed with its
+# corner views, and streamed with its GDS.
 FLOORPLAN_EXTRA_meq_top := $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
 SIZE_ARGS_meq_top       := --cluster-lef $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
+CORNER_VIEWS_meq_top    := $(addprefix $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster_,slow.lib fast.lib)
+GDS_EXTRA_meq_top       := $(call results,meq_cluster)/6_final.gds
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # =============================================================================
-# Partition abstract: LEF and one timing view per corner, each in its own session;
-# the typical view serves sign-off alone
+# Partition abstract of the routed layout: LEF and one timing view per corner,
+# each in its own session; the typical view serves sign-off alone
 # =============================================================================
 
-ABSTRACT_DIR := $(LEVELS_DIR)/meq_cluster/abstract
+ABSTRACT_DIR    := $(LEVELS_DIR)/meq_cluster/abstract
+ABSTRACT_SOURCE := $(call results,meq_cluster)/6_final
 
 .PHONY: abstract
 abstract: $(ABSTRACT_DIR)/meq_cluster.lef
@@ -178,24 +256,25 @@ abstract: $(ABSTRACT_DIR)/meq_cluster.lef
 $(LEVELS_DIR)/meq_cluster/stamps/abstract.stamp: FORCE
 	@$(STAMP) $@ $(ROOT)/flow/scripts/abstract.tcl $(call SDC_FILES,meq_cluster) $(GRADE_DIR)/grade.sdc
 
-$(ABSTRACT_DIR)/meq_cluster.lef: $(call results,meq_cluster)/3_place.odb $(LEVELS_DIR)/meq_cluster/stamps/abstract.stamp
+# abstract_view: corner, Liberty files
+define abstract_view
+	$(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(ABSTRACT_DIR)/$(1).log, \
+	    MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(ABSTRACT_DIR) MEQ_CORNER=$(1) \
+	    MEQ_ODB=$(ABSTRACT_SOURCE).odb MEQ_SPEF=$(ABSTRACT_SOURCE).spef MEQ_CORNER_LIBS="$(2)")
+endef
+
+$(ABSTRACT_DIR)/meq_cluster.lef: $(call results,meq_cluster)/6_final.odb $(LEVELS_DIR)/meq_cluster/stamps/abstract.stamp
 	mkdir -p $(ABSTRACT_DIR)
-	$(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(ABSTRACT_DIR)/slow.log, \
-	    MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(ABSTRACT_DIR) MEQ_CORNER=slow \
-	    MEQ_ODB=$(call results,meq_cluster)/3_place.odb MEQ_CORNER_LIBS="$(SYNTH_LIBERTY)")
-	$(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(ABSTRACT_DIR)/fast.log, \
-	    MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(ABSTRACT_DIR) MEQ_CORNER=fast \
-	    MEQ_ODB=$(call results,meq_cluster)/3_place.odb MEQ_CORNER_LIBS="$(FAST_LIBS)")
-	$(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(ABSTRACT_DIR)/typical.log, \
-	    MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(ABSTRACT_DIR) MEQ_CORNER=typical \
-	    MEQ_ODB=$(call results,meq_cluster)/3_place.odb MEQ_CORNER_LIBS="$(TYPICAL_LIBS)")
+	$(call abstract_view,slow,$(SYNTH_LIBERTY))
+	$(call abstract_view,fast,$(FAST_LIBS))
+	$(call abstract_view,typical,$(TYPICAL_LIBS))
 
 # =============================================================================
 # Whole flow and views
 # =============================================================================
 
 .PHONY: flow views clean-flow
-flow: place-meq_cluster abstract place-meq_top
+flow: place-meq_cluster final-meq_cluster abstract place-meq_top final-meq_top
 
 views: flow
 	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen MEQ_LEFS="$(VIEW_LEFS_$(level))" \

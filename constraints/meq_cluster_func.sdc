@@ -71,10 +71,14 @@ set_false_path -hold -from [get_ports rst_n]
 set reset_synchronizer [get_pins -of_objects [get_cells -of_objects [all_registers -async_pins]] \
                             -filter "direction == output"]
 set_false_path -from [get_ports rst_n] -through $reset_synchronizer
-# In this mode rst_n reaches register data only through the test-mode bypass,
-# which test_mode holds shut; synthesis merges that bypass into larger gates
-# that case analysis cannot close.
+# In this mode rst_n reaches register data and clock-gate enables only through
+# the test-mode bypass, which test_mode holds shut; synthesis merges that bypass
+# into larger gates that case analysis cannot close.
+set clock_gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+                            -filter "lib_pin_name == ENA"]
 set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
+# Same bypass, to the clock-gate enables.
+set_false_path -from [get_ports rst_n] -to $clock_gate_enables
 
 if {[info exists ::meq_abstract] && $::meq_abstract} {
     # The partition's timing view carries no arcs for rst_n, an asynchronous
@@ -86,9 +90,6 @@ if {[info exists ::meq_abstract] && $::meq_abstract} {
 # =============================================================================
 # Scan
 # =============================================================================
-
-# The test ports are held at 0 in the functional mode.
-set_case_analysis 0 [get_ports scan_in]
 
 set_output_delay {*}$core -max $budget [get_ports scan_out]
 set_output_delay {*}$core -min 0       [get_ports scan_out]
@@ -102,7 +103,12 @@ if {[info exists ::env(MEQ_FLOW)]} {
     # tree and the shift paths get hold repair. No functional path starts at it.
     set_input_delay {*}$core $budget [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
+    # scan_in is timed for hold alone, so that the chain heads get hold repair;
+    # its setup is judged in the shift mode.
+    set_input_delay {*}$core -max $budget [get_ports scan_in]
+    set_input_delay {*}$core -min 0       [get_ports scan_in]
+    set_false_path -setup -from [get_ports scan_in]
 } else {
-    # Functional mode holds both test controls at 0.
-    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode holds the test ports at 0.
+    set_case_analysis 0 [get_ports {scan_en scan_in}]
 }

@@ -111,9 +111,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # Scan
 # =============================================================================
 
-# The test ports are held at 0 in the functional mode.
-set_case_analysis 0 [get_ports scan_in]
-
 set_output_delay {*}$core -max 285 [get_ports scan_out]
 set_output_delay {*}$core -min 0   [get_ports scan_out]
 
@@ -126,7 +123,18 @@ if {[info exists ::env(MEQ_FLOW)]} {
     # tree and the shift paths get hold repair. No functional path starts at it.
     set_input_delay {*}$core [expr {$core_period / 2}] [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
+    # scan_in is timed for hold alone, so that the chain heads get hold repair;
+    # its setup is judged in the shift mode. Chain 69 shifts on clk_reg.
+    set core_scan_in {}
+    for {set chain 0} {$chain < 69} {incr chain} {
+        lappend core_scan_in "scan_in\[$chain\]"
+    }
+    set_input_delay {*}$core     -max [expr {$core_period / 2}] [get_ports $core_scan_in]
+    set_input_delay {*}$core     -min 0                         [get_ports $core_scan_in]
+    set_input_delay {*}$register -max $register_budget          [get_ports {scan_in[69]}]
+    set_input_delay {*}$register -min 0                         [get_ports {scan_in[69]}]
+    set_false_path -setup -from [get_ports scan_in]
 } else {
-    # Functional mode holds both test controls at 0.
-    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode holds the test ports at 0.
+    set_case_analysis 0 [get_ports {scan_en scan_in}]
 }

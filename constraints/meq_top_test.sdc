@@ -39,12 +39,13 @@ set budget [expr {$period / 2}]
 
 set core_inputs  {rst_n smp_valid smp_sos smp_data est_valid est_first est_subband est_data}
 set core_outputs {est_ready out_valid out_sos out_layer out_data}
-for {set chain 0} {$chain < 67} {incr chain} {
+# Chains 0 to 68 (the partitions' and the top's own) shift on clk, chain 69 on clk_reg.
+for {set chain 0} {$chain < 69} {incr chain} {
     lappend core_inputs  "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }
-set register_inputs  {rst_reg_n reg_req reg_write reg_address reg_write_data scan_in[67]}
-set register_outputs {reg_ack reg_read_data scan_out[67]}
+set register_inputs  {rst_reg_n reg_req reg_write reg_address reg_write_data scan_in[69]}
+set register_outputs {reg_ack reg_read_data scan_out[69]}
 
 set_input_delay  {*}$core     -max $budget [get_ports $core_inputs]
 set_input_delay  {*}$core     -min 0       [get_ports $core_inputs]

@@ -68,7 +68,7 @@ export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4
 
 # =============================================================================
-# Clock tree (for the later stages)
+# Clock tree
 # =============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -77,3 +77,10 @@ export POST_CTS_TCL           = $(MEQ_SCRIPTS)/cts_post.tcl
 export MEQ_TRUNK_LAYERS       = $(GRADE_TRUNK_LAYERS_$(DESIGN_NAME))
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_REPORT_METRICS    = 1
+
+# =============================================================================
+# Routing and final report
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(MEQ_SCRIPTS)/grt_pre.tcl
+export PRE_FINAL_REPORT_TCL   = $(MEQ_SCRIPTS)/final_pre.tcl

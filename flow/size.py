@@ -94,12 +94,15 @@ def cluster(cells_report):
     for bank in range(2):
         for column in range(3):
             for row in range(2):
+                # The clock pin lies at the top of the pin edge, so the lower
+                # row is flipped to bring it to the bank's south edge, where a
+                # buffer can stand beside it.
                 if bank == 0:
                     x = core[0] + column * (macro_width + BANK_CHANNEL)
-                    orientation = "MY"
+                    orientation = "R180" if row == 0 else "MY"
                 else:
                     x = core[2] - macro_width - column * (macro_width + BANK_CHANNEL)
-                    orientation = "R0"
+                    orientation = "MX" if row == 0 else "R0"
                 y = bank_bottom + row * (macro_height + STACK_GAP)
                 macros.append({"master": FILTER_MACRO[0], "x": round(x, 4), "y": round(y, 4),
                                "orientation": orientation, "group": "bank_west" if bank == 0 else "bank_east"})

@@ -8,3 +8,8 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 004,meq_top,detail_place,func,41.5,0,,,,8478,63462,reset arcs out of the partition view (before -38.5)
 005,meq_cluster,detail_place,all,,,,,,23798,186868,early sign-off: all checks pass
 005,meq_top,detail_place,all,,,,,,8478,63462,early sign-off: all checks pass
+006,meq_top,detail_place,func,30.9,0,,,,8481,63603,five clk chains and one clk_reg chain (before 41.5)
+007,meq_cluster,cts,func,-1.0,-1.0,-50.1,,,25339,201942,hold is shift-mode reset removal; func hold +10.1 fast
+008,meq_cluster,final,func,-3.3,-11.8,-43.5,0,0,25811,210496,routed M2-M6; trunk 99.5% on M5-M6; func hold +9.3 fast
+009,meq_top,cts,func,-286.2,-29738.4,-33.8,,,8808,67718,reset bound counts the 800 ps tree
+009,meq_top,final,func,-181.8,-24590.4,-87.1,0,99,8944,68994,routed M2-M7; trunk 99.1% on M6-M7; not a candidate

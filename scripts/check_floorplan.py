@@ -16,8 +16,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 TARGETS = {
-    "meq_cluster": {"aspect": 1.30, "utilization": 0.62, "max_layer": "M6", "chains": range(0, 16)},
-    "meq_top": {"aspect": 1.60, "channel": 12.0, "strip": 133.0, "max_layer": "M7", "chains": range(64, 68)},
+    "meq_cluster": {"aspect": 1.30, "utilization": 0.62, "max_layer": "M6", "chains": range(0, 16),
+                    "scan_ports": 16},
+    "meq_top": {"aspect": 1.60, "channel": 12.0, "strip": 133.0, "max_layer": "M7", "chains": range(64, 70),
+                "scan_ports": 70},
 }
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 0.03
@@ -224,6 +226,11 @@ def check_level(level, folder, sizes):
         expected = sorted((round(p["x"], 1), round(p["y"], 1)) for p in geometry["partitions"])
         check.expect(corners == expected, "partitions at the four corners")
 
+    for direction in ("scan_in", "scan_out"):
+        indices = sorted(int(match.group(1)) for name in layout.pins
+                         for match in [re.fullmatch(rf"{direction}\[(\d+)\]", name)] if match)
+        check.expect(indices == list(range(targets["scan_ports"])),
+                     f"{direction} ports 0 to {targets['scan_ports'] - 1} ({len(indices)} found)")
     check_scan(check, layout, targets["chains"])
     check_settings(check, level)
     return check.failures

@@ -15,4 +15,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEQ_MACRO_LIBS)
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.70
 
+# Skew within the partition: 60 ps
+export CTS_ARGS          = -max_skew 60
+
 export MEQ_SCAN_CHAINS = {clk 0 16}

@@ -14,8 +14,13 @@ export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CL
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CLUSTER_VIEWS)/meq_cluster_slow.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CLUSTER_VIEWS)/meq_cluster_fast.lib
 
+export ADDITIONAL_GDS     = $(MEQ_LEVELS)/meq_cluster/results/asap7/meq_cluster/base/6_final.gds
+
 # Routing stops at M7; M8 and M9 carry power only.
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 
-export MEQ_SCAN_CHAINS = {clk 64 3} {clk_reg 67 1}
+# Registers on the top's ports within 30 ps of their mean arrival
+export CTS_ARGS          = -max_skew 30
+
+export MEQ_SCAN_CHAINS = {clk 64 5} {clk_reg 69 1}

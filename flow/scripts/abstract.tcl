@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# abstract.tcl  LEF or one corner's timing view of the placed partition
+# abstract.tcl  LEF or one corner's timing view of the routed partition
 # -----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, the fast view takes the slow
@@ -14,9 +14,14 @@ read_db $::env(MEQ_ODB)
 
 # The view is written without drivers, so that none is counted into its arcs.
 set ::meq_abstract 1
+set ::clock_tree_built 1
 read_sdc $::env(MEQ_ROOT)/constraints/meq_cluster_func.sdc
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(MEQ_SPEF)
+
+# The view carries the tree's own latency, and none from outside.
+set_clock_latency -source 0 [all_clocks]
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers [file join $views meq_cluster.lef]

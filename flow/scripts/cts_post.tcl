@@ -1,6 +1,12 @@
 # -----------------------------------------------------------------------------
-# cts_post.tcl  Port budgets on the built tree, then repair
+# cts_post.tcl  SRAM clocks, port budgets on the built tree, repair
 # -----------------------------------------------------------------------------
+
+source $::env(MEQ_SCRIPTS)/clock.tcl
+
+sram_clocks_connect
+detailed_placement
+report_clock_tree_figures
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -8,3 +14,4 @@ read_sdc $::env(MEQ_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+report_clock_tree_figures

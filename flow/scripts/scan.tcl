@@ -157,6 +157,35 @@ proc scan_stitch {chains} {
         error "scan.tcl: scan flops on clocks without chains: [dict keys $by_clock]"
     }
     puts "scan.tcl: $total flops stitched"
+    scan_check_ports
+}
+
+# Every scan port must carry a chain: an output still on its tie cell, or an
+# input without a load, means the chain list and the ports disagree.
+proc scan_check_ports {} {
+    set idle {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^scan_(in|out)\[\d+\]$} $name -> direction]} {
+            continue
+        }
+        set net [$bterm getNet]
+        set used 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![string match TIE* [$master getName]]} {
+                    set used 1
+                }
+            }
+        }
+        if {!$used} {
+            lappend idle $name
+        }
+    }
+    if {[llength $idle]} {
+        error "scan.tcl: scan ports without a chain: [lsort -dictionary $idle]"
+    }
 }
 
 # The scan output leaves its tie cell for the chain's last flop.
