@@ -473,8 +473,10 @@ module meq_inverse import meq_pkg::*; (
     end
   end
 
+  // Cleared at the hand-over to the filter too, so that the layer sequence
+  // does not run again on the old diagonal while the stage waits idle.
   always_ff @(posedge clk) begin
-    if (!reset_n || take) begin
+    if (!reset_n || take || filter_take) begin
       diagonal_ready <= '0;
     end else if (result_diagonal) begin
       diagonal_ready[result_tag[2:0]] <= 1'b1;

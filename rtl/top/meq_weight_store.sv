@@ -25,16 +25,16 @@ module meq_weight_store
   localparam int WORD_BITS     = 2 * WEIGHT_ENTRY_BITS;
   localparam int SUBBAND_WORDS = LAYERS / 2;
 
-  // Word w lies in macro w mod 3 at address floor(w / 3). The product by 171
+  // Word w lies in macro w mod 3 at address floor(w / 3). The product by 683
   // gives floor(w / 3) exactly for every w below 1,024.
   function automatic logic [9:0] word_of(logic [SUBBAND_BITS-1:0] subband, logic [1:0] index);
     return {subband, 2'b00} + 10'(index);
   endfunction
 
   function automatic logic [7:0] address_of(logic [9:0] word);
-    logic [17:0] scaled;
-    scaled = 18'(word) * 18'd171;
-    return scaled[16:9];
+    logic [19:0] scaled;
+    scaled = 20'(word) * 20'd683;
+    return scaled[18:11];
   endfunction
 
   function automatic logic [1:0] macro_of(logic [9:0] word);
