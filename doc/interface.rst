@@ -142,8 +142,9 @@ below cover the cases where the link breaks its contract.
    ======================================  ===============================================
 
 ``est_ready`` falls when the partition that owns the next beat has no free
-staging slot, and the design takes every beat of a subband at full rate once
-the partitions have room. The regularization rho of a subband is the core's
+staging slot, and for one cycle within the first four after the last beat
+of each subband, in which the partitions close it. Otherwise the design takes every beat at full rate,
+so a subband takes 129 cycles of the link. The regularization rho of a subband is the core's
 value in the cycle where its first beat is taken; later changes of ``RHO`` do
 not touch a subband that is already on its way.
 
