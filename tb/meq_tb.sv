@@ -1405,7 +1405,10 @@ module meq_tb;
 
     drain();
     note($sformatf("%s: %0d cycles, latency at most %0d", test, cycle, latency_max));
-    if (errors == 0) $display("BENCH PASS %s", test);
+    if (errors == 0) begin
+      $display("%s: every check passed", test);
+      $display("BENCH PASS");
+    end
     else $display("BENCH FAIL %s: %0d errors", test, errors);
     $finish;
   end
