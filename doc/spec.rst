@@ -451,7 +451,10 @@ Both outline ratios are height to width. A partition is 1.30 times as tall as
 it is wide and the top 1.60 times, each within 1%, since the partitions keep
 their layer directions and cannot be turned. The first estimate of a
 partition is about 190 x 247 um: 18,410 um2 of macros and about 11,000 um2 of
-cells at 62%. The top is then about 392 x 627 um.
+cells at 62%. The top is then about 392 x 627 um. The partition as built
+holds about 16,600 um2 of cells after synthesis, so its outline is
+211.4 x 274.9 um, and the top's is 436.9 x 699.0 um with a strip of 147 um
+(run records 001 and 006).
 
 The top places the four partitions at its corners. The north pair stands at
 R0 with all signal pins on the south edge, and the south pair is mirrored
@@ -467,6 +470,8 @@ the east end.
 Inside a partition the MAC array lies at the south centre beside the pins.
 The filter macros stand in two banks of six along the west and east edges,
 three columns of two macros, with their pin edges towards the array. The
+lower macro of each column is flipped about the x axis, so that its clock
+pin lies at the bank's edge rather than 60 to 80 um inside the keep-out. The
 staging macro and the solver lie north of the array. The partition routes on
 M1 to M6.
 
