@@ -30,6 +30,9 @@ RTL_meq_cluster   ?= $(RTL_COMMON) $(sort $(wildcard $(ROOT)/rtl/cluster/*.sv))
 RTL_meq_top       ?= $(RTL_COMMON) $(sort $(wildcard $(ROOT)/rtl/top/*.sv)) $(ROOT)/rtl/cluster/meq_cluster.sv
 BLACKBOX_meq_top  := meq_cluster
 SDC_FILES          = $(wildcard $(ROOT)/constraints/$(1)_*.sdc) $(ROOT)/constraints/meq_environment.sdc
+# Synthesis and the layout stages read the functional constraints alone; the
+# test modes count only for reports and views.
+FLOW_SDC_FILES     = $(ROOT)/constraints/$(1)_func.sdc $(ROOT)/constraints/meq_environment.sdc
 
 # =============================================================================
 # Kit views for synthesis: slow corner, LVT first, macros last
@@ -106,7 +109,7 @@ FLOORPLAN_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/size.py $(ROOT)/flow/$(1)
                 $(addprefix $(ROOT)/flow/scripts/,pins.tcl macros.tcl tapcell.tcl floorplan_post.tcl scan.tcl write_def.tcl)
 PLACE_HOOKS_$(1) := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,place_stitch.tcl scan.tcl resize_post.tcl)
 CTS_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl clock.tcl)
-GRT_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,grt_pre.tcl clock.tcl)
+GRT_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,grt_pre.tcl grt_post.tcl clock.tcl)
 FINAL_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/scripts/final_pre.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
@@ -120,7 +123,7 @@ final-$(1):     $$(L_$(1))/reports/final.done
 
 # Synthesis
 $$(STAMPS_$(1))/synth.stamp: FORCE $(GRADE_DIR)/grade.sdc
-	@$(STAMP) $$@ $$(RTL_$(1)) $$(call SDC_FILES,$(1)) $(GRADE_DIR)/grade.sdc \
+	@$(STAMP) $$@ $$(RTL_$(1)) $$(call FLOW_SDC_FILES,$(1)) $(GRADE_DIR)/grade.sdc \
 	    $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
 	    --value "$$(SYNTH_DONT_USE) $$(SYNTH_LEAK_PRICE) $$(BLACKBOX_$(1))"
 
@@ -131,7 +134,7 @@ $$(L_$(1))/synth/$(1).v: $$(STAMPS_$(1))/synth.stamp
 
 # Floorplan: size, netlist into the stock flow, floorplan stages, DEF
 $$(STAMPS_$(1))/floorplan.stamp: FORCE $$(L_$(1))/synth/$(1).v $(FLOORPLAN_EXTRA_$(1))
-	@$(STAMP) $$@ $$(L_$(1))/synth/$(1).v $$(call SDC_FILES,$(1)) $$(FLOORPLAN_HOOKS_$(1)) $(FLOORPLAN_EXTRA_$(1)) \
+	@$(STAMP) $$@ $$(L_$(1))/synth/$(1).v $$(call FLOW_SDC_FILES,$(1)) $$(FLOORPLAN_HOOKS_$(1)) $(FLOORPLAN_EXTRA_$(1)) \
 	    --value "$$(FLOW_DONT_USE) $(THREADS)"
 
 $$(RESULTS_$(1))/2_floorplan.odb: $$(STAMPS_$(1))/floorplan.stamp
@@ -170,7 +173,7 @@ $$(L_$(1))/reports/place.done: $$(RESULTS_$(1))/3_place.odb $$(STAMPS_$(1))/repo
 
 # Clock tree, then DEF, picture and timing of each mode at both corners
 $$(STAMPS_$(1))/cts.stamp: FORCE $$(STAMPS_$(1))/place.stamp $(CORNER_VIEWS_$(1))
-	@$(STAMP) $$@ $$(STAMPS_$(1))/place.stamp $$(CTS_HOOKS_$(1)) $$(call SDC_FILES,$(1)) $(CORNER_VIEWS_$(1))
+	@$(STAMP) $$@ $$(STAMPS_$(1))/place.stamp $$(CTS_HOOKS_$(1)) $$(call FLOW_SDC_FILES,$(1)) $(CORNER_VIEWS_$(1))
 
 $$(RESULTS_$(1))/4_cts.odb: $$(STAMPS_$(1))/cts.stamp $$(RESULTS_$(1))/3_place.odb
 	cd $(ROOT) && $$(call orfs,$(1)) do-cts
@@ -188,8 +191,22 @@ $$(RESULTS_$(1))/5_1_grt.odb: $$(STAMPS_$(1))/grt.stamp $$(RESULTS_$(1))/4_cts.o
 	cd $(ROOT) && $$(call orfs,$(1)) do-5_1_grt
 	touch $$@
 
+# Gate: detailed routing starts only from a global route that nearly meets
+# timing and has no gcell edge short of tracks
+$$(STAMPS_$(1))/gate.stamp: FORCE
+	@$(STAMP) $$@ $(ROOT)/flow/route_gate.py $(ROOT)/tools/route_overflow.py \
+	    --value "$(ROUTE_GATE) $(ROUTE_GATE_WNS_PCT)"
+
+$$(L_$(1))/reports/route_gate.txt: $$(RESULTS_$(1))/5_1_grt.odb $$(STAMPS_$(1))/gate.stamp
+	mkdir -p $$(L_$(1))/reports
+	overflow=$$$$($$(call route_overflow,$(1))) && \
+	$(PYTHON) $(ROOT)/flow/route_gate.py $(1) --overflow $$$$overflow \
+	    --figures $$(L_$(1))/reports/asap7/$(1)/base/grt_timing.txt \
+	    --limit-pct $(ROUTE_GATE_WNS_PCT) $(if $(filter 0,$(ROUTE_GATE)),--advisory) \
+	    --out $$@
+
 # Detailed route and fill
-$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $$(L_$(1))/reports/route_gate.txt
 	cd $(ROOT) && $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
@@ -229,6 +246,11 @@ define stage_views
 	    MEQ_CORNER_LIBS="$(if $(filter slow,$(corner)),$(SLOW_LIBS_$(1)),$(FAST_LIBS_$(1)))") \
 	    && head -1 $(LEVELS_DIR)/$(1)/reports/$(2)_$(mode)_$(corner).txt;))
 endef
+
+# Detailed routing waits for global-route slack within this share of the
+# period; ROUTE_GATE=0 reports the gate and routes all the same.
+ROUTE_GATE         ?= 1
+ROUTE_GATE_WNS_PCT ?= 5
 
 TRUNK_LAYERS_meq_cluster := M5 M6
 TRUNK_LAYERS_meq_top     := M6 M7
@@ -284,3 +306,15 @@ views: flow
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(LEVELS_DIR)/$(level)) $(BUILD)/flow/stamps
+
+# =============================================================================
+# Landing checks and sign-off
+# =============================================================================
+
+.PHONY: check signoff
+check:
+	THREADS=$(THREADS) bash $(ROOT)/scripts/check.sh
+
+signoff: flow grade
+	cd $(ROOT) && signoff run signoff/meq_cluster.toml --out $(BUILD)/signoff/meq_cluster
+	cd $(ROOT) && signoff run signoff/meq_top.toml --out $(BUILD)/signoff/meq_top
