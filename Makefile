@@ -5,6 +5,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/equivalence.mk
+include $(ROOT)/tools/simulation.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -296,7 +297,7 @@ $(ABSTRACT_DIR)/meq_cluster.lef: $(call results,meq_cluster)/6_final.odb $(LEVEL
 # =============================================================================
 
 .PHONY: flow views clean-flow
-flow: place-meq_cluster final-meq_cluster abstract place-meq_top final-meq_top
+flow: place-meq_cluster cts-meq_cluster final-meq_cluster abstract place-meq_top cts-meq_top final-meq_top
 
 views: flow
 	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen MEQ_LEFS="$(VIEW_LEFS_$(level))" \
