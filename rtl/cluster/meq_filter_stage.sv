@@ -190,7 +190,11 @@ module meq_filter_stage import meq_pkg::*; (
 
   always_ff @(posedge gated_clk) begin
     if (read_valid) begin
-      group_store[256 * captured +: 256] <= read_data;
+      case (captured)
+        2'd0:    group_store[255:0]   <= read_data;
+        2'd1:    group_store[511:256] <= read_data;
+        default: group_store[767:512] <= read_data;
+      endcase
     end
   end
 
@@ -339,7 +343,7 @@ module meq_filter_stage import meq_pkg::*; (
     return 24'(rounded);
   endfunction
 
-  logic signed [7:0][23:0] held;
+  logic signed [23:0]      held [8];
   logic [2:0]              layer_held;
   logic [1:0]              group_held;
   logic                    scale_active;

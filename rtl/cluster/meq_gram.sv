@@ -191,7 +191,11 @@ module meq_gram import meq_pkg::*; (
 
   always_ff @(posedge gated_clk) begin
     if (read_valid) begin
-      group_store[256 * captured +: 256] <= read_data;
+      case (captured)
+        2'd0:    group_store[255:0]   <= read_data;
+        2'd1:    group_store[511:256] <= read_data;
+        default: group_store[767:512] <= read_data;
+      endcase
     end
   end
 

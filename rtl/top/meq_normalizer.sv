@@ -477,13 +477,17 @@ module meq_normalizer
     if (engine_start) begin
       slot_subband[fill_slot] <= queue_subband[0][queue_read];
     end
-    if (fused_valid) begin
-      slot_data[engine_slot][WEIGHT_ENTRY_BITS*fused_layer + WEIGHT_BITS*CLUSTERS +: VARIANCE_BITS]
-        <= fused_variance;
-    end
-    if (product_valid) begin
-      slot_data[engine_slot][WEIGHT_ENTRY_BITS*product_index[4:2] + WEIGHT_BITS*product_index[1:0] +: WEIGHT_BITS]
-        <= weight;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int u = 0; u < LAYERS; u++) begin
+        if (fused_valid && (engine_slot == 1'(s)) && (fused_layer == 3'(u))) begin
+          slot_data[s][WEIGHT_ENTRY_BITS*u + WEIGHT_BITS*CLUSTERS +: VARIANCE_BITS] <= fused_variance;
+        end
+        for (int c = 0; c < CLUSTERS; c++) begin
+          if (product_valid && (engine_slot == 1'(s)) && (product_index == 5'(CLUSTERS*u + c))) begin
+            slot_data[s][WEIGHT_ENTRY_BITS*u + WEIGHT_BITS*c +: WEIGHT_BITS] <= weight;
+          end
+        end
+      end
     end
   end
 
