@@ -45,7 +45,7 @@ run (``+test=NAME``) or flow run that covers it.
          values while registers read programmed                configuration; after rst_reg_n the reset
          ones, and rst_reg_n alone the reverse                 values cross and act at the next flag
    8     A closed clock gate hides the synchronous   Serious   Every clock gate is open while its domain's     Four-state reset simulation
-         reset of the solver's valid flops                     reset is asserted                               (open)
+         reset of the solver's valid flops                     reset is asserted                               (make reset-sim)
    9     A 50 um bump mesh fed at one point a bump   Serious   16 um pads feeding the M9 straps; IR split of   Sign-off ir check (open)
          drops 2.7% at 1.6 W/mm2, over the top's               0.5% in a partition and 2.5% at the top
          share of 2.0%

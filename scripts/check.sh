@@ -73,6 +73,10 @@ step signoff_early_top signoff_step "$OUT/signoff_early_top" signoff/meq_top.tom
 
 step equivalence make equivalence THREADS="$THREADS"
 
+step reset_simulation make reset-sim
+
+step scan_simulation make scan-sim
+
 # =============================================================================
 # Verdict
 # =============================================================================
