@@ -21,13 +21,13 @@ module meq_tb;
   localparam int CORE_SURE_CYCLES = 2;
   localparam int REG_SURE_CYCLES  = 16;
 
-  real    period_ns = 0.714;
-  logic   clk       = 0;
-  logic   clk_reg   = 0;
-  logic   rst_n     = 0;
-  logic   rst_reg_n = 0;
-  int cycle     = 0;
-  int reg_cycle = 0;
+  real  period_ns = 0.714;
+  logic clk       = 0;
+  logic clk_reg   = 0;
+  logic rst_n     = 0;
+  logic rst_reg_n = 0;
+  int   cycle     = 0;
+  int   reg_cycle = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -40,7 +40,7 @@ module meq_tb;
     end
   end
 
-  // The register clock is offset so that its edges never meet the core's.
+  // The register clock starts out of phase with the core's.
   initial begin
     #3.1;
     forever begin
@@ -130,8 +130,8 @@ module meq_tb;
   config_t     next_config;
   core_phase_t core_phase;
   bit          moving;
-  int      none_until;
-  int      old_until;
+  int          none_until;
+  int          old_until;
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : value > high ? high : value;
@@ -303,7 +303,8 @@ module meq_tb;
     link_queue.delete();
     @(negedge clk);
     link_presenting = 0;
-    link_taken = 0;
+    link_taken      = 0;
+    est_valid       = 0;
   endtask
 
   // ===========================================================================
@@ -319,9 +320,9 @@ module meq_tb;
   int          vector_min;
   int          vector_serial;
   bit          have_complete;
-  int      last_complete;
+  int          last_complete;
   bit          have_kept;
-  int      last_kept;
+  int          last_kept;
 
   // Link state
   int          open_beats;
@@ -330,8 +331,9 @@ module meq_tb;
   int          open_channel;
   logic [15:0] open_rho;
   bit          open_mixed;
-  int      first_beat_cycle;
-  int      last_beat_cycle;
+  int          first_beat_cycle;
+  int          last_beat_cycle;
+  int          closing_stalls;
   bit          full_rate_required;
 
   // Beats of a partition's 32 that may see est_ready low, for the skid
@@ -428,7 +430,8 @@ module meq_tb;
         expect_commits++;
       end
       last_beat_cycle = cycle;
-      open_beats = 0;
+      closing_stalls  = 0;
+      open_beats      = 0;
     end
   endfunction
 
@@ -452,10 +455,13 @@ module meq_tb;
       if (smp_valid) sample_word();
 
       if (est_valid && !est_ready) begin
-        // The link closes a subband in one idle cycle within four cycles of
-        // its last beat.
-        if (full_rate_required && cycle - last_beat_cycle > 4)
-          fail($sformatf("est_ready low during a burst that the free staging slots must take (%0d cycles after a last beat)", cycle - last_beat_cycle));
+        // One idle cycle within four of a subband's last beat closes it.
+        if (full_rate_required) begin
+          if (cycle - last_beat_cycle > 4 || closing_stalls > 0)
+            fail($sformatf("est_ready low %0d cycles after the last beat of a subband, %s",
+                           cycle - last_beat_cycle, "in a burst that the free slots must take"));
+          closing_stalls++;
+        end
         if (!est_first && open_beats > 0 && open_subband < SUBBANDS &&
             open_beats % CLUSTER_BEATS >= READY_SLACK)
           fail($sformatf("est_ready low at beat %0d of subband %0d", open_beats, open_subband));
@@ -827,25 +833,55 @@ module meq_tb;
 
   // Sends one update per subband run so that it is ready offset cycles
   // from the first word of the subband's first vector in that symbol.
-  task automatic sweep(int stream_start, int first_symbol, int symbols, int offsets[$],
-                       int delay);
+  typedef struct {
+    int subband;
+    int version;
+    int serial;
+  } sweep_point_t;
+
+  sweep_point_t sweep_points [$];
+
+  task automatic sweep(int stream_start, int first_serial_of_stream, int first_symbol,
+                       int symbols, int offsets[$], int delay);
     int n;
     int target;
+    int run;
     n = 0;
     for (int j = first_symbol; j < first_symbol + symbols; j++)
       for (int i = 0; i < 6; i++) begin
         if (n >= offsets.size()) return;
-        target = stream_start + VECTOR_CYCLES * (SWEEP_VECTORS * j + 48 * i) + offsets[n]
-                 - delay - (SUBBAND_BEATS - 1);
+        run = SWEEP_VECTORS * j + SUBBAND_SUBCARRIERS * i;
+        target = stream_start + VECTOR_CYCLES * run + offsets[n] - delay - (SUBBAND_BEATS - 1);
         link_wait();
         if (cycle >= target - 1) note($sformatf("sweep point %0d late by %0d cycles", n,
                                                 cycle - target + 2));
         wait_cycle(target - 1);
+        sweep_points.push_back('{subband: sweep_subband[i],
+                                 version: newest(sweep_subband[i]) + 1,
+                                 serial: first_serial_of_stream + run});
         queue_subband(sweep_subband[i], next_channel);
         next_channel++;
         n++;
       end
   endtask
+
+  // Where each update first showed: in the run it was timed for, held back
+  // by that run to the next symbol's, or never, as a later one overtook it
+  function automatic void sweep_report(string pass);
+    int count [4];
+    count = '{0, 0, 0, 0};
+    foreach (sweep_points[k]) begin
+      int first;
+      first = first_serial[sweep_points[k].subband][sweep_points[k].version];
+      if (first == sweep_points[k].serial) count[0]++;
+      else if (first == sweep_points[k].serial + SWEEP_VECTORS) count[1]++;
+      else if (first < 0) count[2]++;
+      else count[3]++;
+    end
+    note($sformatf("%s: updates first shown in their run %0d, a symbol later %0d, %s %0d, %s %0d",
+                   pass, count[0], count[1], "never", count[2], "elsewhere", count[3]));
+    sweep_points.delete();
+  endfunction
 
   task automatic run_streaming_update();
     int seen;
@@ -877,27 +913,29 @@ module meq_tb;
     core_reset_pulse();
     next_channel = 20;
     start = cycle + delay + 400;
-    offsets = {-VECTOR_CYCLES - 4, -VECTOR_CYCLES, -VECTOR_CYCLES + 4, -4, 0, 4};
-    for (int k = -3 * VECTOR_CYCLES; k < 3 * VECTOR_CYCLES; k += VECTOR_CYCLES / 4)
+    offsets = {-2 * VECTOR_CYCLES, -3 * VECTOR_CYCLES / 2, -VECTOR_CYCLES - 4, -VECTOR_CYCLES,
+               -VECTOR_CYCLES / 2, 0};
+    for (int k = -5 * VECTOR_CYCLES / 2; k < VECTOR_CYCLES / 2; k += VECTOR_CYCLES / 8)
       offsets.push_back(k);
     fork
-      stream_from(start, 5, SWEEP_VECTORS);
-      sweep(start, 0, 5, offsets, delay);
+      stream_from(start, 6, SWEEP_VECTORS);
+      sweep(start, vector_serial, 0, 5, offsets, delay);
     join
     stream_wait();
     drain();
     wait_commits();
+    sweep_report("first pass");
 
     // Pass 2: first commits at the other phases, then repeated updates of
     // one subband while it streams
     core_reset_pulse();
     start = cycle + delay + 400;
-    offsets = {-VECTOR_CYCLES - 2, -VECTOR_CYCLES + 2, -VECTOR_CYCLES / 2, -2, 2,
-               VECTOR_CYCLES / 2};
+    offsets = {-VECTOR_CYCLES - 8, -VECTOR_CYCLES - 6, -VECTOR_CYCLES - 3, -VECTOR_CYCLES - 1,
+               -VECTOR_CYCLES + 1, -VECTOR_CYCLES + 3};
     fork
       stream_from(start, 3, SWEEP_VECTORS);
       begin
-        sweep(start, 0, 1, offsets, delay);
+        sweep(start, vector_serial, 0, 1, offsets, delay);
         wait_cycle(start + VECTOR_CYCLES * SWEEP_VECTORS + 200);
         for (int k = 0; k < 6; k++) queue_subband(1, next_channel + k);
         next_channel += 6;
@@ -907,6 +945,7 @@ module meq_tb;
     join
     stream_wait();
     drain();
+    sweep_report("second pass");
 
     // Every subband shows its newest filter
     for (int s = 0; s < 6; s++) require_newest(sweep_subband[s]);
@@ -1408,8 +1447,9 @@ module meq_tb;
     if (errors == 0) begin
       $display("%s: every check passed", test);
       $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test, errors);
     end
-    else $display("BENCH FAIL %s: %0d errors", test, errors);
     $finish;
   end
 

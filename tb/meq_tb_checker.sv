@@ -44,23 +44,13 @@ module meq_tb_checker
   int reset_edges;
   int release_edges;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_edges++;
-      release_edges = 0;
-    end else begin
-      reset_edges = 0;
-      release_edges++;
-    end
-  end
-
   // ===========================================================================
   // Fused output
   // ===========================================================================
 
   bit                     in_vector;
   int                     next_layer;
-  int                 layer_cycle;
+  int                     layer_cycle;
   vector_t                current;
   logic [OUTPUT_BITS-1:0] words [LAYERS];
 
@@ -81,7 +71,7 @@ module meq_tb_checker
     int latency;
 
     s = current.subband;
-    latency = int'(cycle - current.last_word);
+    latency = cycle - current.last_word;
     if (latency > latency_max) latency_max = latency;
     if (latency > LATENCY_LIMIT)
       fail($sformatf("%s: layer 7 after %0d cycles, limit %0d", describe(current),
@@ -108,11 +98,12 @@ module meq_tb_checker
                                 expected_word(versions[s][newest(s)], current.pool, u))};
       fail(text);
     end else begin
+      if (first_serial[s][found] < 0) first_serial[s][found] = current.serial;
       shown[s] = found;
     end
   endtask
 
-  always @(posedge clk) begin
+  task automatic check_output();
     if (reset_edges >= 2) begin
       if (out_valid) fail("out_valid high while rst_n is asserted");
     end else begin
@@ -162,7 +153,8 @@ module meq_tb_checker
         in_vector = 0;
       end
 
-      if (!in_vector && pending.size() > 0 && cycle - pending[0].last_word > LATENCY_LIMIT) begin
+      if (!in_vector && pending.size() > 0 &&
+          cycle - pending[0].last_word > LATENCY_LIMIT) begin
         fail($sformatf("%s: no output %0d cycles after its last word", describe(pending[0]),
                        cycle - pending[0].last_word));
         void'(pending.pop_front());
@@ -174,7 +166,7 @@ module meq_tb_checker
       pending.delete();
       in_vector = 0;
     end
-  end
+  endtask
 
   // ===========================================================================
   // Estimate link
@@ -185,7 +177,7 @@ module meq_tb_checker
   logic                    held_first;
   logic [BEAT_BITS-1:0]    held_data;
 
-  always @(posedge clk) begin
+  task automatic check_link();
     if (reset_edges >= 2 && est_ready) fail("est_ready high while rst_n is asserted");
 
     // The core leaves reset through a synchronizer, so est_ready is still
@@ -202,6 +194,19 @@ module meq_tb_checker
     held_first   = est_first;
     held_subband = est_subband;
     held_data    = est_data;
+  endtask
+
+  // One process for the core clock, so that the reset count is current
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+    end
+    check_output();
+    check_link();
   end
 
   // ===========================================================================

@@ -85,6 +85,7 @@ package meq_tb_pkg;
 
   int versions      [SUBBANDS][VERSION_MAX];
   int version_count [SUBBANDS];
+  int first_serial  [SUBBANDS][VERSION_MAX];
   int shown         [SUBBANDS];
   int required [SUBBANDS];
 
@@ -105,6 +106,7 @@ package meq_tb_pkg;
     if (version_count[s] == VERSION_MAX)
       $fatal(1, "more than %0d versions of subband %0d", VERSION_MAX, s);
     versions[s][version_count[s]] = combo;
+    first_serial[s][version_count[s]] = -1;
     version_count[s]++;
   endfunction
 

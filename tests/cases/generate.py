@@ -129,7 +129,7 @@ def write_hex(path, values, digits):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes the case files of the top-level testbench.")
     parser.add_argument("--out", default=HERE, help="folder for the case files")
     parser.add_argument("--check", type=int, default=24,
                         help="outputs compared with equalize() itself")
