@@ -58,12 +58,15 @@ step signoff_function_cluster signoff_step "$OUT/signoff_function_cluster" signo
 # Flow at full size
 # =============================================================================
 
-step flow make flow views THREADS="$THREADS"
+# The route gate stops a development run before detailed routing when
+# global-route timing is far off; here every level is routed as far as it
+# goes, and the slack check below judges the result against pending.
+step flow make flow views THREADS="$THREADS" ROUTE_GATE=0
 
 step floorplan_targets python3 scripts/check_floorplan.py "$BUILD/meq_cluster" "$BUILD/meq_top"
 
-step placed_slack python3 scripts/check_slack.py --pending signoff/pending \
-  "$BUILD/meq_cluster/reports" "$BUILD/meq_top/reports"
+step layout_slack python3 scripts/check_slack.py --pending signoff/pending \
+  "$BUILD/meq_cluster" "$BUILD/meq_top"
 
 step signoff_early_cluster signoff_step "$OUT/signoff_early_cluster" signoff/meq_cluster.toml \
   --early "$BUILD/meq_cluster/place/meq_cluster.def" --out "$BUILD/signoff/ci-early-cluster"

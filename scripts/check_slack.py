@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_slack.py  Placed slack of every level and mode against pending
+# check_slack.py  Placed and routed slack and router faults against pending
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -9,7 +9,10 @@ import re
 import sys
 
 MODES = ("func", "shift", "capture")
-HEADLINE = re.compile(r"^(\S+) (\S+): wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps")
+CORNERS = ("slow", "fast")
+PLACED = re.compile(r"^(\S+) (\S+): wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps")
+ROUTED = re.compile(r"^(\S+) final (\S+) (\S+): setup wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps, "
+                    r"hold wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps")
 
 
 def pending_keys(path):
@@ -21,35 +24,60 @@ def pending_keys(path):
     return keys
 
 
+def headline(path, pattern, problems):
+    if not path.is_file():
+        problems.append(f"{path}: missing")
+        return None
+    lines = path.read_text().splitlines()
+    match = pattern.match(lines[0]) if lines else None
+    if not match:
+        problems.append(f"{path}: first line not understood")
+    return match
+
+
+def judge(key, value, listed, problems, what):
+    state = "met" if value >= 0 else ("listed" if key in listed else "NOT LISTED")
+    print(f"{key:40} {what:>12} {value:10.1f}  {state}")
+    if value < 0 and key not in listed:
+        problems.append(f"{key}: {what} of {value} is not in the pending list")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
-    parser.add_argument("reports", nargs="+", help="a level's reports folder")
+    parser.add_argument("levels", nargs="+", help="a level's build folder")
     args = parser.parse_args()
 
     listed = pending_keys(args.pending)
     problems = []
 
-    for folder in map(pathlib.Path, args.reports):
+    for folder in map(pathlib.Path, args.levels):
+        level = folder.name
+        reports = folder / "reports"
+
+        # Placement
         for mode in MODES:
-            report = folder / f"place_{mode}.txt"
-            if not report.is_file():
-                problems.append(f"{report}: missing")
-                continue
-            lines = report.read_text().splitlines()
-            match = HEADLINE.match(lines[0]) if lines else None
-            if not match:
-                problems.append(f"{report}: first line not understood")
-                continue
-            level, found_mode, wns, tns = match[1], match[2], float(match[3]), float(match[4])
-            if found_mode != mode:
-                problems.append(f"{report}: reports mode {found_mode}")
-                continue
-            key = f"placed_wns_{level}_{mode}"
-            state = "met" if wns >= 0 else ("listed" if key in listed else "NOT LISTED")
-            print(f"{level:12} {mode:8} wns {wns:8.1f} ps  tns {tns:10.1f} ps  {state}")
-            if wns < 0 and key not in listed:
-                problems.append(f"{key}: negative slack of {wns} ps is not in {args.pending}")
+            match = headline(reports / f"place_{mode}.txt", PLACED, problems)
+            if match:
+                judge(f"placed_wns_{level}_{mode}", float(match[3]), listed, problems, "setup ps")
+
+        # Routing, unless the level is listed as not yet routed
+        if f"route_{level}" in listed:
+            print(f"route_{level:34} {'':>12} {'':>10}  listed")
+            continue
+        for mode in MODES:
+            for corner in CORNERS:
+                match = headline(reports / f"final_{mode}_{corner}.txt", ROUTED, problems)
+                if match:
+                    judge(f"final_setup_{level}_{mode}_{corner}", float(match[4]), listed, problems, "setup ps")
+                    judge(f"final_hold_{level}_{mode}_{corner}", float(match[6]), listed, problems, "hold ps")
+
+        drc = folder / "reports" / "asap7" / level / "base" / "5_route_drc.rpt"
+        if not drc.is_file():
+            problems.append(f"{drc}: missing")
+        else:
+            violations = len(re.findall(r"violation type", drc.read_text()))
+            judge(f"route_drc_{level}", -violations, listed, problems, "violations")
 
     for problem in problems:
         print(f"error: {problem}")
