@@ -44,3 +44,7 @@ define run_layout_script
 	cd $(ROOT) && MEQ_PATH_REPORT=$(PATH_REPORT_HOOK) $(3) $(PLACE_ROUTE_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || \
 	  { tail -20 $(2); exit 1; }
 endef
+
+# route_overflow: level; gcell edges left short of tracks by global routing
+route_overflow = $(PYTHON) $(ROOT)/tools/route_overflow.py \
+    $(LEVELS_DIR)/$(1)/logs/asap7/$(1)/base/5_1_grt.log
