@@ -45,3 +45,12 @@ set_input_delay  {*}$core -max $budget $inputs
 set_input_delay  {*}$core -min 0       $inputs
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0       $outputs
+
+# =============================================================================
+# Reset
+# =============================================================================
+
+# In test mode the reset tree is driven from rst_n through the bypass, and the
+# synchronizer's output is not used, so its removal check at the asynchronous
+# pins is not a real one.
+set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]

@@ -69,9 +69,12 @@ set_output_delay {*}$register -min 0                $register_outputs
 
 # Both resets are asserted asynchronously and reach only reset synchronizers
 # in this mode, so their arrival is bounded to one core period and their
-# removal is left to the synchronizers.
-set_input_delay {*}$core     0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports rst_reg_n]
+# removal is left to the synchronizers. Their input delay counts from the
+# clock edge at the pin, not from the mean register arrival, because the bound
+# below leaves clock latency out and the tree's latency would otherwise be
+# charged to the reset path.
+set_input_delay -clock clk     0 [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 # Bound on the asynchronous resets, see above.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 # Removal of the asynchronous resets is covered by the synchronizers.

@@ -69,3 +69,12 @@ set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 # Hold across the asynchronous crossing is covered by the synchronizers.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# In test mode the reset trees are driven from rst_n and rst_reg_n through the
+# bypasses, and the synchronizers' outputs are not used, so their removal
+# checks at the asynchronous pins are not real ones.
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}] -to [all_registers -async_pins]

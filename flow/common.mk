@@ -72,6 +72,10 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # =============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of LVT buffers like the flops it clocks; the RVT family
+# that the tree builder picks on its own doubles the insertion delay at SS.
+export MEQ_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(MEQ_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(MEQ_SCRIPTS)/cts_post.tcl
 export MEQ_TRUNK_LAYERS       = $(GRADE_TRUNK_LAYERS_$(DESIGN_NAME))
@@ -83,4 +87,8 @@ export SKIP_REPORT_METRICS    = 1
 # =============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL   = $(MEQ_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(MEQ_SCRIPTS)/grt_post.tcl
+# Slew at which a long wire gets a repeater at global route: the 70 ps limit
+# less a fifth, for what detailed routing adds
+export MEQ_ROUTE_SLEW_AIM     = 56
 export PRE_FINAL_REPORT_TCL   = $(MEQ_SCRIPTS)/final_pre.tcl

@@ -13,3 +13,6 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 008,meq_cluster,final,func,-3.3,-11.8,-43.5,0,0,25811,210496,routed M2-M6; trunk 99.5% on M5-M6; func hold +9.3 fast
 009,meq_top,cts,func,-286.2,-29738.4,-33.8,,,8808,67718,reset bound counts the 800 ps tree
 009,meq_top,final,func,-181.8,-24590.4,-87.1,0,99,8944,68994,routed M2-M7; trunk 99.1% on M6-M7; not a candidate
+010,meq_cluster,final,func,9.0,0,9.4,0,0,25574,203323,LVT tree 351-372 ps; test-mode reset removal cut; long-wire repeaters; 4 clock pins at 40.0-41.4 ps
+011,meq_top,grt,func,0.4,0,-15.9,0,,,,route gate passed; partitions on their own feed; 7 delay buffers; lead 100 ps
+011,meq_top,final,func,2.2,0,-19.1,0,0,8786,68112,hold misses only at the distributor's sample pin registers (-15.4 fast); fast setup +101.8

@@ -16,6 +16,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.70
 
 # Skew within the partition: 60 ps
-export CTS_ARGS          = -max_skew 60
+export CTS_ARGS          = -max_skew 60 -buf_list {$(MEQ_CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L
 
 export MEQ_SCAN_CHAINS = {clk 0 16}

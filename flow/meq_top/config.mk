@@ -20,7 +20,13 @@ export ADDITIONAL_GDS     = $(MEQ_LEVELS)/meq_cluster/results/asap7/meq_cluster/
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 
+# Partitions' clock pins on a feed of their own, ahead of the register tree
+export MEQ_PARTITION_CLOCK = clk
+export MEQ_PARTITION_VIEWS = slow $(MEQ_CLUSTER_VIEWS)/meq_cluster_slow.lib fast $(MEQ_CLUSTER_VIEWS)/meq_cluster_fast.lib
+MEQ_PARTITION_CLOCK_LEAD ?= 100
+export MEQ_PARTITION_CLOCK_LEAD
+
 # Registers on the top's ports within 30 ps of their mean arrival
-export CTS_ARGS          = -max_skew 30
+export CTS_ARGS          = -max_skew 30 -buf_list {$(MEQ_CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L
 
 export MEQ_SCAN_CHAINS = {clk 64 5} {clk_reg 69 1}

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock.tcl  SRAM clock pins, trunk nets and tree figures
+# clock.tcl  SRAM and partition clocks, trunk nets, tree figures
 # -----------------------------------------------------------------------------
 
 # Flops, latches and SRAMs end the tree; clock gates and partitions stand on it.
@@ -131,7 +131,7 @@ proc sram_clocks_connect {} {
         set source $leaf_net
         if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
             set parent [$parent getInst]
-            set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt] \
+            set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt] \
                           "[$buffer getName]_feed"]
             set source [odb::dbNet_create $block "[[[$buffer findITerm Y] getNet] getName]_feed"]
             $source setSigType CLOCK
@@ -201,4 +201,214 @@ proc report_clock_tree_figures {} {
     report_clock_skew -digits 1
     report_clock_latency -digits 1
     report_check_types -max_slew -violators -digits 1
+}
+
+# =============================================================================
+# Partition clock feed
+# =============================================================================
+
+# Clock pins of the hardened partitions on the net of the given port.
+proc partition_clock_pins {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# The partitions' pins are taken off the port's net before the tree, so that
+# the tree builder balances the top's own registers alone.
+proc partition_clocks_disconnect {port} {
+    set ::partition_clocks {}
+    foreach iterm [partition_clock_pins $port] {
+        lappend ::partition_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+    if {![llength $::partition_clocks]} {
+        error "clock.tcl: no partition clock pin on $port"
+    }
+    puts "clock.tcl: [llength $::partition_clocks] partition clock pins taken off the tree"
+}
+
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Feed from the clock port to the partitions, ahead of the register tree: a
+# trunk from the port to the centre of the pins' columns, a branch out to each
+# column and a leg from there to each pin, with a repeater at most every span
+# microns.
+proc partition_clocks_feed {port master span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 2.0}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+    set columns {}
+    foreach entry $::partition_clocks {
+        lassign $entry inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        lassign [$iterm getAvgXY] ok x y
+        dict lappend columns [expr {round(double($x) / $dbu)}] [list $iterm [expr {double($y) / $dbu}]]
+    }
+    set column_xs [lsort -real [dict keys $columns]]
+    set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
+
+    set ::feed_index 0
+    set trunk [clock_line [[$block findBTerm $port] getNet] $master $port_x $port_y $centre_x $port_y $span]
+    # One buffer at the centre drives the branches, so that the trunk's last
+    # piece of wire ends on a single input.
+    set trunk [clock_buffer partition_clock_$::feed_index $master $centre_x $port_y $trunk]
+    incr ::feed_index
+    foreach column $column_xs {
+        set branch [clock_line $trunk $master $centre_x $port_y $column $port_y $span]
+        foreach load [dict get $columns $column] {
+            lassign $load iterm pin_y
+            set leg [clock_line $branch $master $column $port_y $column $pin_y $span]
+            $iterm connect $leg
+        }
+    }
+    puts "clock.tcl: partition clocks fed by $::feed_index buffers"
+}
+
+# Repeaters from one point to another, the first at the start and one at most
+# every span microns after it, ending short of the far point; returns the net
+# of the last one.
+proc clock_line {net master from_x from_y to_x to_y span} {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {int(ceil($length / $span))}]
+    for {set step 0} {$step < $steps} {incr step} {
+        set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
+        set y [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
+        set net [clock_buffer partition_clock_$::feed_index $master $x $y $net]
+        incr ::feed_index
+    }
+    return $net
+}
+
+# =============================================================================
+# Register tree delay
+# =============================================================================
+
+# Midway latency of a clock pin at one corner, as the port budgets count it.
+proc clock_pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock.tcl: no clock arrival at $pin in $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Midway latency from a partition's clock pin to its registers, from the clock
+# tree paths of its timing view (first entry of each table).
+proc partition_view_latency {library} {
+    set text [read [set file [open $library]]]
+    close $file
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [format {timing_type : %s;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)} $kind]
+        if {![regexp $pattern $text -> time]} {
+            error "clock.tcl: $library has no $kind"
+        }
+        lappend times $time
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# Mismatch at one corner: the partitions' registers less the top's own.
+proc partition_clock_offset {clock corner view} {
+    set sum 0.0
+    foreach entry $::partition_clocks {
+        set sum [expr {$sum + [clock_pin_arrival [join $entry /] $corner]}]
+    }
+    set partitions [expr {$sum / [llength $::partition_clocks] + [partition_view_latency $view]}]
+    set registers [mean_clock_arrival $clock $corner]
+    return [list $partitions $registers [expr {$partitions - $registers}]]
+}
+
+# Buffers between the port and the register tree's root delay the top's own
+# registers until they come lead ps ahead of the partitions' registers at the
+# slow corner.
+proc register_clock_delay {port clock master views lead} {
+    set block [ord::get_db_block]
+    set source [[$block findBTerm $port] getNet]
+    set roots {}
+    foreach iterm [$source getITerms] {
+        if {![string match partition_clock_* [[$iterm getInst] getName]]} {
+            lappend roots $iterm
+        }
+    }
+    if {![llength $roots]} {
+        error "clock.tcl: the register tree of $port has no root"
+    }
+    set root_pin [lindex $roots 0]
+    lassign [[$root_pin getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set root_name "[[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]"
+
+    estimate_parasitics -placement
+    lassign [partition_clock_offset $clock slow [dict get $views slow]] partitions registers offset
+    set needed [expr {$offset - $lead}]
+    puts [format "clock.tcl: partitions' registers at %.1f ps, top's at %.1f ps (slow), %.1f ps to add" \
+              $partitions $registers $needed]
+    set start [clock_pin_arrival $root_name slow]
+    set count 0
+    while {$needed > 0} {
+        set net [clock_buffer register_clock_delay_$count $master $x $y $source]
+        foreach iterm $roots {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set source $net
+        incr count
+        estimate_parasitics -placement
+        set added [expr {[clock_pin_arrival $root_name slow] - $start}]
+        if {$added <= 0} {
+            error "clock.tcl: the delay buffers added no delay"
+        }
+        if {$needed - $added < $added / $count / 2} {
+            break
+        }
+    }
+    puts "clock.tcl: $count delay buffers ahead of the register tree"
+}
+
+# The partitions' clock pins on their feed, found again in a later step.
+proc partition_clocks_find {} {
+    set ::partition_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [string match partition_clock_* [$net getName]]} {
+                lappend ::partition_clocks [list [$inst getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+
+proc report_partition_clock_offsets {clock views {parasitics -placement}} {
+    estimate_parasitics $parasitics
+    dict for {corner view} $views {
+        lassign [partition_clock_offset $clock $corner $view] partitions registers offset
+        puts [format "clock.tcl: %s: partitions' registers at %.1f ps, top's at %.1f ps, offset %+.1f ps" \
+                  $corner $partitions $registers $offset]
+    }
 }

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts_pre.tcl  Trunk layers, SRAM clock pins off the tree
+# cts_pre.tcl  Trunk layers, SRAM and partition clock pins off the tree
 # -----------------------------------------------------------------------------
 
 source $::env(MEQ_SCRIPTS)/clock.tcl
@@ -22,3 +22,13 @@ set_routing_layers -clock $trunk_low-$trunk_high
 # the registers, so their clock pins are taken off here and hung on the
 # register tree once it is built.
 sram_clocks_disconnect
+
+# =============================================================================
+# Partition clock pins
+# =============================================================================
+
+# At the top the partitions get a feed of their own after the tree, so the
+# tree balances the top's registers alone.
+if {[info exists ::env(MEQ_PARTITION_CLOCK)]} {
+    partition_clocks_disconnect $::env(MEQ_PARTITION_CLOCK)
+}
