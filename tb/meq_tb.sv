@@ -334,6 +334,7 @@ module meq_tb;
   int          first_beat_cycle;
   int          last_beat_cycle;
   int          closing_stalls;
+  int          link_stalls;
   bit          full_rate_required;
 
   // Beats of a partition's 32 that may see est_ready low, for the skid
@@ -455,6 +456,8 @@ module meq_tb;
       if (smp_valid) sample_word();
 
       if (est_valid && !est_ready) begin
+        link_stalls++;
+
         // One idle cycle within four of a subband's last beat closes it.
         if (full_rate_required) begin
           if (cycle - last_beat_cycle > 4 || closing_stalls > 0)
@@ -954,8 +957,13 @@ module meq_tb;
     check_counters();
   endtask
 
+  localparam int HELD_RB0   = 4;
+  localparam int HELD_STALL = 1000;
+  bit held;
+
   task automatic run_link_rate();
     int start;
+    int offered;
     int vectors;
     logic [31:0] count;
 
@@ -1002,6 +1010,54 @@ module meq_tb;
     join
     stream_wait();
     drain();
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+
+    // Subband 0 alone on the carrier and streamed back to back, so that no
+    // copy of it can commit while the stream runs
+    set_config(HELD_RB0, 0, RHO_FIRST);
+    vectors = symbol_vectors();
+    held = 1;
+    fork
+      begin
+        wait_cycle(cycle + 10);
+        while (held) begin
+          queue_symbol(vectors);
+          while (held && stream_queue.size() > VECTOR_CYCLES) @(posedge clk);
+        end
+      end
+      begin
+        // Subbands outside the stream commit through the other buffer.
+        load(0, 66);
+        for (int k = 0; k < 3; k++) begin
+          load(69 + k, 67 + k);
+          start = last_beat_cycle;
+          do reg_read_word(REG_COMMITS, count);
+          while (count[15:0] != 16'(expect_commits - 1) && cycle - start < 2000);
+          if (count[15:0] != 16'(expect_commits - 1))
+            fail($sformatf("COMMITS %0d 2,000 cycles after subband %0d, expected %0d %s",
+                           count[15:0], 69 + k, expect_commits - 1,
+                           "with subband 0 held back by the stream"));
+        end
+
+        // Copies of subband 0 fill both buffers and all five slots, and the
+        // link must stall rather than lose a beat.
+        start = link_stalls;
+        offered = cycle;
+        for (int k = 0; k < 8; k++) queue_subband(0, 70 + k);
+        while (cycle - offered < 20000 && link_stalls - start < HELD_STALL &&
+               (link_queue.size() > 0 || link_presenting))
+          @(posedge clk);
+        if (link_stalls - start < HELD_STALL)
+          fail($sformatf("est_ready low for only %0d cycles with nine copies of subband 0 %s",
+                         link_stalls - start, "held back by the stream"));
+        held = 0;
+      end
+    join
+    stream_wait();
+    link_wait();
+    drain();
+    wait_commits();
     stream_from(cycle + 10, 1, vectors);
     drain();
     check_counters();
@@ -1088,6 +1144,19 @@ module meq_tb;
     stream_from(cycle + 10, 2, vectors);
     drain();
 
+    // rst_n while subband 0 is in the solver. Every subband is empty after
+    // the release, and subband 0 loaded again is solved from its new beats.
+    load(0, 49);
+    wait_cycle(last_beat_cycle + 150);
+    core_reset_pulse();
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+    load(0, 58);
+    load(1, 59);
+    wait_commits();
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+
     // Words dropped after a reset need not be counted in FRAMING or LINK.
     framing_known = 0;
     link_known = 0;
@@ -1137,6 +1206,11 @@ module meq_tb;
     if (VECTOR_CYCLES > 8 && produced == 0) fail("bench: no overrun produced");
     check_counters();
   endtask
+
+  // A counter read crosses in about 120 ns, which 25 steps of 7 core cycles
+  // (5 ns) span.
+  localparam int READ_RESET_STEPS  = 25;
+  localparam int READ_RESET_STRIDE = 7;
 
   task automatic run_reset_alone();
     int start;
@@ -1252,6 +1326,27 @@ module meq_tb;
     framing_known = 0;
     link_known = 0;
     check_counters();
+
+    // A counter read met by rst_n at every point of its crossing, in steps
+    // of 5 ns, must not hold up the next one.
+    for (int step = 0; step < READ_RESET_STEPS; step++) begin
+      last_old = 32'(expect_commits);
+      fork
+        reg_access(0, REG_COMMITS, '0, value);
+        begin
+          wait (reg_req);
+          wait_cycle(cycle + READ_RESET_STRIDE * step);
+          core_reset_assert();
+        end
+      join
+      if (value !== last_old && value !== 0)
+        fail($sformatf("COMMITS 0x%08h read across rst_n at step %0d, expected 0x%08h or 0",
+                       value, step, last_old));
+      wait_cycle(cycle + 200);
+      core_reset_release();
+      core_wait_ready();
+      reg_expect(REG_COMMITS, 0, $sformatf("COMMITS after a read met rst_n at step %0d", step));
+    end
   endtask
 
   task automatic run_registers();
@@ -1333,7 +1428,7 @@ module meq_tb;
     load(0, 140);
     queue_beats(0, 141, 0, 9, 1);
     link_wait();
-    reg_write_word(REG_RHO, {16'd0, RHO_THIRD});
+    reg_write_word(REG_RHO, {16'd0, RHO_HIGH});
     wait_config();
     queue_beats(0, 141, 10, SUBBAND_BEATS - 1, 0);
     queue_subband(69, 142);
@@ -1341,6 +1436,19 @@ module meq_tb;
     link_wait();
     wait_commits();
     stream_from(cycle + 10, 2, SUBBAND_SUBCARRIERS * 3);
+    drain();
+
+    // RHO_HIGH on a subband loaded alone, with every staging slot free
+    load(0, 144);
+    wait_commits();
+
+    // A collinear channel at a low rho takes V of the inverse to its
+    // negative bound.
+    reg_write_word(REG_RHO, {16'd0, RHO_LOW});
+    wait_config();
+    load(70, COLLINEAR);
+    wait_commits();
+    stream_from(cycle + 10, 1, SUBBAND_SUBCARRIERS * 3);
     drain();
     check_counters();
     reg_expect(REG_STATUS, 32'h4, "STATUS at the end");

@@ -14,11 +14,16 @@ package meq_tb_pkg;
 
   localparam int POOL_MAX     = 16;
   localparam int CHANNEL_MAX  = 160;
-  localparam int COMBO_MAX    = 320;
+  localparam int COMBO_MAX    = 400;
 
   localparam logic [15:0] RHO_FIRST  = 16'h0100;
   localparam logic [15:0] RHO_SECOND = 16'h0400;
   localparam logic [15:0] RHO_THIRD  = 16'h1000;
+  localparam logic [15:0] RHO_HIGH   = 16'h3000;
+  localparam logic [15:0] RHO_LOW    = 16'h0080;
+
+  // Channel whose layers 0 and 1 are equal
+  localparam int COLLINEAR = 148;
 
   localparam logic [47:0] OUTPUT_INVALID = {VARIANCE_INVALID, 32'h0};
 
