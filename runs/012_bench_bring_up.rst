@@ -59,9 +59,10 @@ The table gives the state before and after the fixes.
    ===========================================  ===========  ==========================
    Bench runs passing on the RTL                2 of 9       9 of 9
    Bench runs passing on the Yosys reading      0 of 9       9 of 9
-   Mutant check, top                            error        passed, 7 survivors
-   Mutant check, partition                      --           passed, 6 survivors
+   Mutant check, top                            error        passed, 3 survivors
+   Mutant check, partition                      --           passed, 4 survivors
    ===========================================  ===========  ==========================
 
-The survivors are listed in the test plan. Gate-level simulation and
+The survivors are listed in the test plan; six more were first left and
+then caught by added checks. Gate-level simulation and
 coverage were not run.
