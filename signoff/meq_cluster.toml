@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/meq_cluster/synth/meq_cluster.v"
-def   = "build/meq_cluster/place/meq_cluster.def"
-gds   = "build/meq_cluster/final/meq_cluster.gds"
+def   = "build/meq_cluster/final/meq_cluster.def"
+gds   = "build/meq_cluster/results/asap7/meq_cluster/base/6_1_merged.gds"
 
 # ==============================================================================
 # Modes

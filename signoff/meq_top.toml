@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/meq_top/synth/meq_top.v"
-def   = "build/meq_top/place/meq_top.def"
-gds   = "build/meq_top/final/meq_top.gds"
+def   = "build/meq_top/final/meq_top.def"
+gds   = "build/meq_top/results/asap7/meq_top/base/6_1_merged.gds"
 
 # ==============================================================================
 # Modes
@@ -74,5 +74,5 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[macro]]
 name = "meq_cluster"
 lef  = "build/meq_cluster/abstract/meq_cluster.lef"
-gds  = "build/meq_cluster/final/meq_cluster.gds"
+gds  = "build/meq_cluster/results/asap7/meq_cluster/base/6_1_merged.gds"
 lib  = { slow = "build/meq_cluster/abstract/meq_cluster_slow.lib", fast = "build/meq_cluster/abstract/meq_cluster_fast.lib", typical = "build/meq_cluster/abstract/meq_cluster_typical.lib" }
