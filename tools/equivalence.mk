@@ -14,7 +14,7 @@ DESIGN_JSON_meq_cluster := $(ROOT)/designs/meq_cluster.json
 DESIGN_JSON_meq_top     := $(ROOT)/design.json
 
 # =============================================================================
-# Helpers
+# Shared definitions
 # =============================================================================
 
 equivalence_empty :=
