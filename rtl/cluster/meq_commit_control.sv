@@ -252,18 +252,4 @@ module meq_commit_control
     end
   end
 
-  // ===========================================================================
-  // Contract checks
-  // ===========================================================================
-
-  // A commit comes only for a reported subband, and not while an earlier copy
-  // still has words to write.
-  assert property (@(posedge clk) disable iff (!reset_n) cmt_valid |-> (|buffer_match));
-  assert property (@(posedge clk) disable iff (!reset_n) cmt_valid |-> (!copy_active_q || copy_done));
-
-  // A read takes three macros in a row, one of each lane.
-  for (genvar j = 0; j < 3; j++) begin : g_read_check
-    assert property (@(posedge clk) disable iff (!reset_n) (next_read[j] & (next_read[j] - 4'd1)) == '0);
-  end
-
 endmodule

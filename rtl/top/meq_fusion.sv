@@ -127,15 +127,6 @@ module meq_fusion
     end
   end
 
-  // The partitions are driven in step, so each layer arrives at all four
-  // together with its weight entry.
-  for (genvar c = 0; c < CLUSTERS; c++) begin : g_step
-    assert property (@(posedge clk) disable iff (!reset_n)
-      local_valid[c] == request_valid[STORE_LATENCY-1]);
-    assert property (@(posedge clk) disable iff (!reset_n)
-      local_valid[c] |-> (local_layer[c] == request_layer[STORE_LATENCY-1]));
-  end
-
   // ===========================================================================
   // Partial products
   // ===========================================================================

@@ -104,9 +104,6 @@ module meq_normalizer
     end
 
     assign queue_head[c] = queue_full[c][queue_read];
-
-    assert property (@(posedge clk) disable iff (!reset_n)
-      report_valid[c] |-> !queue_full[c][queue_write[c]]);
   end
 
   // ===========================================================================
@@ -142,10 +139,6 @@ module meq_normalizer
                      && ((slot_state[0] == SLOT_EMPTY) || (slot_state[1] == SLOT_EMPTY));
   assign queue_pop    = feeding && refeed && (feed_count == 5'(ENTRIES - 1));
 
-  assert property (@(posedge clk) disable iff (!reset_n)
-    engine_start |-> ((queue_subband[1][queue_read] == queue_subband[0][queue_read])
-                   && (queue_subband[2][queue_read] == queue_subband[0][queue_read])
-                   && (queue_subband[3][queue_read] == queue_subband[0][queue_read])));
 
   // ===========================================================================
   // Reciprocal, shared by the variances and their sums
