@@ -17,3 +17,4 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 011,meq_top,grt,func,0.4,0,-15.9,0,,,,route gate passed; partitions on their own feed; 7 delay buffers; lead 100 ps
 011,meq_top,final,func,2.2,0,-19.1,0,0,8786,68112,hold misses only at the distributor's sample pin registers (-15.4 fast); fast setup +101.8
 013,meq_top,grt,func,0.0,0,-21.8,0,,,,sample pin registers one level up the tree (-24.0 to +6.6 ps from the mean); hold margin 4 ps; not kept
+014,meq_cluster,signoff,all,14.0,0,9.0,0,0,25574,,first whole sign-off: 23 pass; gatesim crossings ir electrical record fail

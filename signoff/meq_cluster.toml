@@ -68,3 +68,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage_first", "u_reset_sync.stage_second"]
+modes  = ["func"]
+reason = "the partition's reset input, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n reaches register resets only through the synchronizer's test-mode bypass, which test_mode = 0 holds shut in this mode; synthesis merges the bypass into the reset logic, so the path remains in the netlist"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "in the test modes the reset comes from the pin through the synchronizer's bypass, so that scan tests control it"
