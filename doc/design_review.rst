@@ -17,55 +17,62 @@ run (``+test=NAME``) or flow run that covers it.
 
 .. table:: Review findings
 
-   ====  ==========================================  ========  ==============================================  ============================
-   No.   Failing case                                Severity  Fix                                             Covered by
-   ====  ==========================================  ========  ==============================================  ============================
-   1     In a data symbol 6,552 vectors take 52,416  Serious   The Gram section has its own four complex       full_update
-         cycles of 50,000, so Gram passes on the               MACs; a full update of 138 subbands ends within
-         data lanes starve and a full update misses            50,000 cycles of its first beat at any traffic
-   2     A filter replaced word by word while 48     Serious   Solved filters wait in commit buffers; the top  streaming_update
-         back-to-back vectors of its subband read it           commits a subband to all partitions and the
-         mixes old and new coefficients, within a              weights at once, where neither the current nor
-         layer and across partitions                           the next vector is of it; per-subband valid bits
-   3     An 89-bit weight entry straddles two words  Serious   64-bit entries, two to a word, 552 of 768       streaming_update
-         at 88 offsets, so an update needs two                 words
-         read-modify-writes and a read between them
-         sees weights that do not sum to one
-   4     One filling, one in Gram and four in the    Serious   Five slots: one filling, up to three in the     link_rate
-         solver need six staging slots; the macro              solver, one kept for the filter stage; solved
-         holds five                                            filters leave for the commit buffers
-   5     rst_n released at word 5 of a vector and    Serious   Start-of-symbol flag on samples, first-beat     reset_mid
-         beat 70 of a subband misassigns every later           flag with the subband index on estimates;
-         vector and subband                                    input dropped after reset until a flag;
-                                                               est_ready low in reset
-   6     At 8 lanes a vector takes 16 cycles but     Serious   Vectors at least 128/L cycles apart, a closer   overrun
-         can arrive every 8, overwriting the buffer            one dropped and counted; L divides 16
-         still read; L of 11 to 15 misses latency
-   7     rst_n alone leaves the core on reset        Serious   After rst_n the register domain resends the     reset_alone
-         values while registers read programmed                configuration; after rst_reg_n the reset
-         ones, and rst_reg_n alone the reverse                 values cross and act at the next flag
-   8     A closed clock gate hides the synchronous   Serious   Every clock gate is open while its domain's     Four-state reset simulation
-         reset of the solver's valid flops                     reset is asserted                               (make reset-sim)
-   9     A 50 um bump mesh fed at one point a bump   Serious   16 um pads feeding the M9 straps; IR split of   Sign-off ir check (open)
-         drops 2.7% at 1.6 W/mm2, over the top's               0.5% in a partition and 2.5% at the top
-         share of 2.0%
-   10    The outline ratios read as width to        Serious   Both ratios are height to width, each within    Floorplan check in CI
-         height give a top of 0.61 and partitions              1%
-         of 1.316
-   11    The top rewrites the weights of s while     Serious   The top's weight write and valid bit follow     streaming_update
-         the fusion tree still reads them for the              the commit by the array-to-fusion delay
+   ====  ========================================  ========  ============================================  ============================
+   No.   Failing case                              Severity  Fix                                           Covered by
+   ====  ========================================  ========  ============================================  ============================
+   1     In a data symbol 6,552 vectors take       Serious   The Gram section has its own four complex     full_update
+         52,416 cycles of 50,000, so Gram passes             MACs; a full update of 138 subbands ends
+         on the data lanes starve and a full                 within 50,000 cycles of its first beat at
+         update misses                                       any traffic
+   2     A filter replaced word by word while 48   Serious   Solved filters wait in commit buffers; the    streaming_update
+         back-to-back vectors of its subband read            top commits a subband to all partitions and
+         it mixes old and new coefficients,                  the weights at once, where neither the
+         within a layer and across partitions                current nor the next vector is of it;
+                                                             per-subband valid bits
+   3     An 89-bit weight entry straddles two      Serious   64-bit entries, two to a word, 552 of 768     streaming_update
+         words at 88 offsets, so an update needs             words
+         two read-modify-writes and a read
+         between them sees weights that do not
+         sum to one
+   4     One filling, one in Gram and four in the  Serious   Five slots: one filling, up to three in the   link_rate
+         solver need six staging slots; the macro            solver, one kept for the filter stage;
+         holds five                                          solved filters leave for the commit buffers
+   5     rst_n released at word 5 of a vector and  Serious   Start-of-symbol flag on samples, first-beat   reset_mid
+         beat 70 of a subband misassigns every               flag with the subband index on estimates;
+         later vector and subband                            input dropped after reset until a flag;
+                                                             est_ready low in reset
+   6     At 8 lanes a vector takes 16 cycles but   Serious   Vectors at least 128/L cycles apart, a        overrun
+         can arrive every 8, overwriting the                 closer one dropped and counted; L divides 16
+         buffer still read; L of 11 to 15 misses
+         latency
+   7     rst_n alone leaves the core on reset      Serious   After rst_n the register domain resends the   reset_alone
+         values while registers read programmed              configuration; after rst_reg_n the reset
+         ones, and rst_reg_n alone the reverse               values cross and act at the next flag
+   8     A closed clock gate hides the             Serious   Every clock gate is open while its domain's   Four-state reset simulation
+         synchronous reset of the solver's valid             reset is asserted                             (make reset-sim)
+         flops
+   9     A 50 um bump mesh fed at one point a      Serious   16 um pads feeding the M9 straps; IR split    Sign-off ir check (open)
+         bump drops 2.7% at 1.6 W/mm2, over the              of 0.5% in a partition and 2.5% at the top
+         top's share of 2.0%
+   10    The outline ratios read as width to       erious    oth ratios are height to width, each within   loorplan check in CI
+         S height give a top of 0.61 and           B         F 1%
+         partitions of 1.316
+   11    The top rewrites the weights of s while   Serious   The top's weight write and valid bit follow   streaming_update
+         the fusion tree still reads them for the            the commit by the array-to-fusion delay
          last earlier vector of s
-   12    A rho change at a sample flag between its   Serious   rho is captured per subband at its first beat   registers
-         two uses in the solver scales the filter              and kept with the slot; est_ready stays low
-         by four; estimates before the first symbol            after rst_n until the configuration has crossed
-         are solved with the reset rho
-   13    With no samples flowing there is no vector  Serious   With nothing on its way any subband commits,    link_rate
-         boundary, so the initial load never                   the next one included, and the copy ends
-         commits and the slots stay full                       before a new vector reaches the array
-   14    The staging macro delivers 2,048 bits in 8  Serious   Two register commit buffers of 2,688 bits,      streaming_update
-         cycles in antenna order, but a commit needs           arranged by layer
-         2,688 bits in layer order in one vector time
-   15    With one waiting filter, commits lock to    Serious   Two commit buffers, and any allowed subband     full_update
-         the data sweep and a full update takes over           commits out of order
-         52,416 cycles
-   ====  ==========================================  ========  ==============================================  ============================
+   12    A rho change at a sample flag between     Serious   rho is captured per subband at its first      registers
+         its two uses in the solver scales the               beat and kept with the slot; est_ready stays
+         filter by four; estimates before the                low after rst_n until the configuration has
+         first symbol are solved with the reset              crossed
+         rho
+   13    With no samples flowing there is no       Serious   With nothing on its way any subband commits,  link_rate
+         vector boundary, so the initial load                the next one included, and the copy ends
+         never commits and the slots stay full               before a new vector reaches the array
+   14    The staging macro delivers 2,048 bits in  Serious   Two register commit buffers of 2,688 bits,    streaming_update
+         8 cycles in antenna order, but a commit             arranged by layer
+         needs 2,688 bits in layer order in one
+         vector time
+   15    With one waiting filter, commits lock to  Serious   Two commit buffers, and any allowed subband   full_update
+         the data sweep and a full update takes              commits out of order
+         over 52,416 cycles
+   ====  ========================================  ========  ============================================  ============================

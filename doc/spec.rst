@@ -1,6 +1,6 @@
-==============================
+===============================
 Mayhaw-MEQ design specification
-==============================
+===============================
 
 Mayhaw-MEQ is the uplink massive-MIMO equalizer of a 64T64R radio baseband
 chip. It equalizes eight layers from 64 antennas with the fully decentralized
