@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# equivalence.mk  Placed netlists proved equal to the RTL
+# equivalence.mk  Routed netlists proved equal to the RTL
 # -----------------------------------------------------------------------------
 
 EQUIVALENCE_TOOL    := eqcheck
@@ -7,7 +7,7 @@ EQUIVALENCE_JOBS    := $(ROOT)/tools/equivalence
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_DIR      = $(BUILD)/equivalence
 
-# A level's target checks this netlist in place of the placed one when it is set.
+# A level's target checks this netlist in place of the routed one when it is set.
 EQUIVALENCE_NETLIST ?=
 
 DESIGN_JSON_meq_cluster := $(ROOT)/designs/meq_cluster.json
@@ -34,12 +34,12 @@ EQUIVALENCE_LIBERTY = $(realpath $(SYNTH_LIBERTY))
 # Steps of one level: level, folder
 # =============================================================================
 
-# Placed netlist, scan outputs taken off
+# Routed netlist, scan outputs taken off
 define equivalence_netlist
-	cd $(ROOT) && MEQ_ODB=$(call results,$(1))/3_place.odb MEQ_NETLIST=$(2)/$(1)_place.v \
+	cd $(ROOT) && MEQ_ODB=$(call results,$(1))/6_final.odb MEQ_NETLIST=$(2)/$(1)_final.v \
 	    $(PLACE_ROUTE_TOOL) -exit $(EQUIVALENCE_JOBS)/write_netlist.tcl > $(2)/write_netlist.log 2>&1 || \
 	  { tail -20 $(2)/write_netlist.log; exit 1; }
-	$(PYTHON) $(EQUIVALENCE_JOBS)/strip_ports.py $(or $(EQUIVALENCE_NETLIST),$(2)/$(1)_place.v) \
+	$(PYTHON) $(EQUIVALENCE_JOBS)/strip_ports.py $(or $(EQUIVALENCE_NETLIST),$(2)/$(1)_final.v) \
 	    $(2)/inputs/netlist.v --top $(1) --port scan_out
 endef
 
@@ -100,8 +100,8 @@ endef
 equivalence: equivalence-meq_cluster equivalence-meq_top
 	@cat $(EQUIVALENCE_DIR)/meq_cluster/result.txt $(EQUIVALENCE_DIR)/meq_top/result.txt
 
-equivalence-meq_cluster: place-meq_cluster
+equivalence-meq_cluster: final-meq_cluster
 	$(call run_equivalence,meq_cluster)
 
-equivalence-meq_top: place-meq_top
+equivalence-meq_top: final-meq_top
 	$(call run_equivalence,meq_top)
