@@ -2,7 +2,7 @@
 # meq_top.toml  Sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include = "signoff/meq_top.limits.toml"
+include = ["signoff/meq_top.limits.toml", "signoff/meq_top.bumps.toml"]
 design  = "design.json"
 patience = 3
 
