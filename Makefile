@@ -309,6 +309,45 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(LEVELS_DIR)/$(level)) $(BUILD)/flow/stamps
 
 # =============================================================================
+# Flat timing across the hierarchy: the top's routed netlist with the
+# partition's in every instance, one mode and corner a session; and the
+# targets sign-off does not judge
+# =============================================================================
+
+HIERARCHY_DIR  ?= $(BUILD)/hierarchy
+FLAT_TOP       := meq_top
+FLAT_PARTITION := $(BLACKBOX_meq_top)
+FLAT_MODES     ?= $(MODES)
+FLAT_CORNERS   ?= slow fast
+# Cells and SRAM macros of each corner; never the partition's abstract view
+FLAT_LIBS_slow  = $(SYNTH_LIBERTY)
+FLAT_LIBS_fast  = $(FAST_LIBS)
+
+.PHONY: flat-timing hierarchy-check targets-check
+
+# Reads the routed layouts and never builds them; four threads unless THREADS
+# is given on the command line.
+flat-timing: THREADS = 4
+flat-timing:
+	mkdir -p $(HIERARCHY_DIR)
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/flat_timing.tcl,$(HIERARCHY_DIR)/flat_$(mode)_$(corner).log, \
+	    MEQ_ROOT=$(ROOT) MEQ_TOP=$(FLAT_TOP) MEQ_PARTITION=$(FLAT_PARTITION) \
+	    MEQ_MODE=$(mode) MEQ_CORNER=$(corner) MEQ_CORNER_LIBS="$(FLAT_LIBS_$(corner))" \
+	    MEQ_TOP_NETLIST=$(call results,$(FLAT_TOP))/6_final.v MEQ_TOP_SPEF=$(call results,$(FLAT_TOP))/6_final.spef \
+	    MEQ_PARTITION_NETLIST=$(call results,$(FLAT_PARTITION))/6_final.v \
+	    MEQ_PARTITION_SPEF=$(call results,$(FLAT_PARTITION))/6_final.spef \
+	    MEQ_REPORT=$(HIERARCHY_DIR)/flat_$(mode)_$(corner).txt \
+	    MEQ_ARRIVALS=$(HIERARCHY_DIR)/flat_$(mode)_$(corner).arrivals.txt) \
+	    && head -1 $(HIERARCHY_DIR)/flat_$(mode)_$(corner).txt;))
+
+hierarchy-check:
+	$(PYTHON) $(ROOT)/scripts/check_hierarchy.py --pending $(ROOT)/signoff/pending $(HIERARCHY_DIR)
+
+targets-check:
+	$(PYTHON) $(ROOT)/scripts/check_targets.py --grade $(GRADE_DIR) $(foreach level,$(LEVELS),$(LEVELS_DIR)/$(level))
+
+# =============================================================================
 # Landing checks and sign-off
 # =============================================================================
 

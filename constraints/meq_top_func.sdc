@@ -29,8 +29,15 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join $constraints_dir meq_environment.sdc]
 source /opt/signoff/sdc.tcl
-set core     [at_mean_arrival clk]
-set register [at_mean_arrival clk_reg]
+# Flat timing across the levels names a register of the top's own near their
+# mean, since the partitions' registers would otherwise set the mean.
+if {[info exists ::meq_port_reference]} {
+    set core     [list -clock clk     -reference_pin [get_pins $::meq_port_reference(clk)]]
+    set register [list -clock clk_reg -reference_pin [get_pins $::meq_port_reference(clk_reg)]]
+} else {
+    set core     [at_mean_arrival clk]
+    set register [at_mean_arrival clk_reg]
+}
 
 # =============================================================================
 # Ports on clk

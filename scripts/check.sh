@@ -48,11 +48,13 @@ signoff_step() {
 
 step model_tests python3 -m pytest -q model/test_meq_model.py
 
+step script_tests python3 -m pytest -q tests/scripts/test_checks.py
+
 step signoff_function_top signoff_step "$OUT/signoff_function_top" signoff/meq_top.toml \
-  --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function-top"
+  --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci-function-top"
 
 step signoff_function_cluster signoff_step "$OUT/signoff_function_cluster" signoff/meq_cluster.toml \
-  --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function-cluster"
+  --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci-function-cluster"
 
 # =============================================================================
 # Flow at full size
@@ -67,6 +69,14 @@ step floorplan_targets python3 scripts/check_floorplan.py "$BUILD/meq_cluster" "
 
 step layout_slack python3 scripts/check_slack.py --pending signoff/pending \
   "$BUILD/meq_cluster" "$BUILD/meq_top"
+
+# Flat timing of the top with the partitions' netlists and parasitics, and
+# the targets sign-off does not judge.
+step flat_timing make flat-timing
+
+step hierarchy_check make hierarchy-check
+
+step targets_check make targets-check
 
 step signoff_early_cluster signoff_step "$OUT/signoff_early_cluster" signoff/meq_cluster.toml \
   --early "$BUILD/meq_cluster/place/meq_cluster.def" --out "$BUILD/signoff/ci-early-cluster"

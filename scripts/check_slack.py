@@ -24,14 +24,14 @@ def pending_keys(path):
     return keys
 
 
-def headline(path, pattern, problems):
+def headline(path, pattern, unreadable):
     if not path.is_file():
-        problems.append(f"{path}: missing")
+        unreadable.append(f"{path}: missing")
         return None
     lines = path.read_text().splitlines()
     match = pattern.match(lines[0]) if lines else None
     if not match:
-        problems.append(f"{path}: first line not understood")
+        unreadable.append(f"{path}: first line not understood")
     return match
 
 
@@ -50,6 +50,7 @@ def main():
 
     listed = pending_keys(args.pending)
     problems = []
+    unreadable = []
 
     for folder in map(pathlib.Path, args.levels):
         level = folder.name
@@ -57,7 +58,7 @@ def main():
 
         # Placement
         for mode in MODES:
-            match = headline(reports / f"place_{mode}.txt", PLACED, problems)
+            match = headline(reports / f"place_{mode}.txt", PLACED, unreadable)
             if match:
                 judge(f"placed_wns_{level}_{mode}", float(match[3]), listed, problems, "setup ps")
 
@@ -67,20 +68,22 @@ def main():
             continue
         for mode in MODES:
             for corner in CORNERS:
-                match = headline(reports / f"final_{mode}_{corner}.txt", ROUTED, problems)
+                match = headline(reports / f"final_{mode}_{corner}.txt", ROUTED, unreadable)
                 if match:
                     judge(f"final_setup_{level}_{mode}_{corner}", float(match[4]), listed, problems, "setup ps")
                     judge(f"final_hold_{level}_{mode}_{corner}", float(match[6]), listed, problems, "hold ps")
 
         drc = folder / "reports" / "asap7" / level / "base" / "5_route_drc.rpt"
         if not drc.is_file():
-            problems.append(f"{drc}: missing")
+            unreadable.append(f"{drc}: missing")
         else:
             violations = len(re.findall(r"violation type", drc.read_text()))
             judge(f"route_drc_{level}", -violations, listed, problems, "violations")
 
-    for problem in problems:
+    for problem in unreadable + problems:
         print(f"error: {problem}")
+    if unreadable:
+        return 2
     return 1 if problems else 0
 
 

@@ -1,0 +1,340 @@
+# -----------------------------------------------------------------------------
+# test_checks.py  The project's own landing checks on tiny inputs
+# -----------------------------------------------------------------------------
+
+"""Each check script is run on small inputs written here into a temporary
+folder: one that passes, one that misses a target (exit 1) and one with a
+missing or unreadable input (exit 2). No build is needed."""
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPTS = ROOT / "scripts"
+MODES = ("func", "shift", "capture")
+CORNERS = ("slow", "fast")
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def write(path, text):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    return path
+
+
+def lef(*macros):
+    """LEF text of (name, class, width, height) masters."""
+    body = "".join(f"MACRO {name}\n  CLASS {kind} ;\n  SIZE {width} BY {height} ;\nEND {name}\n\n"
+                   for name, kind, width, height in macros)
+    return f"VERSION 5.8 ;\n{body}END LIBRARY\n"
+
+
+def def_text(design, die, components, pins="", nets="", rows=""):
+    """DEF text in um: die (x0, y0, x1, y1), components (name, master, x, y, orientation)."""
+    scale = 1000
+    lines = [f"VERSION 5.8 ;", f"DESIGN {design} ;", f"UNITS DISTANCE MICRONS {scale} ;",
+             "DIEAREA ( {} {} ) ( {} {} ) ;".format(*(round(v * scale) for v in die)), rows,
+             f"COMPONENTS {len(components)} ;"]
+    for name, master, x, y, orientation in components:
+        lines.append(f"    - {name} {master} + PLACED ( {round(x * scale)} {round(y * scale)} ) {orientation} ;")
+    lines += ["END COMPONENTS", f"PINS {pins.count(' - ')} ;", pins, "END PINS",
+              f"NETS {nets.count(' - ')} ;", nets, "END NETS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def pending(tmp_path, *keys):
+    return write(tmp_path / "pending", "# key  reason\n" + "".join(f"{key}  test row\n" for key in keys))
+
+
+# =============================================================================
+# check_slack.py
+# =============================================================================
+
+def slack_level(tmp_path, placed=5.0, setup=2.0, hold=1.0, first_line=None):
+    folder = tmp_path / "meq_cluster"
+    for mode in MODES:
+        write(folder / "reports" / f"place_{mode}.txt", f"meq_cluster {mode}: wns {placed} ps, tns 0.0 ps, cells 10\n")
+        for corner in CORNERS:
+            write(folder / "reports" / f"final_{mode}_{corner}.txt",
+                  first_line or f"meq_cluster final {mode} {corner}: setup wns {setup} ps, tns 0.0 ps, "
+                                f"hold wns {hold} ps, tns 0.0 ps, cells 10\n")
+    write(folder / "reports" / "asap7" / "meq_cluster" / "base" / "5_route_drc.rpt", "")
+    return folder
+
+
+def test_slack_passes(tmp_path):
+    code, out = run("check_slack.py", "--pending", pending(tmp_path), slack_level(tmp_path))
+    assert code == 0, out
+
+
+def test_slack_misses_on_negative_unlisted(tmp_path):
+    code, out = run("check_slack.py", "--pending", pending(tmp_path), slack_level(tmp_path, hold=-3.0))
+    assert code == 1, out
+    assert "final_hold_meq_cluster_func_slow" in out
+
+
+def test_slack_listed_negative_passes(tmp_path):
+    keys = [f"final_hold_meq_cluster_{mode}_{corner}" for mode in MODES for corner in CORNERS]
+    code, out = run("check_slack.py", "--pending", pending(tmp_path, *keys), slack_level(tmp_path, hold=-3.0))
+    assert code == 0, out
+
+
+def test_slack_missing_report(tmp_path):
+    folder = slack_level(tmp_path)
+    (folder / "reports" / "final_func_fast.txt").unlink()
+    code, out = run("check_slack.py", "--pending", pending(tmp_path), folder)
+    assert code == 2, out
+
+
+def test_slack_unparsed_first_line(tmp_path):
+    folder = slack_level(tmp_path, first_line="Error: flat_timing.tcl, 12\n")
+    code, out = run("check_slack.py", "--pending", pending(tmp_path), folder)
+    assert code == 2, out
+
+
+def test_slack_missing_report_fails(tmp_path):
+    folder = slack_level(tmp_path)
+    (folder / "reports" / "final_func_fast.txt").unlink()
+    code, out = run("check_slack.py", "--pending", pending(tmp_path), folder)
+    assert code != 0 and "missing" in out, out
+
+
+# =============================================================================
+# check_floorplan.py
+# =============================================================================
+
+GRADE_SDC = """set_timing_derate -late  1.10 -cell_delay
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.15 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_max_transition 70 [current_design]
+set_max_transition 40 -clock_path [all_clocks]
+"""
+GRADE_MK = "GRADE_TRUNK_LAYERS_meq_cluster = M5 M6\nGRADE_TRUNK_LAYERS_meq_top     = M6 M7\n"
+
+
+def grade(tmp_path, extra=()):
+    folder = tmp_path / "grade"
+    write(folder / "grade.sdc", GRADE_SDC)
+    write(folder / "grade.mk", GRADE_MK)
+    cells = [("SDFHx1_ASAP7_75t_L", "CORE", 1.0, 0.27), ("INVx1_ASAP7_75t_L", "CORE", 0.162, 0.27),
+             ("TAPCELL_ASAP7_75t_L", "CORE WELLTAP", 0.108, 0.27)]
+    write(folder / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef", lef(*cells))
+    write(folder / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef",
+          lef(("FILLERxp5_ASAP7_75t_R", "CORE SPACER", 0.054, 0.27), *extra))
+    write(folder / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef",
+          lef(("INVx1_ASAP7_75t_SL", "CORE", 0.162, 0.27), ("FILLERxp5_ASAP7_75t_SL", "CORE SPACER", 0.054, 0.27)))
+    write(folder / "lef" / "fakeram_256x128.lef", lef(("fakeram_256x128", "BLOCK", 16.72, 84.0)))
+    write(folder / "lef" / "fakeram7_64x256.lef", lef())
+    return folder
+
+
+def placed_cluster(tmp_path, north_pin=False):
+    """A 100 x 130 um partition with 16 one-flop scan chains, pins on the south edge."""
+    folder = tmp_path / "meq_cluster"
+    die = (0, 0, 100, 130)
+    components = [(f"f{c}", "SDFHx1_ASAP7_75t_L", 10 + 5 * c, 20, "N") for c in range(16)]
+    pins = ["    - clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( 0 0 ) ( 10 10 ) + PLACED ( 50000 0 ) N ;"]
+    nets = []
+    for c in range(16):
+        for port, x in ((f"scan_in[{c}]", 2 + 2 * c), (f"scan_out[{c}]", 60 + 2 * c)):
+            y = 130 if north_pin and c == 3 and port.startswith("scan_out") else 0
+            pins.append(f"    - {port} + NET {port} + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( 0 0 ) ( 10 10 ) "
+                        f"+ PLACED ( {x * 1000} {y * 1000} ) N ;")
+        nets.append(f"    - si{c} ( PIN scan_in[{c}] ) ( f{c} SI ) + USE SIGNAL ;")
+        nets.append(f"    - so{c} ( f{c} QN ) ( PIN scan_out[{c}] ) + USE SIGNAL ;")
+    write(folder / "place" / "meq_cluster.def",
+          def_text("meq_cluster", die, components, "\n".join(pins), "\n".join(nets)))
+    write(folder / "floorplan" / "geometry.json",
+          json.dumps({"core": [1.08, 1.08, 98.92, 128.92], "utilization": 0.62, "blockages": [], "macros": []}))
+    return folder
+
+
+def test_floorplan_passes(tmp_path):
+    code, out = run("check_floorplan.py", placed_cluster(tmp_path), "--grade", grade(tmp_path))
+    assert code == 0, out
+
+
+def test_floorplan_misses_on_pin_off_its_edge(tmp_path):
+    code, out = run("check_floorplan.py", placed_cluster(tmp_path, north_pin=True), "--grade", grade(tmp_path))
+    assert code == 1, out
+    assert "FAIL meq_cluster: every signal pin on the south edge" in out
+
+
+def test_floorplan_missing_geometry(tmp_path):
+    folder = placed_cluster(tmp_path)
+    (folder / "floorplan" / "geometry.json").unlink()
+    code, out = run("check_floorplan.py", folder, "--grade", grade(tmp_path))
+    assert code == 2, out
+
+
+# =============================================================================
+# trunk_layers.py
+# =============================================================================
+
+def clock_def(tmp_path, trunk_layer="M5", routed=True):
+    """A clock port driving a buffer (trunk) that drives one flop (leaf)."""
+    components = [("b0", "BUFx4_ASAP7_75t_L", 10, 10, "N"), ("f0", "DFFHQNx1_ASAP7_75t_L", 30, 10, "N")]
+    trunk = f" + ROUTED {trunk_layer} ( 0 10000 ) ( 10000 * )" if routed else ""
+    nets = (f"    - clk ( PIN clk ) ( b0 A ) + USE CLOCK{trunk} ;\n"
+            f"    - ck0 ( b0 Y ) ( f0 CLK ) + USE CLOCK + ROUTED M3 ( 10000 10000 ) ( 30000 * ) ;")
+    return write(tmp_path / "meq_cluster.def", def_text("meq_cluster", (0, 0, 50, 50), components, "", nets))
+
+
+def test_trunk_passes(tmp_path):
+    code, out = run("trunk_layers.py", clock_def(tmp_path), "--layers", "M5", "M6")
+    assert code == 0, out
+
+
+def test_trunk_misses_on_wrong_layer(tmp_path):
+    code, out = run("trunk_layers.py", clock_def(tmp_path, trunk_layer="M3"), "--layers", "M5", "M6")
+    assert code == 1, out
+    assert "FAIL trunk on M5-M6: 0.0%" in out
+
+
+def test_trunk_missing_def(tmp_path):
+    code, out = run("trunk_layers.py", tmp_path / "none.def", "--layers", "M5", "M6")
+    assert code == 2, out
+
+
+def test_trunk_unrouted(tmp_path):
+    code, out = run("trunk_layers.py", clock_def(tmp_path, routed=False), "--layers", "M5", "M6")
+    assert code == 2, out
+
+
+# =============================================================================
+# check_hierarchy.py
+# =============================================================================
+
+def flat_reports(tmp_path, setup=3.0, hold=1.0, skew_hierarchy=110.0, skew_partition=40.0, first_line=None):
+    folder = tmp_path / "hierarchy"
+    for mode in MODES:
+        for corner in CORNERS:
+            write(folder / f"flat_{mode}_{corner}.txt",
+                  first_line or f"meq_top flat {mode} {corner}: setup wns {setup} ps, tns 0.0 ps, hold wns {hold} ps, "
+                                f"tns 0.0 ps, skew hierarchy {skew_hierarchy} ps, skew partition {skew_partition} ps "
+                                f"(u_cluster_2), registers 100, macros 4\n\nworst paths\n")
+    return folder
+
+
+def test_hierarchy_passes(tmp_path):
+    code, out = run("check_hierarchy.py", "--pending", pending(tmp_path), flat_reports(tmp_path))
+    assert code == 0, out
+
+
+def test_hierarchy_misses_on_negative_unlisted(tmp_path):
+    code, out = run("check_hierarchy.py", "--pending", pending(tmp_path), flat_reports(tmp_path, setup=-4.5))
+    assert code == 1, out
+    assert "flat_setup_func_slow" in out
+
+
+def test_hierarchy_listed_negative_passes(tmp_path):
+    keys = [f"flat_hold_{mode}_{corner}" for mode in MODES for corner in CORNERS]
+    code, out = run("check_hierarchy.py", "--pending", pending(tmp_path, *keys), flat_reports(tmp_path, hold=-2.0))
+    assert code == 0, out
+
+
+def test_hierarchy_misses_on_skew(tmp_path):
+    code, out = run("check_hierarchy.py", "--pending", pending(tmp_path),
+                    flat_reports(tmp_path, skew_hierarchy=121.0, skew_partition=60.5))
+    assert code == 1, out
+    assert "skew_hierarchy_slow" in out and "skew_partition_fast" in out
+
+
+def test_hierarchy_unparsed_first_line(tmp_path):
+    folder = flat_reports(tmp_path, first_line="Error: flat_timing.tcl, 80 no such file\n")
+    code, out = run("check_hierarchy.py", "--pending", pending(tmp_path), folder)
+    assert code == 2, out
+
+
+def test_hierarchy_missing_report(tmp_path):
+    folder = flat_reports(tmp_path)
+    (folder / "flat_capture_fast.txt").unlink()
+    code, out = run("check_hierarchy.py", "--pending", pending(tmp_path), folder)
+    assert code == 2, out
+
+
+# =============================================================================
+# check_targets.py
+# =============================================================================
+
+ROW = "ROW ROW_0 asap7sc7p5t {x} {y} N DO {count} BY 1 STEP 54 0 ;"
+
+
+def routed_cluster(tmp_path, slvt=1):
+    """Four logic cells (slvt of them SLVT), five SLVT fillers and a tap."""
+    folder = tmp_path / "meq_cluster"
+    components = [(f"i{n}", "INVx1_ASAP7_75t_SL" if n < slvt else "INVx1_ASAP7_75t_L", 2 + n, 2, "N")
+                  for n in range(4)]
+    components += [(f"fill{n}", "FILLERxp5_ASAP7_75t_SL", 10 + n, 2, "N") for n in range(5)]
+    components += [("tap0", "TAPCELL_ASAP7_75t_L", 20, 2, "N")]
+    write(folder / "final" / "meq_cluster.def",
+          def_text("meq_cluster", (0, 0, 20, 26), components, rows=ROW.format(x=1080, y=1080, count=330)))
+    return folder
+
+
+def routed_top(tmp_path, channel=12.0):
+    """Four 50 x 60 um partitions at the corners around a 100 um strip with
+    one weight macro in its middle; the west-east channel is given."""
+    folder = tmp_path / "meq_top"
+    write(tmp_path / "meq_cluster" / "abstract" / "meq_cluster.lef", lef(("meq_cluster", "BLOCK", 50.0, 60.0)))
+    margin = 1.08
+    east = margin + 50 + channel
+    width = east + 50 + margin
+    height = margin + 60 + 100 + 60 + margin
+    components = [("u_cluster_0", "meq_cluster", margin, height - margin - 60, "N"),
+                  ("u_cluster_1", "meq_cluster", east, height - margin - 60, "N"),
+                  ("u_cluster_2", "meq_cluster", margin, margin, "FS"),
+                  ("u_cluster_3", "meq_cluster", east, margin, "FS"),
+                  ("u_weight", "fakeram_256x128", width / 2 - 8.36, margin + 60 + 8, "FN"),
+                  ("i0", "INVx1_ASAP7_75t_L", 5, 70, "N")]
+    rows = ROW.format(x=1080, y=1080, count=round((width - 2 * margin) / 0.054)) + "\n" + \
+        ROW.format(x=1080, y=round((height - margin - 0.27) * 1000), count=round((width - 2 * margin) / 0.054))
+    write(folder / "final" / "meq_top.def", def_text("meq_top", (0, 0, width, height), components, rows=rows))
+    return folder
+
+
+def test_targets_pass(tmp_path):
+    code, out = run("check_targets.py", routed_cluster(tmp_path), routed_top(tmp_path), "--grade", grade(tmp_path))
+    assert code == 0, out
+    assert "SLVT share 25.0% of 4 logic instances" in out and "60.0% of all 10 instances" in out
+    assert "ok   meq_top: 10 channels 1.08 to 12.00 um wide, 0 over 12 um" in out
+
+
+def test_targets_miss_on_slvt_share(tmp_path):
+    code, out = run("check_targets.py", routed_cluster(tmp_path, slvt=2), "--grade", grade(tmp_path))
+    assert code == 1, out
+    assert "FAIL meq_cluster: SLVT share 50.0%" in out
+
+
+def test_targets_miss_on_channel(tmp_path):
+    routed_cluster(tmp_path)
+    code, out = run("check_targets.py", routed_top(tmp_path, channel=14.0), "--grade", grade(tmp_path))
+    assert code == 1, out
+    assert "FAIL meq_top: 10 channels 1.08 to 14.00 um wide, 2 over 12 um" in out
+    assert "channel 14.00 um wide along 60.0 um: u_cluster_0 (meq_cluster) east to u_cluster_1" in out
+
+
+def test_targets_missing_def(tmp_path):
+    folder = routed_cluster(tmp_path)
+    (folder / "final" / "meq_cluster.def").unlink()
+    code, out = run("check_targets.py", folder, "--grade", grade(tmp_path))
+    assert code == 2, out
+
+
+def test_targets_unreadable_def(tmp_path):
+    folder = routed_cluster(tmp_path)
+    write(folder / "final" / "meq_cluster.def", "not a DEF\n")
+    code, out = run("check_targets.py", folder, "--grade", grade(tmp_path))
+    assert code == 2, out
