@@ -34,6 +34,9 @@ PIN_SPAN = 0.70
 
 TOP_ASPECT = 1.60
 TOP_CHANNEL = 12.0
+# Placing a partition puts its pins on the routing tracks, which moved the
+# east column up to 0.04 um further out than planned.
+TOP_CHANNEL_ALLOWANCE = 0.1
 WEIGHT_CHANNEL = 8.0
 
 
@@ -152,12 +155,13 @@ def top(cells_report, cluster_lef):
     area, flops = cell_area(cells_report)
     cluster_width, cluster_height = lef_size(cluster_lef, "meq_cluster")
 
-    width = 2 * cluster_width + TOP_CHANNEL + 2 * CORE_MARGIN
+    planned_channel = TOP_CHANNEL - TOP_CHANNEL_ALLOWANCE
+    width = 2 * cluster_width + planned_channel + 2 * CORE_MARGIN
     width = snap_up(width, SITE_WIDTH)
     height = snap(TOP_ASPECT * width, ROW_HEIGHT)
     core = [CORE_MARGIN, CORE_MARGIN, round(width - CORE_MARGIN, 4), round(height - CORE_MARGIN, 4)]
     strip = [core[0], core[1] + cluster_height, core[2], core[3] - cluster_height]
-    channel = [core[0] + cluster_width, core[1], core[0] + cluster_width + TOP_CHANNEL, core[3]]
+    channel = [core[0] + cluster_width, core[1], core[0] + cluster_width + planned_channel, core[3]]
 
     partitions = []
     for index, (column, row) in enumerate([(0, 1), (1, 1), (0, 0), (1, 0)]):
