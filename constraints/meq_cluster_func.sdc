@@ -21,8 +21,12 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Mode
 # =============================================================================
 
-# Functional mode holds both test controls at 0.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds both test controls at 0. The layout flow leaves
+# test_mode free, so that its feed to the clock gates and reset bypasses gets
+# a buffer tree; sign-off times that feed for slew in this mode.
+if {![info exists ::env(MEQ_FLOW)]} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 source [file join $constraints_dir meq_environment.sdc]
 source /opt/signoff/sdc.tcl
@@ -103,6 +107,9 @@ if {[info exists ::env(MEQ_FLOW)]} {
     # tree and the shift paths get hold repair. No functional path starts at it.
     set_input_delay {*}$core $budget [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
+    # test_mode is static in every mode; it is free here for its buffer tree.
+    set_input_delay {*}$core 0 [get_ports test_mode]
+    set_false_path -from [get_ports test_mode]
     # scan_in is timed for hold alone, so that the chain heads get hold repair;
     # its setup is judged in the shift mode.
     set_input_delay {*}$core -max $budget [get_ports scan_in]
