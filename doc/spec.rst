@@ -483,6 +483,16 @@ partition's clock pin, in the middle of its pin edge, and to the top's own
 leaf clusters; each partition's trunk runs on M5 and M6 from its pin. Skew is
 at most 60 ps within a partition and 120 ps across the hierarchy, and
 registers on top-level ports lie within 30 ps of their mean clock arrival.
+
+The partitions' clock pins are fed by a line of SLVT repeaters of their own,
+ahead of the top's register tree. The top's registers are delayed until they
+come 100 ps (the lead) ahead of the partitions' mean register arrival at the
+slow corner. Port budgets count from the mean arrival, and the timer removes
+no common clock path from an input delay, so the derates take about 0.13 of
+the top's latency from each side of the sample inputs' window. The lead
+shortens that latency and stays within the skew across the hierarchy. The
+partitions' trees are built of SLVT buffers for the same reason, which took
+the top's latency from 477 ps to about 400 ps at the slow corner.
 clk_reg has its own small tree in the register block. Clock gates turn off
 idle lanes, the solver stages and the Gram section.
 
@@ -490,7 +500,8 @@ idle lanes, the solver stages and the Gram section.
 ============
 
 The partition grid uses M1 and M2 rails and M5 and M6 straps, with M5 straps
-across the macros' M4 pins; its supply pins are its M6 straps. The top adds
+every 2.7 um across the rails and the macros' M4 pins; its supply pins are its
+M6 straps. The top adds
 M7 straps and an M8 and M9 mesh, fed at bumps on a 50 um pitch for each rail,
 each a 16 um pad over the M9 straps. The static drop of 3% is shared as 0.5%
 inside a partition and 2.5% from the bumps to the partition pins and the

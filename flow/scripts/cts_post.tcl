@@ -19,7 +19,7 @@ if {[info exists ::env(MEQ_PARTITION_CLOCK)]} {
     read_sdc $::env(MEQ_SDC)
     set port  $::env(MEQ_PARTITION_CLOCK)
     set views $::env(MEQ_PARTITION_VIEWS)
-    partition_clocks_feed $port BUFx16f_ASAP7_75t_L 75
+    partition_clocks_feed $port BUFx16f_ASAP7_75t_SL 75
     detailed_placement
     register_clock_delay $port $port BUFx4_ASAP7_75t_L $views $::env(MEQ_PARTITION_CLOCK_LEAD)
     detailed_placement
