@@ -83,11 +83,5 @@ reason = "the partition's reset input, asserted asynchronously and released thro
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["func"]
-reason = "rst_n reaches register resets only through the synchronizer's test-mode bypass, which test_mode = 0 holds shut in this mode; synthesis merges the bypass into the reset logic, so the path remains in the netlist"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
 modes  = ["shift", "capture"]
 reason = "in the test modes the reset comes from the pin through the synchronizer's bypass, so that scan tests control it"
