@@ -196,6 +196,11 @@ module meq_tb_checker
     held_data    = est_data;
   endtask
 
+  // Outputs hold no defined value until the first reset has reached the
+  // registers, through the synchronizer and one more edge, which a netlist
+  // that starts from random states shows.
+  bit core_reset_seen;
+
   // One process for the core clock, so that the reset count is current
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -205,8 +210,11 @@ module meq_tb_checker
       reset_edges = 0;
       release_edges++;
     end
-    check_output();
-    check_link();
+    if (reset_edges >= 3) core_reset_seen = 1;
+    if (core_reset_seen) begin
+      check_output();
+      check_link();
+    end
   end
 
   // ===========================================================================
@@ -222,23 +230,28 @@ module meq_tb_checker
   logic [REG_DATA_BITS-1:0]    prev_write_data;
   logic [REG_DATA_BITS-1:0]    prev_read_data;
 
+  bit register_reset_seen;
+
   always @(posedge clk_reg) begin
     if (!rst_reg_n) reg_reset_edges++;
     else reg_reset_edges = 0;
+    if (reg_reset_edges >= 3) register_reset_seen = 1;
 
-    if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high while rst_reg_n is asserted");
+    if (register_reset_seen) begin
+      if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high while rst_reg_n is asserted");
 
-    if (reg_reset_edges < 2) begin
-      if (reg_ack && !prev_ack && !prev_req) fail("reg_ack rose without a request");
-      if (!reg_ack && prev_ack && prev_req) fail("reg_ack fell while reg_req was high");
-      if (reg_ack && prev_ack && reg_read_data !== prev_read_data)
-        fail("reg_read_data changed while reg_ack was high");
+      if (reg_reset_edges < 2) begin
+        if (reg_ack && !prev_ack && !prev_req) fail("reg_ack rose without a request");
+        if (!reg_ack && prev_ack && prev_req) fail("reg_ack fell while reg_req was high");
+        if (reg_ack && prev_ack && reg_read_data !== prev_read_data)
+          fail("reg_read_data changed while reg_ack was high");
+      end
+      if (!reg_ack && reg_read_data !== '0)
+        fail($sformatf("reg_read_data 0x%08h while reg_ack is low", reg_read_data));
+
+      ack_idle = (reg_ack && !reg_req) ? ack_idle + 1 : 0;
+      if (ack_idle == 64) fail("reg_ack still high 64 cycles after reg_req fell");
     end
-    if (!reg_ack && reg_read_data !== '0)
-      fail($sformatf("reg_read_data 0x%08h while reg_ack is low", reg_read_data));
-
-    ack_idle = (reg_ack && !reg_req) ? ack_idle + 1 : 0;
-    if (ack_idle == 64) fail("reg_ack still high 64 cycles after reg_req fell");
 
     if (reg_req && prev_req && !prev_ack &&
         (reg_write !== prev_write || reg_address !== prev_address ||
