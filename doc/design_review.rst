@@ -54,8 +54,8 @@ run (``+test=NAME``) or flow run that covers it.
    9     A 50 um bump mesh fed at one point a      Serious   16 um pads feeding the M9 straps; IR split    Sign-off ir check (open)
          bump drops 2.7% at 1.6 W/mm2, over the              of 0.5% in a partition and 2.5% at the top
          top's share of 2.0%
-   10    The outline ratios read as width to       erious    oth ratios are height to width, each within   loorplan check in CI
-         S height give a top of 0.61 and           B         F 1%
+   10    The outline ratios read as width to       Serious   Both ratios are height to width, each within  Floorplan check in CI
+         height give a top of 0.61 and                       1%
          partitions of 1.316
    11    The top rewrites the weights of s while   Serious   The top's weight write and valid bit follow   streaming_update
          the fusion tree still reads them for the            the commit by the array-to-fusion delay
