@@ -206,14 +206,17 @@ $$(L_$(1))/reports/route_gate.txt: $$(RESULTS_$(1))/5_1_grt.odb $$(STAMPS_$(1))/
 	    --limit-pct $(ROUTE_GATE_WNS_PCT) $(if $(filter 0,$(ROUTE_GATE)),--advisory) \
 	    --out $$@
 
-# Detailed route and fill
-$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $$(L_$(1))/reports/route_gate.txt
+# Detailed route, hold repair on the routed layout, and fill
+$$(STAMPS_$(1))/route.stamp: FORCE $$(STAMPS_$(1))/grt.stamp
+	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $(ROOT)/flow/scripts/route_eco.tcl
+
+$$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.stamp $$(RESULTS_$(1))/5_1_grt.odb $$(L_$(1))/reports/route_gate.txt
 	cd $(ROOT) && $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 # Final database, DEF, netlist and parasitics, then the GDS
-$$(STAMPS_$(1))/final.stamp: FORCE $$(STAMPS_$(1))/grt.stamp
-	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $$(FINAL_HOOKS_$(1))
+$$(STAMPS_$(1))/final.stamp: FORCE $$(STAMPS_$(1))/route.stamp
+	@$(STAMP) $$@ $$(STAMPS_$(1))/route.stamp $$(FINAL_HOOKS_$(1))
 
 $$(RESULTS_$(1))/6_final.odb: $$(STAMPS_$(1))/final.stamp $$(RESULTS_$(1))/5_route.odb
 	cd $(ROOT) && $$(call orfs,$(1)) do-finish

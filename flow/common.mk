@@ -91,4 +91,11 @@ export POST_GLOBAL_ROUTE_TCL  = $(MEQ_SCRIPTS)/grt_post.tcl
 # Slew at which a long wire gets a repeater at global route: the 70 ps limit
 # less a fifth, for what detailed routing adds
 export MEQ_ROUTE_SLEW_AIM     = 56
+# Hold left after detailed routing is repaired on the routed layout, to this
+# margin in ps. Setup keeps a margin while new nets have no extracted wires,
+# and a smaller one once they are routed and extracted.
+export POST_DETAIL_ROUTE_TCL  = $(MEQ_SCRIPTS)/route_eco.tcl
+export MEQ_ECO_HOLD_MARGIN        = 2
+export MEQ_ECO_SETUP_MARGIN       = 6
+export MEQ_ECO_FINAL_SETUP_MARGIN = 3
 export PRE_FINAL_REPORT_TCL   = $(MEQ_SCRIPTS)/final_pre.tcl

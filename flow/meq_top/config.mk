@@ -30,3 +30,7 @@ export MEQ_PARTITION_CLOCK_LEAD
 export CTS_ARGS          = -max_skew 30 -buf_list {$(MEQ_CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L
 
 export MEQ_SCAN_CHAINS = {clk 64 5} {clk_reg 69 1}
+
+# The sample inputs leave hold repair a window of 15 ps or more at SS setup
+# against FF hold; a margin of 10 ps took buffers that setup then took back.
+export HOLD_SLACK_MARGIN = 4

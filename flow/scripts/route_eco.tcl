@@ -1,0 +1,261 @@
+# -----------------------------------------------------------------------------
+# route_eco.tcl  Hold repair on the routed layout
+# -----------------------------------------------------------------------------
+
+# Detailed routing moves hold by a few ps against the global routes that the
+# last repair saw, and the stock repair adds whole buffers or nothing. Here a
+# failing endpoint first gets one buffer of the threshold flavour that fits
+# its setup slack, and its nets are routed again; buffers on its path are then
+# moved one flavour at a time on the extracted wires. A flavour swap keeps the
+# cell's footprint and pins, so the routing stays valid.
+
+set hold_margin  $::env(MEQ_ECO_HOLD_MARGIN)
+set setup_margin $::env(MEQ_ECO_SETUP_MARGIN)
+set ::flavours   {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+
+# =============================================================================
+# Figures
+# =============================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(MEQ_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+# The timer sees extracted wires once they are read back, for each corner.
+proc eco_parasitics {} {
+    set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+eco_parasitics
+
+proc eco_figures {label} {
+    puts [format "route_eco.tcl: %s: setup wns %.1f ps, hold wns %.1f ps" $label \
+              [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Hold and setup slack at a pin, worst over the corners, in ps
+proc pin_slacks {pin} {
+    list [get_property $pin slack_min] [get_property $pin slack_max]
+}
+
+proc hold_ends {margin} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend pins [get_property $end endpoint]
+    }
+    return $pins
+}
+
+# Same cell in another threshold flavour, or NULL
+proc flavour_master {name flavour} {
+    foreach suffix $::flavours {
+        if {[string match "*$suffix" $name]} {
+            return [[ord::get_db] findMaster [string range $name 0 end-[string length $suffix]]$flavour]
+        }
+    }
+    return NULL
+}
+
+eco_figures routed
+set ends [hold_ends $hold_margin]
+puts "route_eco.tcl: [llength $ends] endpoints below $hold_margin ps of hold"
+
+# =============================================================================
+# Buffers at the endpoints, then routing of the touched nets
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+if {[llength $ends]} {
+    global_route -start_incremental
+    set inserted 0
+    foreach pin $ends {
+        lassign [pin_slacks $pin] hold setup
+        if {$hold >= $hold_margin} {
+            continue
+        }
+        set load [$block findITerm [get_full_name $pin]]
+        lassign [$load getAvgXY] ok x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        # The slowest flavour that keeps setup, tried from the slowest
+        set chosen ""
+        foreach flavour $::flavours {
+            set buffer [insert_buffer -buffer_cell BUFx2$flavour -load_pins [get_full_name $pin] -location $location \
+                            -buffer_name eco_hold -net_name eco_hold]
+            if {![catch {get_full_name $buffer} buffer_name]} {
+                set buffer [$block findInst $buffer_name]
+            }
+            lassign [pin_slacks $pin] hold_now setup_now
+            if {$setup_now >= $setup_margin && $hold_now > $hold} {
+                set chosen $buffer
+                break
+            }
+            # Undo: the load goes back to the buffer's input net.
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            $load disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            $load connect $input
+        }
+        if {$chosen ne ""} {
+            incr inserted
+        }
+    }
+    detailed_placement
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "route_eco.tcl: $inserted buffers, [dict size $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    eco_parasitics
+    eco_figures "after buffers"
+}
+
+# =============================================================================
+# Flavour steps on the extracted wires
+# =============================================================================
+
+# Buffers on the worst hold path to an endpoint that drive nothing else
+proc hold_path_buffers {pin} {
+    set block [ord::get_db_block]
+    set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+    set buffers {}
+    foreach point [lreverse [get_property $path points]] {
+        set path_pin [get_property $point pin]
+        if {[get_property $path_pin direction] ne "output"} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $path_pin]]]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
+set steps 0
+foreach pin [hold_ends $hold_margin] {
+    foreach inst [hold_path_buffers $pin] {
+        foreach flavour $::flavours {
+            if {[lindex [pin_slacks $pin] 0] >= $hold_margin} {
+                break
+            }
+            set old [$inst getMaster]
+            set new [flavour_master [$old getName] $flavour]
+            if {$new eq "NULL" || $new eq $old} {
+                continue
+            }
+            lassign [pin_slacks $pin] hold setup
+            $inst swapMaster $new
+            lassign [pin_slacks $pin] hold_now setup_now
+            if {$setup_now < $::env(MEQ_ECO_FINAL_SETUP_MARGIN) || $hold_now <= $hold} {
+                $inst swapMaster $old
+            } else {
+                incr steps
+            }
+        }
+    }
+}
+puts "route_eco.tcl: $steps flavour steps"
+eco_figures "after flavour steps"
+
+# =============================================================================
+# SLVT share
+# =============================================================================
+
+# Repair after the tree takes SLVT cells wherever they help, and the share of
+# logic cells may not pass 25%. Cells with setup to spare, the most first, go
+# back to LVT until the share is below the aim; a swap that takes a cell's
+# worst path below the margin is undone. Clock buffers stay as built.
+set slvt_aim        0.24
+set slvt_slack      30.0
+set slvt_slack_kept 20.0
+set logic_cells 0
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr logic_cells
+    if {![string match *_ASAP7_75t_SL [$master getName]]} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack >= $slvt_slack} {
+        lappend candidates [list $slack $inst $pin]
+    }
+}
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt_cells
+    }
+}
+set excess [expr {$slvt_cells - int($slvt_aim * $logic_cells)}]
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$excess <= 0} {
+        break
+    }
+    lassign $candidate slack inst pin
+    set old [$inst getMaster]
+    set new [flavour_master [$old getName] _ASAP7_75t_L]
+    if {$new eq "NULL"} {
+        continue
+    }
+    $inst swapMaster $new
+    if {[get_property $pin slack_max] < $slvt_slack_kept} {
+        $inst swapMaster $old
+        continue
+    }
+    incr swapped
+    incr excess -1
+}
+puts [format "route_eco.tcl: %d of %d SLVT cells back to LVT; SLVT share %.1f%% of %d logic cells" \
+          $swapped $slvt_cells [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}] $logic_cells]
+eco_figures "after SLVT share"
