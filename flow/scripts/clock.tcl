@@ -246,10 +246,41 @@ proc clock_buffer {name master x y input} {
     return $net
 }
 
+# West edge of the hard macro or placement blockage that covers a point, or
+# the point's own x where none does.
+proc clock_free_x {x y clearance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend boxes [$blockage getBBox]
+    }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach box $boxes {
+            set x_low  [expr {double([$box xMin]) / $dbu - $clearance}]
+            set x_high [expr {double([$box xMax]) / $dbu + $clearance}]
+            set y_low  [expr {double([$box yMin]) / $dbu - $clearance}]
+            set y_high [expr {double([$box yMax]) / $dbu + $clearance}]
+            if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+                set x $x_low
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+
 # Feed from the clock port to the partitions, ahead of the register tree: a
-# trunk from the port to the centre of the pins' columns, a branch out to each
-# column and a leg from there to each pin, with a repeater at most every span
-# microns.
+# trunk from the port to a junction near the centre of the pins' columns, a
+# branch out to each column and a leg from there to each pin, with a repeater
+# at most every span microns.
 proc partition_clocks_feed {port master span} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -267,21 +298,27 @@ proc partition_clocks_feed {port master span} {
     set column_xs [lsort -real [dict keys $columns]]
     set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
 
+    # The weight macros stand at the centre of the strip, so the junction goes
+    # to their west side, never east of the centre. The east pins then lie as
+    # far from the port as they would from a junction at the centre, and the
+    # west pins lie nearer.
+    set junction_x [clock_free_x $centre_x $port_y 3.0]
+
     set ::feed_index 0
-    set trunk [clock_line [[$block findBTerm $port] getNet] $master $port_x $port_y $centre_x $port_y $span]
-    # One buffer at the centre drives the branches, so that the trunk's last
+    set trunk [clock_line [[$block findBTerm $port] getNet] $master $port_x $port_y $junction_x $port_y $span]
+    # One buffer at the junction drives the branches, so that the trunk's last
     # piece of wire ends on a single input.
-    set trunk [clock_buffer partition_clock_$::feed_index $master $centre_x $port_y $trunk]
+    set trunk [clock_buffer partition_clock_$::feed_index $master $junction_x $port_y $trunk]
     incr ::feed_index
     foreach column $column_xs {
-        set branch [clock_line $trunk $master $centre_x $port_y $column $port_y $span]
+        set branch [clock_line $trunk $master $junction_x $port_y $column $port_y $span]
         foreach load [dict get $columns $column] {
             lassign $load iterm pin_y
             set leg [clock_line $branch $master $column $port_y $column $pin_y $span]
             $iterm connect $leg
         }
     }
-    puts "clock.tcl: partition clocks fed by $::feed_index buffers"
+    puts [format "clock.tcl: partition clocks fed by %d buffers, junction at x %.1f um" $::feed_index $junction_x]
 }
 
 # Repeaters from one point to another, the first at the start and one at most
