@@ -78,6 +78,9 @@ step hierarchy_check make hierarchy-check
 
 step targets_check make targets-check
 
+step bump_sources python3 scripts/bump_sources.py "$BUILD/meq_top/final/meq_top.def" \
+  --output signoff/meq_top.bumps.toml --check
+
 step signoff_early_cluster signoff_step "$OUT/signoff_early_cluster" signoff/meq_cluster.toml \
   --early "$BUILD/meq_cluster/place/meq_cluster.def" --out "$BUILD/signoff/ci-early-cluster"
 

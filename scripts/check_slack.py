@@ -10,6 +10,9 @@ import sys
 
 MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "fast")
+# Placement, with ideal clocks, is held within 5% of the period (36 ps), which
+# repair after the tree wins back.
+PLACED_LEAST_PS = -36.0
 PLACED = re.compile(r"^(\S+) (\S+): wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps")
 ROUTED = re.compile(r"^(\S+) final (\S+) (\S+): setup wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps, "
                     r"hold wns (-?[0-9.]+) ps, tns (-?[0-9.]+) ps")
@@ -35,10 +38,10 @@ def headline(path, pattern, unreadable):
     return match
 
 
-def judge(key, value, listed, problems, what):
-    state = "met" if value >= 0 else ("listed" if key in listed else "NOT LISTED")
+def judge(key, value, listed, problems, what, least=0.0):
+    state = "met" if value >= least else ("listed" if key in listed else "NOT LISTED")
     print(f"{key:40} {what:>12} {value:10.1f}  {state}")
-    if value < 0 and key not in listed:
+    if value < least and key not in listed:
         problems.append(f"{key}: {what} of {value} is not in the pending list")
 
 
@@ -60,7 +63,8 @@ def main():
         for mode in MODES:
             match = headline(reports / f"place_{mode}.txt", PLACED, unreadable)
             if match:
-                judge(f"placed_wns_{level}_{mode}", float(match[3]), listed, problems, "setup ps")
+                judge(f"placed_wns_{level}_{mode}", float(match[3]), listed, problems, "setup ps",
+                      PLACED_LEAST_PS)
 
         # Routing, unless the level is listed as not yet routed
         if f"route_{level}" in listed:

@@ -82,6 +82,17 @@ def test_slack_misses_on_negative_unlisted(tmp_path):
     assert "final_hold_meq_cluster_func_slow" in out
 
 
+def test_slack_placed_within_goal_passes(tmp_path):
+    code, out = run("check_slack.py", "--pending", pending(tmp_path), slack_level(tmp_path, placed=-20.0))
+    assert code == 0, out
+
+
+def test_slack_placed_beyond_goal_misses(tmp_path):
+    code, out = run("check_slack.py", "--pending", pending(tmp_path), slack_level(tmp_path, placed=-40.0))
+    assert code == 1, out
+    assert "placed_wns_meq_cluster_func" in out
+
+
 def test_slack_listed_negative_passes(tmp_path):
     keys = [f"final_hold_meq_cluster_{mode}_{corner}" for mode in MODES for corner in CORNERS]
     code, out = run("check_slack.py", "--pending", pending(tmp_path, *keys), slack_level(tmp_path, hold=-3.0))
