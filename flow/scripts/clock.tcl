@@ -233,11 +233,13 @@ proc partition_clocks_disconnect {port} {
     puts "clock.tcl: [llength $::partition_clocks] partition clock pins taken off the tree"
 }
 
+# A net never takes its buffer's name, since a netlist reader refuses a cell
+# and a wire of one name.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
