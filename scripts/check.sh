@@ -87,7 +87,7 @@ step signoff_early_cluster signoff_step "$OUT/signoff_early_cluster" signoff/meq
 step signoff_early_top signoff_step "$OUT/signoff_early_top" signoff/meq_top.toml \
   --early "$BUILD/meq_top/place/meq_top.def" --out "$BUILD/signoff/ci-early-top"
 
-step equivalence make equivalence THREADS="$THREADS"
+step equivalence make equivalence THREADS="$THREADS" ROUTE_GATE=0
 
 step reset_simulation make reset-sim
 
