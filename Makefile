@@ -351,6 +351,33 @@ targets-check:
 	$(PYTHON) $(ROOT)/scripts/check_targets.py --grade $(GRADE_DIR) $(foreach level,$(LEVELS),$(LEVELS_DIR)/$(level))
 
 # =============================================================================
+# Hand-off views of the routed levels: GDS, LEF, Liberty for each corner,
+# netlist, SPEF and SDC; the top's abstract is written like the partition's
+# =============================================================================
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+.PHONY: handoff
+handoff:
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
+	    cp $(call results,$(level))/6_1_merged.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+	    cp $(call results,$(level))/6_final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
+	    cp $(call results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level)/$(level).spef && \
+	    cp $(call results,$(level))/6_final.sdc $(HANDOFF_DIR)/$(level)/$(level).sdc;)
+	cp $(ABSTRACT_DIR)/meq_cluster.lef $(addprefix $(ABSTRACT_DIR)/meq_cluster_,slow.lib fast.lib typical.lib) \
+	    $(HANDOFF_DIR)/meq_cluster/
+	$(foreach corner,slow fast typical, \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(HANDOFF_DIR)/meq_top/$(corner).log, \
+	    MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(HANDOFF_DIR)/meq_top MEQ_CORNER=$(corner) \
+	    MEQ_LEVEL=meq_top MEQ_ODB=$(call results,meq_top)/6_final.odb MEQ_SPEF=$(call results,meq_top)/6_final.spef \
+	    MEQ_CORNER_LIBS="$(HANDOFF_LIBS_$(corner))");)
+	ls -l $(HANDOFF_DIR)/meq_cluster $(HANDOFF_DIR)/meq_top
+
+HANDOFF_LIBS_slow    = $(SLOW_LIBS_meq_top)
+HANDOFF_LIBS_fast    = $(FAST_LIBS_meq_top)
+HANDOFF_LIBS_typical = $(TYPICAL_LIBS) $(ABSTRACT_DIR)/meq_cluster_typical.lib
+
+# =============================================================================
 # Landing checks and sign-off
 # =============================================================================
 
