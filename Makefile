@@ -385,6 +385,13 @@ HANDOFF_LIBS_typical = $(TYPICAL_LIBS) $(ABSTRACT_DIR)/meq_cluster_typical.lib
 check:
 	THREADS=$(THREADS) bash $(ROOT)/scripts/check.sh
 
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: flow grade
-	cd $(ROOT) && signoff run signoff/meq_cluster.toml --out $(BUILD)/signoff/meq_cluster
-	cd $(ROOT) && signoff run signoff/meq_top.toml --out $(BUILD)/signoff/meq_top
+	cd $(ROOT) && status=0; \
+	signoff run signoff/meq_cluster.toml --out $(BUILD)/signoff/meq_cluster || status=1; \
+	signoff run signoff/meq_top.toml --out $(BUILD)/signoff/meq_top || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing hierarchy-check targets-check reset-sim scan-sim \
+	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) || status=1; \
+	$(PYTHON) $(ROOT)/scripts/check_slack.py --pending $(ROOT)/signoff/pending \
+	    $(LEVELS_DIR)/meq_cluster $(LEVELS_DIR)/meq_top || status=1; \
+	exit $$status
