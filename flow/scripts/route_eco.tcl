@@ -61,6 +61,28 @@ proc flavour_master {name flavour} {
     return NULL
 }
 
+# Buffers on the worst hold path to an endpoint that drive nothing else
+proc hold_path_buffers {pin} {
+    set block [ord::get_db_block]
+    set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+    set buffers {}
+    foreach point [lreverse [get_property $path points]] {
+        set path_pin [get_property $point pin]
+        if {[get_property $path_pin direction] ne "output"} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $path_pin]]]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
 eco_figures routed
 set ends [hold_ends $hold_margin]
 puts "route_eco.tcl: [llength $ends] endpoints below $hold_margin ps of hold"
@@ -87,6 +109,19 @@ if {[llength $ends]} {
         set load [$block findITerm [get_full_name $pin]]
         lassign [$load getAvgXY] ok x y
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        # Buffers on the path go to the fastest flavour first: that gives back
+        # about 2.7 ps of setup for each ps of hold, where a whole buffer
+        # costs about 2, so that one fits more often. They are restored if
+        # none does.
+        set sped {}
+        foreach inst [hold_path_buffers $pin] {
+            set old [$inst getMaster]
+            set new [flavour_master [$old getName] _ASAP7_75t_SL]
+            if {$new ne "NULL" && $new ne $old} {
+                $inst swapMaster $new
+                lappend sped [list $inst $old]
+            }
+        }
         # The slowest flavour that keeps setup, tried from the slowest
         set chosen ""
         foreach flavour $::flavours {
@@ -110,6 +145,11 @@ if {[llength $ends]} {
         }
         if {$chosen ne ""} {
             incr inserted
+        } else {
+            foreach entry $sped {
+                lassign $entry inst old
+                $inst swapMaster $old
+            }
         }
     }
     detailed_placement
@@ -145,28 +185,6 @@ if {[llength $ends]} {
 # Flavour steps on the extracted wires
 # =============================================================================
 
-# Buffers on the worst hold path to an endpoint that drive nothing else
-proc hold_path_buffers {pin} {
-    set block [ord::get_db_block]
-    set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
-    set buffers {}
-    foreach point [lreverse [get_property $path points]] {
-        set path_pin [get_property $point pin]
-        if {[get_property $path_pin direction] ne "output"} {
-            continue
-        }
-        set inst [$block findInst [get_full_name [get_cells -of_objects $path_pin]]]
-        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-            lappend buffers $inst
-        }
-    }
-    return $buffers
-}
-
 set steps 0
 foreach pin [hold_ends $hold_margin] {
     foreach inst [hold_path_buffers $pin] {
@@ -200,10 +218,29 @@ eco_figures "after flavour steps"
 # Repair after the tree takes SLVT cells wherever they help, and the share of
 # logic cells may not pass 25%. Cells with setup to spare, the most first, go
 # back to LVT until the share is below the aim; a swap that takes a cell's
-# worst path below the margin is undone. Clock buffers stay as built.
+# worst path below the margin, or the slew at its loads over 60 ps, is undone.
+# Clock buffers stay as built.
 set slvt_aim        0.24
 set slvt_slack      30.0
 set slvt_slack_kept 20.0
+set slvt_slew       60.0
+
+# Worst slew at the loads of a cell's output, in ps
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return $worst
+}
 set logic_cells 0
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -238,6 +275,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set excess [expr {$slvt_cells - int($slvt_aim * $logic_cells)}]
 set swapped 0
+set swaps [dict create]
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     if {$excess <= 0} {
         break
@@ -249,13 +287,55 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         continue
     }
     $inst swapMaster $new
-    if {[get_property $pin slack_max] < $slvt_slack_kept} {
+    if {[get_property $pin slack_max] < $slvt_slack_kept || [load_slew $inst] > $slvt_slew} {
         $inst swapMaster $old
         continue
     }
+    dict set swaps [$inst getName] $old
     incr swapped
     incr excess -1
 }
-puts [format "route_eco.tcl: %d of %d SLVT cells back to LVT; SLVT share %.1f%% of %d logic cells" \
-          $swapped $slvt_cells [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}] $logic_cells]
+
+# A slower cell also slows the edges it drives one level on. Where a load's
+# slew passes the aim, swaps of its driver and of that driver's drivers are
+# undone.
+set_max_transition $slvt_slew [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+set_max_transition 70 [current_design]
+set undone 0
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set drivers {}
+    foreach net_iterm [[$iterm getNet] getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+            set driver [$net_iterm getInst]
+            lappend drivers $driver
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    foreach source [[$input getNet] getITerms] {
+                        if {[$source isOutputSignal]} {
+                            lappend drivers [$source getInst]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    foreach driver $drivers {
+        if {[dict exists $swaps [$driver getName]]} {
+            $driver swapMaster [dict get $swaps [$driver getName]]
+            dict unset swaps [$driver getName]
+            incr swapped -1
+            incr undone
+        }
+    }
+}
+puts [format "route_eco.tcl: %d of %d SLVT cells back to LVT (%d undone for slew); SLVT share %.1f%% of %d logic cells" \
+          $swapped $slvt_cells $undone [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}] $logic_cells]
 eco_figures "after SLVT share"
