@@ -84,11 +84,147 @@ proc hold_path_buffers {pin} {
 }
 
 eco_figures routed
+
+# =============================================================================
+# SLVT share
+# =============================================================================
+
+# Repair after the tree takes SLVT cells wherever they help, and the share of
+# logic cells may not pass 25%. Cells with setup to spare, the most first, go
+# back to LVT until the share is below the aim; a swap that takes a cell's
+# worst path below the margin, or the slew over 60 ps at its loads or theirs,
+# is undone; sign-off's extraction gave up to 6 ps more slew than the flow's.
+# Clock buffers stay as built.
+set slvt_aim        0.24
+set slvt_slack      30.0
+set slvt_slack_kept 20.0
+set slvt_slew       60.0
+
+# Worst slew at the loads of a cell's output and, for depth 2, at the loads
+# of the cells it drives, in ps
+proc load_slew {inst depth} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$depth > 1 && [[[$load getInst] getMaster] getType] eq "CORE"} {
+                set worst [expr {max($worst, [load_slew [$load getInst] [expr {$depth - 1}]])}]
+            }
+        }
+    }
+    return $worst
+}
+set logic_cells 0
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr logic_cells
+    if {![string match *_ASAP7_75t_SL [$master getName]]} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack >= $slvt_slack} {
+        lappend candidates [list $slack $inst $pin]
+    }
+}
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt_cells
+    }
+}
+set excess [expr {$slvt_cells - int($slvt_aim * $logic_cells)}]
+set swapped 0
+set swaps [dict create]
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$excess <= 0} {
+        break
+    }
+    lassign $candidate slack inst pin
+    set old [$inst getMaster]
+    set new [flavour_master [$old getName] _ASAP7_75t_L]
+    if {$new eq "NULL"} {
+        continue
+    }
+    $inst swapMaster $new
+    if {[get_property $pin slack_max] < $slvt_slack_kept || [load_slew $inst 2] > $slvt_slew} {
+        $inst swapMaster $old
+        continue
+    }
+    dict set swaps [$inst getName] $old
+    incr swapped
+    incr excess -1
+}
+
+# A slower cell also slows the edges it drives one level on. Where a load's
+# slew passes the aim, swaps of its driver and of that driver's drivers are
+# undone.
+set_max_transition $slvt_slew [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+set_max_transition 70 [current_design]
+set undone 0
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set drivers {}
+    foreach net_iterm [[$iterm getNet] getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+            set driver [$net_iterm getInst]
+            lappend drivers $driver
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    foreach source [[$input getNet] getITerms] {
+                        if {[$source isOutputSignal]} {
+                            lappend drivers [$source getInst]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    foreach driver $drivers {
+        if {[dict exists $swaps [$driver getName]]} {
+            $driver swapMaster [dict get $swaps [$driver getName]]
+            dict unset swaps [$driver getName]
+            incr swapped -1
+            incr undone
+        }
+    }
+}
+puts [format "route_eco.tcl: %d of %d SLVT cells back to LVT (%d undone for slew); SLVT share %.1f%% of %d logic cells" \
+          $swapped $slvt_cells $undone [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}] $logic_cells]
+eco_figures "after SLVT share"
+
 set ends [hold_ends $hold_margin]
 puts "route_eco.tcl: [llength $ends] endpoints below $hold_margin ps of hold"
 
 # =============================================================================
-# Buffers at the endpoints, then routing of the touched nets
+# Buffers at the hold endpoints, slew repair, then routing of the touched nets
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -98,8 +234,18 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-if {[llength $ends]} {
+# Loads over 62 ps of slew at the flow's extraction: sign-off's extraction
+# read up to 6 ps more than the flow's on the same wires.
+set_max_transition 62 [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+set slew_violators [regexp -all -line {^\S+/\S+\s+62\.0\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+puts "route_eco.tcl: $slew_violators data pins over 62 ps of slew"
+
+if {[llength $ends] || $slew_violators} {
     global_route -start_incremental
+    if {$slew_violators} {
+        repair_design
+    }
     set inserted 0
     foreach pin $ends {
         lassign [pin_slacks $pin] hold setup
@@ -176,10 +322,12 @@ if {[llength $ends]} {
     }
     puts "route_eco.tcl: $inserted buffers, [dict size $touched] nets routed again"
     global_route -end_incremental
+    set_max_transition 70 [current_design]
     detailed_route {*}$::all_args
     eco_parasitics
     eco_figures "after buffers"
 }
+set_max_transition 70 [current_design]
 
 # =============================================================================
 # Flavour steps on the extracted wires
@@ -211,131 +359,3 @@ foreach pin [hold_ends $hold_margin] {
 puts "route_eco.tcl: $steps flavour steps"
 eco_figures "after flavour steps"
 
-# =============================================================================
-# SLVT share
-# =============================================================================
-
-# Repair after the tree takes SLVT cells wherever they help, and the share of
-# logic cells may not pass 25%. Cells with setup to spare, the most first, go
-# back to LVT until the share is below the aim; a swap that takes a cell's
-# worst path below the margin, or the slew at its loads over 60 ps, is undone.
-# Clock buffers stay as built.
-set slvt_aim        0.24
-set slvt_slack      30.0
-set slvt_slack_kept 20.0
-set slvt_slew       60.0
-
-# Worst slew at the loads of a cell's output, in ps
-proc load_slew {inst} {
-    set worst 0.0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
-                set worst [expr {max($worst, $slew)}]
-            }
-        }
-    }
-    return $worst
-}
-set logic_cells 0
-set candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
-        continue
-    }
-    incr logic_cells
-    if {![string match *_ASAP7_75t_SL [$master getName]]} {
-        continue
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output $iterm
-        }
-    }
-    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
-        continue
-    }
-    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack >= $slvt_slack} {
-        lappend candidates [list $slack $inst $pin]
-    }
-}
-set slvt_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-        incr slvt_cells
-    }
-}
-set excess [expr {$slvt_cells - int($slvt_aim * $logic_cells)}]
-set swapped 0
-set swaps [dict create]
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    if {$excess <= 0} {
-        break
-    }
-    lassign $candidate slack inst pin
-    set old [$inst getMaster]
-    set new [flavour_master [$old getName] _ASAP7_75t_L]
-    if {$new eq "NULL"} {
-        continue
-    }
-    $inst swapMaster $new
-    if {[get_property $pin slack_max] < $slvt_slack_kept || [load_slew $inst] > $slvt_slew} {
-        $inst swapMaster $old
-        continue
-    }
-    dict set swaps [$inst getName] $old
-    incr swapped
-    incr excess -1
-}
-
-# A slower cell also slows the edges it drives one level on. Where a load's
-# slew passes the aim, swaps of its driver and of that driver's drivers are
-# undone.
-set_max_transition $slvt_slew [current_design]
-with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
-set_max_transition 70 [current_design]
-set undone 0
-foreach line [split $text "\n"] {
-    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-    }
-    set drivers {}
-    foreach net_iterm [[$iterm getNet] getITerms] {
-        if {[$net_iterm isOutputSignal]} {
-            set driver [$net_iterm getInst]
-            lappend drivers $driver
-            foreach input [$driver getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    foreach source [[$input getNet] getITerms] {
-                        if {[$source isOutputSignal]} {
-                            lappend drivers [$source getInst]
-                        }
-                    }
-                }
-            }
-        }
-    }
-    foreach driver $drivers {
-        if {[dict exists $swaps [$driver getName]]} {
-            $driver swapMaster [dict get $swaps [$driver getName]]
-            dict unset swaps [$driver getName]
-            incr swapped -1
-            incr undone
-        }
-    }
-}
-puts [format "route_eco.tcl: %d of %d SLVT cells back to LVT (%d undone for slew); SLVT share %.1f%% of %d logic cells" \
-          $swapped $slvt_cells $undone [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}] $logic_cells]
-eco_figures "after SLVT share"
