@@ -1,0 +1,17 @@
+name,figure,value
+meq_cluster,bench_lanes,8
+meq_cluster,bench_latency_cycles,32
+meq_cluster,bench_vector_cycles,16
+meq_cluster,cell_area_um2,25468.4
+meq_cluster,core_area_um2,57091.9
+meq_cluster,die_area_um2,58137.8
+meq_cluster,excepted_endpoints,2242
+meq_cluster,exceptions,11
+meq_cluster,hold_slack_ns,0.009614
+meq_cluster,max_delays_ns,0.714
+meq_cluster,period_ns,0.714
+meq_cluster,power_mw,161.812
+meq_cluster,setup_slack_ns,0.01674
+meq_cluster,synth_cells,111496
+meq_cluster,timed_endpoints,152029
+meq_cluster,wire_length_um,1.12915e+06
