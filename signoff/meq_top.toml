@@ -125,3 +125,13 @@ from   = ["u_register_port.reg_read_data[31]"]
 to     = ["scan_out[69]"]
 modes  = ["func"]
 reason = "scan_out[69] follows the last flop of the register domain's scan chain and carries no functional data while scan_en is 0"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_write_data[25]", "reg_write_data[26]", "reg_write_data[27]", "reg_write_data[28]",
+          "reg_write_data[29]", "reg_write_data[30]", "reg_write_data[31]"]
+reason = "no register field lies above bit 24 (CARRIER's RB1 ends there), so these write data bits are never stored"
