@@ -60,17 +60,17 @@ reports, one corner a session; skew and flat slack from flat timing.
    ===================================  ===================  =====================
    Figure                               Run 011              Run 016
    ===================================  ===================  =====================
-   Top registers, mean, SS              477 ps               396 ps
+   Top registers, mean, SS              477 ps               391 ps
    Partitions' registers, mean, SS      575 ps               487 ps
-   Setup, func, SS                      +2.2 ps              +0.7 ps
-   Hold, func, SS                       -19.1 ps             +19.4 ps
-   Hold, func, FF                       -15.4 ps             -2.0 ps (TNS -4.7)
-   Flat setup, func, SS                 +6.3 ps              +5.9 ps
-   Flat hold, func, FF                  -22.2 ps             -2.7 ps (TNS -14.0)
-   Skew across the hierarchy, SS / FF   136.9 / 105.4 ps     118.8 / 111.3 ps
+   Setup, func, SS                      +2.2 ps              +2.9 ps
+   Hold, func, SS                       -19.1 ps             +17.2 ps
+   Hold, func, FF                       -15.4 ps             +2.4 ps
+   Flat setup, func, SS                 +6.3 ps              -0.5 ps (TNS -2.3)
+   Flat hold, func, FF                  -22.2 ps             +3.7 ps
+   Skew across the hierarchy, SS / FF   136.9 / 105.4 ps     118.7 / 117.4 ps
    Skew within a partition, SS          27.0 ps              26.6 ps
    Channel between the columns          12.02 um             11.92 um
-   Cells                                68,112               67,773
+   Cells                                68,112               68,267
    ===================================  ===================  =====================
 
 Run 011's flat figures come from the build of commit ``62f99bd``, timed with
@@ -78,21 +78,29 @@ the flat-timing script of this run. Before the routed repair, on the same
 layout, the sample endpoints' windows (setup at SS plus 1.9 times the hold
 at FF, the best ratio a hold buffer gives) ranged from -3.2 to +19 ps, with
 a median of +4.2 ps and 15 of 194 below zero. The repair's first buffers
-took hold at FF from -10.7 ps to -8.6 ps, and its flavour steps to -1.0 ps,
+took hold at FF from -9.7 ps to -6.8 ps, and its flavour steps to +0.4 ps,
 in its own session with both corners::
 
-   route_eco.tcl: routed: setup wns 2.2 ps, hold wns -10.7 ps
-   route_eco.tcl: 178 endpoints below 2 ps of hold
-   route_eco.tcl: 178 buffers, 871 nets routed again
-   route_eco.tcl: after buffers: setup wns 2.1 ps, hold wns -8.6 ps
-   route_eco.tcl: 183 flavour steps
-   route_eco.tcl: after flavour steps: setup wns 2.1 ps, hold wns -1.0 ps
+   route_eco.tcl: routed: setup wns 11.9 ps, hold wns -9.7 ps
+   route_eco.tcl: 191 endpoints below 2 ps of hold
+   route_eco.tcl: 6 data pins over 62 ps of slew
+   route_eco.tcl: 191 buffers, 871 nets routed again
+   route_eco.tcl: after buffers: setup wns 5.4 ps, hold wns -6.8 ps
+   route_eco.tcl: 130 flavour steps
+   route_eco.tcl: after flavour steps: setup wns 3.0 ps, hold wns 0.4 ps
 
-The final reports, one corner a session, read::
+The final reports, one corner a session, and flat timing read::
 
-   meq_top final func slow: setup wns 0.7 ps, tns 0.0 ps, hold wns 19.4 ps, tns 0.0 ps, cells 67773
-   meq_top final func fast: setup wns 106.9 ps, tns 0.0 ps, hold wns -2.0 ps, tns -4.7 ps, cells 67773
-   meq_top flat func fast: setup wns 107.8 ps, tns 0.0 ps, hold wns -2.7 ps, tns -14.0 ps, skew hierarchy 111.3 ps
+   meq_top final func slow: setup wns 2.9 ps, tns 0.0 ps, hold wns 17.2 ps, tns 0.0 ps, cells 68267
+   meq_top final func fast: setup wns 103.8 ps, tns 0.0 ps, hold wns 2.4 ps, tns 0.0 ps, cells 68267
+   meq_top flat func slow: setup wns -0.5 ps, tns -2.3 ps, hold wns 19.4 ps, tns 0.0 ps, skew hierarchy 118.7 ps
+   meq_top flat func fast: setup wns 101.0 ps, tns 0.0 ps, hold wns 3.7 ps, tns 0.0 ps, skew hierarchy 117.4 ps
+
+These figures are those of a top built in an empty folder, as the landing
+checks build it, and the landing checks of a clean checkout gave the same.
+A top rebuilt from its floorplan over the files of earlier runs had placed
+differently from the same inputs (its global placement differed from the
+third step on) and missed hold at FF by 2.0 ps; the cause was not found.
 
 Of the earlier tries in this run, a first routed repair timed with no wires
 at all, since the router's extraction reaches its timer only through a
@@ -103,8 +111,12 @@ alone, left -9.6 ps; a margin of 4/1 ps of setup in place of 6/3 ps left
 4 Open
 ======
 
-* Hold at FF on the sample pin registers, -2.0 ps on a few endpoints whose
-  window is below zero. Every fix that is left costs either the lead (and
-  the skew across the hierarchy, now within 1.2 ps of its limit) or the
-  partitions' own latency, whose tree still has 11 to 13 levels for 24,325
-  sinks.
+* Setup at SS in flat timing, -0.5 ps on the sample pin registers, which
+  the routed repair spent down to its 3 ps margin by the flow's own timer.
+  The windows there stay narrow: every fix that is left costs either the
+  lead (and the skew across the hierarchy, now within 1.3 ps of its limit)
+  or the partitions' own latency, whose tree still has 11 to 13 levels for
+  24,325 sinks.
+* A top rebuilt over the files of earlier runs placed differently from one
+  built in an empty folder; the flow should be run from an empty level
+  folder until the cause is known.

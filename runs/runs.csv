@@ -19,4 +19,4 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 013,meq_top,grt,func,0.0,0,-21.8,0,,,,sample pin registers one level up the tree (-24.0 to +6.6 ps from the mean); hold margin 4 ps; not kept
 014,meq_cluster,signoff,all,14.0,0,9.0,0,0,25574,,first whole sign-off: 23 pass; gatesim crossings ir electrical record fail
 015,meq_cluster,final,func,13.3,0,9.7,0,0,25468,201400,SLVT tree 298.8-309.6 ps; test_mode buffered; M5 straps 2.7 um; SLVT share 27.2% to 24.0% on the routed layout
-016,meq_top,final,func,0.7,0,-2.0,0,0,8770,67773,SLVT feed; junction west of the weight macros; routed hold repair (FF hold -10.7 to -2.0 ps); skew across the hierarchy 118.8 ps
+016,meq_top,final,func,2.9,0,2.4,0,0,8817,68267,SLVT feed; junction west of the weight macros; routed hold repair (FF hold -9.7 to +2.4 ps); flat setup -0.5 ps; skew across the hierarchy 118.7 ps
