@@ -485,7 +485,9 @@ at most 60 ps within a partition and 120 ps across the hierarchy, and
 registers on top-level ports lie within 30 ps of their mean clock arrival.
 
 The partitions' clock pins are fed by a line of SLVT repeaters of their own,
-ahead of the top's register tree. The top's registers are delayed until they
+ahead of the top's register tree. Its junction stands at the weight macros'
+west side, so the west partitions' registers come about 11 ps before the
+east ones'. The top's registers are delayed until they
 come 100 ps (the lead) ahead of the partitions' mean register arrival at the
 slow corner. Port budgets count from the mean arrival, and the timer removes
 no common clock path from an input delay, so the derates take about 0.13 of
