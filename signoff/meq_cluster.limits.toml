@@ -32,3 +32,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram7_64x256 = 4.0
+
+# Outline at 62% utilization, within one point, at the frozen RTL's size
+[[goal]]
+figure = "die_area_um2"
+min = 57200
+max = 59100

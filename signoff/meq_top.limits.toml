@@ -105,3 +105,8 @@ max = 128
 figure = "latency_beyond_vector_time"
 value = "bench_latency_cycles - 128 / bench_lanes"
 max = 20
+
+# Outline at 1.6:1 around four partitions and a channel of 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 310500
