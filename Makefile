@@ -14,6 +14,7 @@ SHELL       := /bin/bash
 FLOW_HOME  ?= /opt/orfs/flow
 THREADS    ?= 8
 PYTHON     ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 BUILD      ?= $(ROOT)/build
 GRADE_DIR  ?= $(BUILD)/flow/grade/asap7
 LEVELS_DIR ?= $(BUILD)
@@ -216,14 +217,17 @@ $$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.stamp $$(RESULTS_$(1))/5_1_g
 
 # Final database, DEF, netlist and parasitics, then the GDS
 $$(STAMPS_$(1))/final.stamp: FORCE $$(STAMPS_$(1))/route.stamp
-	@$(STAMP) $$@ $$(STAMPS_$(1))/route.stamp $$(FINAL_HOOKS_$(1))
+	@$(STAMP) $$@ $$(STAMPS_$(1))/route.stamp $$(FINAL_HOOKS_$(1)) --value "$(SUPPLY_PIN_LENGTH_$(1))"
 
 $$(RESULTS_$(1))/6_final.odb: $$(STAMPS_$(1))/final.stamp $$(RESULTS_$(1))/5_route.odb
-	cd $(ROOT) && $$(call orfs,$(1)) do-finish
+	cd $(ROOT) && $$(call orfs,$(1)) do-finish $(if $(SUPPLY_PIN_LENGTH_$(1)),MEQ_SUPPLY_PIN_LENGTH=$(SUPPLY_PIN_LENGTH_$(1)))
 	touch $$@
 
-$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/6_final.odb $(GDS_EXTRA_$(1))
+$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/6_final.odb $(GDS_EXTRA_$(1)) $(ROOT)/flow/scripts/merge_gds.py
 	cd $(ROOT) && $$(call orfs,$(1)) do-gds
+	$(if $(GDS_EXTRA_$(1)),$(KLAYOUT_PYTHON) $(ROOT)/flow/scripts/merge_gds.py $$(RESULTS_$(1))/6_1_merged.gds \
+	    $(GDS_EXTRA_$(1)) --block $(BLACKBOX_$(1)) --output $$(RESULTS_$(1))/6_1_merged.gds && \
+	    cp $$(RESULTS_$(1))/6_1_merged.gds $$@)
 	touch $$@
 
 $$(L_$(1))/reports/final.done: $$(RESULTS_$(1))/6_final.gds $$(STAMPS_$(1))/report.stamp
@@ -256,6 +260,10 @@ endef
 ROUTE_GATE         ?= 1
 ROUTE_GATE_WNS_PCT ?= 5
 
+# The partition's supply pins are cut into pieces of its M6 strap pitch in
+# the final stage (flow/scripts/final_pre.tcl).
+SUPPLY_PIN_LENGTH_meq_cluster := 5.4
+
 TRUNK_LAYERS_meq_cluster := M5 M6
 TRUNK_LAYERS_meq_top     := M6 M7
 
@@ -264,7 +272,7 @@ TRUNK_LAYERS_meq_top     := M6 M7
 FLOORPLAN_EXTRA_meq_top := $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
 SIZE_ARGS_meq_top       := --cluster-lef $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
 CORNER_VIEWS_meq_top    := $(addprefix $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster_,slow.lib fast.lib)
-GDS_EXTRA_meq_top       := $(call results,meq_cluster)/6_final.gds
+GDS_EXTRA_meq_top       := $(call results,meq_cluster)/6_1_merged.gds
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

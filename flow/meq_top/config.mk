@@ -14,7 +14,10 @@ export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CL
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CLUSTER_VIEWS)/meq_cluster_slow.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEQ_CLUSTER_VIEWS)/meq_cluster_fast.lib
 
-export ADDITIONAL_GDS     = $(MEQ_LEVELS)/meq_cluster/results/asap7/meq_cluster/base/6_final.gds
+# The stream-out leaves the partition's cell empty. Its own GDS goes in after,
+# by flow/scripts/merge_gds.py, since a stream-out merge joins cells of equal
+# names, and the top's grid vias share names with the partition's.
+export GDS_ALLOW_EMPTY    = (meq_cluster|fakeram.*)
 
 # Routing stops at M7; M8 and M9 carry power only.
 export MAX_ROUTING_LAYER = M7
@@ -34,3 +37,8 @@ export MEQ_SCAN_CHAINS = {clk 64 5} {clk_reg 69 1}
 # The sample inputs leave hold repair a window of 15 ps or more at SS setup
 # against FF hold; a margin of 10 ps took buffers that setup then took back.
 export HOLD_SLACK_MARGIN = 4
+
+# Sign-off read the sample pin registers' setup at SS 4.9 ps below the flow's
+# timer (run 017), so the routed repair keeps more setup at the top.
+export MEQ_ECO_SETUP_MARGIN       = 8
+export MEQ_ECO_FINAL_SETUP_MARGIN = 6

@@ -349,3 +349,77 @@ def test_targets_unreadable_def(tmp_path):
     write(folder / "final" / "meq_cluster.def", "not a DEF\n")
     code, out = run("check_targets.py", folder, "--grade", grade(tmp_path))
     assert code == 2, out
+
+
+# =============================================================================
+# GDS merge of the partition into the top
+# =============================================================================
+
+def merge_inputs(folder, placeholder_shape=False):
+    """A top with an empty block cell and a via that the block draws otherwise."""
+    import klayout.db as db
+    block = db.Layout()
+    block.dbu = 0.00025
+    metal = block.layer(60, 0)
+    via = block.create_cell("VIA_CUT")
+    via.shapes(metal).insert(db.Box(-240, -256, 240, 256))
+    block_top = block.create_cell("block")
+    block_top.shapes(metal).insert(db.Box(0, 0, 4000, 400))
+    block_top.insert(db.CellInstArray(via.cell_index(), db.Trans(db.Vector(1000, 200))))
+    block.write(str(folder / "block.gds"))
+
+    top = db.Layout()
+    top.dbu = 0.00025
+    metal = top.layer(60, 0)
+    via = top.create_cell("VIA_CUT")
+    via.shapes(metal).insert(db.Box(-240, -360, 240, 360))
+    empty = top.create_cell("block")
+    if placeholder_shape:
+        empty.shapes(metal).insert(db.Box(0, 0, 10, 10))
+    design = top.create_cell("top")
+    design.insert(db.CellInstArray(empty.cell_index(), db.Trans(db.Vector(0, 0))))
+    design.insert(db.CellInstArray(via.cell_index(), db.Trans(db.Vector(9000, 0))))
+    top.write(str(folder / "top.gds"))
+
+
+def run_merge(folder):
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "scripts" / "merge_gds.py"),
+                             str(folder / "top.gds"), str(folder / "block.gds"), "--block", "block",
+                             "--output", str(folder / "merged.gds")],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_merge_keeps_the_block_drawing(tmp_path):
+    import klayout.db as db
+    merge_inputs(tmp_path)
+    code, output = run_merge(tmp_path)
+    assert code == 0, output
+    assert "renamed top_VIA_CUT" in output
+    merged = db.Layout()
+    merged.read(str(tmp_path / "merged.gds"))
+    assert merged.cell("VIA_CUT").bbox().height() == 512
+    assert merged.cell("top_VIA_CUT").bbox().height() == 720
+    assert merged.cell("block_placeholder") is None
+
+
+def test_merge_refuses_a_drawn_placeholder(tmp_path):
+    merge_inputs(tmp_path, placeholder_shape=True)
+    code, output = run_merge(tmp_path)
+    assert code == 2, output
+
+
+def test_merge_comparison_sees_a_moved_cell(tmp_path):
+    import klayout.db as db
+    sys.path.insert(0, str(ROOT / "flow" / "scripts"))
+    import merge_gds
+    merge_inputs(tmp_path)
+    left = db.Layout()
+    left.read(str(tmp_path / "block.gds"))
+    right = db.Layout()
+    right.read(str(tmp_path / "block.gds"))
+    moved = right.cell("block")
+    for instance in list(moved.each_inst()):
+        instance.transform(db.Trans(db.Vector(4, 0)))
+    assert merge_gds.cell_differences(left, left.cell("block"), right, moved) == ["placed cells"]
+    assert merge_gds.cell_differences(left, left.cell("block"), left, left.cell("block")) == []
