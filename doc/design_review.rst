@@ -7,7 +7,9 @@ working concrete cases through it: ordinary operation, limits and errors,
 mode changes, and the budgets of area, timing, clocks and power. Each fault
 below was shown by a failing case. The plan was then fixed, and the fix is in
 the design specification and the interface specification. A second review of
-the plan added cases 11 to 15.
+the plan added cases 11 to 15, and a review of the top's power grid before run
+018, with the derivation of the specification's power-grid section alone,
+added cases 16 to 19.
 
 1 Findings
 ==========
@@ -75,4 +77,20 @@ run (``+test=NAME``) or flow run that covers it.
    15    With one waiting filter, commits lock to  Serious   Two commit buffers, and any allowed subband   full_update
          the data sweep and a full update takes              commits out of order
          over 52,416 cycles
+   16    The drop analysis joins a partition's     Serious   The grid is sized for the worst pin under a   Run 018 sign-off ir, beside
+         pin pieces to one node, so with 1,989               uniform load by a mesh solution, and the      the 6.3 mV bound of the
+         pieces it reads near the mean drop over             sign-off figure is reported beside that       power-grid section
+         the pins (about 3 mV in a mesh model)               bound, not in its place
+         where the worst pin drops 4.5 to 4.8 mV
+   17    The mesh term from a disc formula, 3.6    Minor     The mesh is solved numerically                scripts/mesh_drop.py
+         mV, runs to a 25 um circle and not the              (scripts/mesh_drop.py): 4.9 mV
+         cell's corner at 35.4 um; the 10 um
+         mesh solved at 1 um reads 4.4 to 4.8 mV
+   18    The bump script wrote 9 feed points for   Minor     round(pad / step) gives 10 points             signoff/meq_top.bumps.toml
+         a 16 um pad (int(16 // 1.6) is 9), so               over 16 um                                    of run 018
+         the feed covered 14.4 um
+   19    The derivation covers the partitions      Minor     A paragraph on the strip, its macros at       Run 018 sign-off ir
+         only; the strip's worst cell read 14.9              9.9 mW each as the sign-off power gives
+         mV in run 017, 5.4 mV of it below M6                them, and the M5 and M6 straps under the
+                                                             new mesh
    ====  ========================================  ========  ============================================  ============================

@@ -502,13 +502,101 @@ idle lanes, the solver stages and the Gram section.
 ============
 
 The partition grid uses M1 and M2 rails and M5 and M6 straps, with M5 straps
-every 2.7 um across the rails and the macros' M4 pins; its supply pins are its
-M6 straps. The top adds
-M7 straps and an M8 and M9 mesh, fed at bumps on a 50 um pitch for each rail,
-each a 16 um pad over the M9 straps. The static drop of 3% is shared as 0.5%
-inside a partition and 2.5% from the bumps to the partition pins and the
-top's cells. Power assumes 6 mW for each 256x128 macro and 4 mW for each
-64x256 macro; the macros alone draw about 1.6 W/mm2 over a partition.
+every 2.7 um across the rails and the macros' M4 pins. Its supply pins are its
+M6 straps, 0.288 um wide every 5.4 um for each rail. The top adds M7 straps,
+which also stand over the partitions, and an M8 and M9 mesh, fed at bumps on a
+50 um pitch for each rail, each a 16 um pad over the M9 straps. The static
+drop limit of 3% for each rail is shared as 0.5% (3.5 mV) inside a partition
+and 2.5% (17.5 mV) from the bumps to the partition pins and the top's cells.
+Power assumes 6 mW for each 256x128 macro and 4 mW for each 64x256 macro.
+
+9.1 Currents
+------------
+
+The currents in the table come from the sign-off power of run 017 at 0.7 V.
+
+.. table:: Supply currents
+
+   ============================  ===========  ==================================
+   Load                          Current      Note
+   ============================  ===========  ==================================
+   One partition                 0.231 A      161.8 mW over 58,138 um2,
+                                              3.97 uA/um2
+   Four partitions               0.925 A
+   Top's own cells and macros    0.088 A      709 mW in all, less the partitions
+   One bump over a partition     9.9 mA       a 50 x 50 um cell of 3.97 uA/um2
+   ============================  ===========  ==================================
+
+9.2 Partition pins as the top sees them
+---------------------------------------
+
+The sign-off drop analysis joins the supply pin shapes of a hardened block to
+one node of the instance, which draws the block's whole current, and reports
+that node. The join reaches each shape at its centre. With one pin shape for
+each M6 strap, the 0.231 A of a partition was drawn along its vertical centre
+line, and run 017 read 60.7 mV (8.7%). The split of that worst path by layer,
+from ``scripts/ir_split.py`` on the command's own segment currents, is given
+below in millivolts. The path's total of 59.6 mV against the reported 60.7 mV
+checks the resistances that the split assumes.
+
+.. table:: Run 017, VDD, bump to the worst pin node of u_cluster_3
+
+   ======  ======  ======  ======  ======  ======  ======  ======  =======
+   Feed    M9      V8      M8      V7      M7      V6      M6      Total
+   ======  ======  ======  ======  ======  ======  ======  ======  =======
+   3.2     0.0     0.1     32.4    0.1     4.4     2.0     17.4    59.6
+   ======  ======  ======  ======  ======  ======  ======  ======  =======
+
+The M6 term is current running along a strap to its centre, and the M8 term
+is the mesh carrying that line load 25 um across 1.6 um straps on a 25 um
+pitch. The partition's current in fact enters along its straps through every
+via of the top, so its supply pins are written in pieces of the strap pitch
+(1,989 pieces of 5.37 um for each rail) in the final stage
+(``flow/scripts/final_pre.tcl``). The metal is unchanged.
+
+With the pieces, the analysis's node joins the whole partition, so it reads
+close to the mean drop over the partition's pins and no longer the worst pin.
+The grid is therefore sized below for the worst pin under a uniform load, and
+the sign-off figure is reported beside that bound.
+
+9.3 Top grid, layer by layer
+----------------------------
+
+Resistances are those of the sign-off analysis for this kit: 0.38 ohm a
+square on M6, 0.401 on M7, M8 and M9, 8.2 ohm a cut on V6 and V7, and 6.3 on
+V8. M8 and M9 carry power alone, and 2.0 um is the widest strap that the rules
+allow on them (M8.W.5 and M9.W.5). The mesh term is solved by
+``scripts/mesh_drop.py`` for one 50 um bump cell, repeated in both
+directions, with nodes 1 um apart and the worst of ten positions of the M8
+straps against the bump. The other terms follow from the formula given.
+
+.. table:: Top grid over the partitions, each rail, uniform load of Section 9.1
+
+   =========  ============================  =============================================  ========
+   Layer      Drawn                         Derivation                                     Drop
+   =========  ============================  =============================================  ========
+   Feed       10 points of 1.6 um under     9.9 mA a bump over 10 points, against 30 mA    0.3 mV
+              each 16 um pad                over 3 points and 3.2 mV in run 017
+   M9 to M7   M9 and M8 2.0 um every 10 um  mesh_drop.py, 182 cuts of V7 and 289 of V8;    4.9 mV
+              with 3.0 um between the       the 1.6 um straps every 25 um of run 017
+              rails, M7 0.544 um            give 16.2 mV
+   V6         3 x 2 cuts where an M7        8.2 / 6 = 1.37 ohm at 0.23 mA a crossing       0.3 mV
+              strap crosses a pin
+   M6 pins    pieces of 5.37 um             0.116 mA over at most 5.4 um of 1.32 ohm/um    0.8 mV
+   Total                                                                                   6.3 mV
+   =========  ============================  =============================================  ========
+
+With the partition's own drop of 0.37% (2.6 mV, run 017), the worst point of
+the hierarchy is bounded at 8.9 mV (1.3%) against 21 mV. The bump pitch stays
+at 50 um, on which the chip's bump array is planned. M7 keeps its pitch of
+10.8 um over the partitions and the strip, so 147 of the 169 M7 tracks in
+each 10.8 um stay free for the strip's signals, as before.
+
+The strip between the partition rows holds the top's cells and its three
+weight macros, which the sign-off power gives 9.9 mW each. Its cells are fed
+by M5 and M6 straps every 5.4 um under the same mesh. In run 017 its worst
+cell read 14.9 mV, of which 5.4 mV lay below M6 and the rest in the mesh and
+feed, which the new mesh divides by about three.
 
 10 Scan
 =======

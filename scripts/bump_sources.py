@@ -6,7 +6,8 @@
 """Places the top's supply bumps on its routed M9 straps and writes them as
 the sign-off command's feed points. Each rail has a bump every pitch microns
 in both directions, the two rails staggered by half a pitch. A bump stands on
-a strap of its own net, and feeds it at three points under its pad. With
+a strap of its own net, and feeds it at points every 1.6 um under its pad,
+the size of the sign-off command's feed point. With
 --check the file is compared with the one given and the script exits 1 when
 they differ. Exits 2 when the DEF cannot be read or a rail has no strap."""
 
@@ -78,17 +79,18 @@ def place_bumps(die_box, straps, pitch, pad, stagger):
     return bumps
 
 
-def feed_points(bumps, layer, pad):
-    """Three points on the strap under each pad: its centre and near its ends."""
-    reach = pad / 2.0 - 1.0
+def feed_points(bumps, layer, pad, step):
+    """Points every step along the strap under each pad, from end to end."""
+    count = round(pad / step)
+    first = -(count - 1) * step / 2.0
     points = []
     for x, y in bumps:
-        for offset in (-reach, 0.0, reach):
-            points.append(f'["{layer}", {x:.3f}, {y + offset:.3f}]')
+        for index in range(count):
+            points.append(f'["{layer}", {x:.3f}, {y + first + index * step:.3f}]')
     return points
 
 
-def render(bumps_by_net, layer, pitch, pad, source):
+def render(bumps_by_net, layer, pitch, pad, step, source):
     lines = [
         "# " + "-" * 78,
         "# meq_top.bumps.toml  Supply bumps of the top as feed points",
@@ -100,7 +102,7 @@ def render(bumps_by_net, layer, pitch, pad, source):
         "[power]",
     ]
     for net in NETS:
-        points = feed_points(bumps_by_net[net], layer, pad)
+        points = feed_points(bumps_by_net[net], layer, pad, step)
         lines.append(f"sources.{net} = [")
         lines.extend(f"    {point}," for point in points)
         lines.append("]")
@@ -113,6 +115,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--step", type=float, default=1.6)
     parser.add_argument("--output", required=True)
     parser.add_argument("--check", action="store_true", help="compare with --output instead of writing it")
     parser.add_argument("--source-name", default="the routed top's DEF")
@@ -135,7 +138,8 @@ def main():
         if not bumps_by_net[net]:
             return 2
 
-    text = render(bumps_by_net, arguments.layer, arguments.pitch, arguments.pad, arguments.source_name)
+    text = render(bumps_by_net, arguments.layer, arguments.pitch, arguments.pad, arguments.step,
+                  arguments.source_name)
     output = Path(arguments.output)
     if arguments.check:
         if not output.is_file():

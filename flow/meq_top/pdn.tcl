@@ -16,17 +16,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 
 # pdngen's default vias between M6 and M7 stand too close for the deck, and
-# M8 to M9 likewise, so both connections get a cut pitch. Straps of 1.6 um on
-# M8 and M9 run their whole length side by side, where the rules ask 1.0 um
-# between them.
+# M8 to M9 likewise, so both connections get a cut pitch. M8 and M9 carry
+# power alone: each rail has a strap of 2.0 um, the widest the rules allow,
+# every 10 um, with 3.0 um between the rails where they ask 1.0 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
