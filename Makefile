@@ -352,30 +352,135 @@ targets-check:
 
 # =============================================================================
 # Hand-off views of the routed levels: GDS, LEF, Liberty for each corner,
-# netlist, SPEF and SDC; the top's abstract is written like the partition's
+# netlist, SPEF and the SDC of each mode, with a manifest; the top's abstract
+# is written like the partition's
 # =============================================================================
 
-HANDOFF_DIR ?= $(BUILD)/handoff
-
-.PHONY: handoff
-handoff:
-	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
-	    cp $(call results,$(level))/6_1_merged.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
-	    cp $(call results,$(level))/6_final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
-	    cp $(call results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level)/$(level).spef && \
-	    cp $(call results,$(level))/6_final.sdc $(HANDOFF_DIR)/$(level)/$(level).sdc;)
-	cp $(ABSTRACT_DIR)/meq_cluster.lef $(addprefix $(ABSTRACT_DIR)/meq_cluster_,slow.lib fast.lib typical.lib) \
-	    $(HANDOFF_DIR)/meq_cluster/
-	$(foreach corner,slow fast typical, \
-	    $(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(HANDOFF_DIR)/meq_top/$(corner).log, \
-	    MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(HANDOFF_DIR)/meq_top MEQ_CORNER=$(corner) \
-	    MEQ_LEVEL=meq_top MEQ_ODB=$(call results,meq_top)/6_final.odb MEQ_SPEF=$(call results,meq_top)/6_final.spef \
-	    MEQ_CORNER_LIBS="$(HANDOFF_LIBS_$(corner))");)
-	ls -l $(HANDOFF_DIR)/meq_cluster $(HANDOFF_DIR)/meq_top
+HANDOFF_DIR   ?= $(BUILD)/handoff
+HANDOFF_LOGS   = $(HANDOFF_DIR)/logs
+RELEASE_RUN   ?=
+# The constraints find the grade here rather than in the checkout's own build.
+HANDOFF_GRADE  = MEQ_GRADE_SDC=$(GRADE_DIR)/grade.sdc
 
 HANDOFF_LIBS_slow    = $(SLOW_LIBS_meq_top)
 HANDOFF_LIBS_fast    = $(FAST_LIBS_meq_top)
 HANDOFF_LIBS_typical = $(TYPICAL_LIBS) $(ABSTRACT_DIR)/meq_cluster_typical.lib
+
+# handoff_manifest: every file of the hand-off with its hash, run and commit;
+# the reports' targets leave it as it was when no release is named.
+define handoff_manifest
+	$(if $(RELEASE_RUN),$(PYTHON) $(ROOT)/scripts/handoff_manifest.py $(HANDOFF_DIR) --run "$(RELEASE_RUN)", \
+	    @echo "manifest not written again: no RELEASE_RUN")
+endef
+
+# fresh: file, sources; fails when the file is missing or older than a source
+define fresh
+	$(foreach source,$(2),test $(1) -nt $(source) || { echo "$(1) is missing or older than $(source)"; exit 2; };)
+endef
+
+.PHONY: handoff
+handoff:
+	@test -n "$(RELEASE_RUN)" || { echo "name the release with RELEASE_RUN=NAME"; exit 2; }
+	$(call fresh,$(ABSTRACT_DIR)/meq_cluster.lef,$(call results,meq_cluster)/6_final.odb)
+	mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
+	$(foreach level,$(LEVELS), \
+	    cp $(call results,$(level))/6_1_merged.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+	    cp $(call results,$(level))/6_final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
+	    cp $(call results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level)/$(level).spef;)
+	cp $(ABSTRACT_DIR)/meq_cluster.lef $(addprefix $(ABSTRACT_DIR)/meq_cluster_,slow.lib fast.lib typical.lib) \
+	    $(HANDOFF_DIR)/meq_cluster/
+	$(foreach corner,slow fast typical, \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(HANDOFF_LOGS)/meq_top_$(corner)_view.log, \
+	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(HANDOFF_DIR)/meq_top \
+	    MEQ_CORNER=$(corner) MEQ_LEVEL=meq_top MEQ_ODB=$(call results,meq_top)/6_final.odb \
+	    MEQ_SPEF=$(call results,meq_top)/6_final.spef MEQ_CORNER_LIBS="$(HANDOFF_LIBS_$(corner))");)
+	$(foreach level,$(LEVELS),$(foreach mode,$(MODES), \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/write_mode_sdc.tcl,$(HANDOFF_LOGS)/$(level)_$(mode)_sdc.log, \
+	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_LEVEL=$(level) MEQ_MODE=$(mode) \
+	    MEQ_ODB=$(call results,$(level))/6_final.odb MEQ_SPEF=$(call results,$(level))/6_final.spef \
+	    MEQ_OUT=$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc MEQ_CORNER_LIBS="$(SLOW_LIBS_$(level))");))
+	$(PYTHON) $(ROOT)/scripts/check_handoff_gds.py $(HANDOFF_DIR)/meq_top/meq_top.gds --block $(BLACKBOX_meq_top)
+	$(handoff_manifest)
+
+# =============================================================================
+# Release reports: derated setup and hold of each level, mode and corner,
+# flat timing across the levels, and the clock trunk by layer
+# =============================================================================
+
+RELEASE_DIR = $(HANDOFF_DIR)/reports
+RELEASE_LIBS_slow     = $(SLOW_LIBS_$(1))
+RELEASE_LIBS_fast     = $(FAST_LIBS_$(1))
+RELEASE_LIBERTY_slow  = SS cells, SRAM macros from their single view
+RELEASE_LIBERTY_fast  = FF cells, SRAM macros from their single view
+RELEASE_PARTITION_VIEW_meq_top = , partition view meq_cluster_$(1).lib
+
+# release_timing: level, mode, corner
+define release_timing
+	$(call run_layout_script,$(ROOT)/flow/scripts/release_timing.tcl,$(HANDOFF_LOGS)/$(1)_$(2)_$(3)_timing.log, \
+	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_LEVEL=$(1) MEQ_MODE=$(2) MEQ_CORNER=$(3) \
+	    MEQ_ODB=$(call results,$(1))/6_final.odb MEQ_SPEF=$(call results,$(1))/6_final.spef \
+	    MEQ_OUT=$(HANDOFF_LOGS) MEQ_CORNER_LIBS="$(call RELEASE_LIBS_$(3),$(1))")
+	$(foreach check,setup hold,$(PYTHON) $(ROOT)/scripts/release_report.py $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_$(check).body \
+	    --title "$(1) $(2) $(3): $(check), derated" --grade $(GRADE_DIR)/grade.sdc \
+	    --constraints $(ROOT)/constraints/$(1)_$(2).sdc --parasitics $(call results,$(1))/6_final.spef \
+	    --liberty "$(RELEASE_LIBERTY_$(3))$(call RELEASE_PARTITION_VIEW_$(1),$(3))" \
+	    --out $(RELEASE_DIR)/$(1)_$(2)_$(3)_$(check).txt;)
+endef
+
+# release_flat: mode, corner; the report of make flat-timing with its header
+define release_flat
+	$(call fresh,$(HIERARCHY_DIR)/flat_$(1)_$(2).txt,$(foreach level,$(LEVELS),$(call results,$(level))/6_final.spef))
+	$(PYTHON) $(ROOT)/scripts/release_report.py $(HIERARCHY_DIR)/flat_$(1)_$(2).txt \
+	    --title "meq_top with four partition netlists, $(1) $(2): setup and hold, derated" --grade $(GRADE_DIR)/grade.sdc \
+	    --constraints $(ROOT)/constraints/meq_top_$(1).sdc $(ROOT)/constraints/meq_top_flat.sdc \
+	    --parasitics meq_top=$(call results,meq_top)/6_final.spef \
+	    "u_cluster_0 to 3=$(call results,meq_cluster)/6_final.spef" \
+	    --liberty "$(RELEASE_LIBERTY_$(2)), partitions from their netlists" \
+	    --out $(RELEASE_DIR)/flat_$(1)_$(2).txt;
+endef
+
+.PHONY: release-reports
+release-reports:
+	mkdir -p $(RELEASE_DIR) $(HANDOFF_LOGS)
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,$(foreach mode,$(MODES), \
+	    $(call release_timing,$(level),$(mode),$(corner)))))
+	$(foreach corner,slow fast,$(foreach mode,$(MODES),$(call release_flat,$(mode),$(corner))))
+	$(foreach level,$(LEVELS), \
+	    $(call fresh,$(LEVELS_DIR)/$(level)/reports/trunk_layers.txt,$(LEVELS_DIR)/$(level)/final/$(level).def) \
+	    cp $(LEVELS_DIR)/$(level)/reports/trunk_layers.txt $(RELEASE_DIR)/$(level)_trunk_layers.txt && \
+	    grep "^PASS trunk on $(firstword $(TRUNK_LAYERS_$(level)))-$(lastword $(TRUNK_LAYERS_$(level))): " \
+	        $(RELEASE_DIR)/$(level)_trunk_layers.txt;)
+	$(handoff_manifest)
+
+# =============================================================================
+# The top's timing view at its ports against its routed layout, at SS and FF;
+# the view is judged with the grade's derates, which its output arcs lack
+# =============================================================================
+
+.PHONY: port-comparison
+port-comparison:
+	mkdir -p $(RELEASE_DIR) $(HANDOFF_LOGS)
+	$(foreach corner,slow fast, \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/ports_layout_$(corner).log, \
+	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_PORT_SOURCE=layout MEQ_CORNER=$(corner) \
+	    MEQ_ODB=$(call results,meq_top)/6_final.odb MEQ_SPEF=$(call results,meq_top)/6_final.spef \
+	    MEQ_OUT=$(HANDOFF_LOGS)/ports_layout_$(corner).txt MEQ_CORNER_LIBS="$(HANDOFF_LIBS_$(corner))") && \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/ports_view_$(corner).log, \
+	    MEQ_ROOT=$(ROOT) MEQ_PORT_SOURCE=view MEQ_CORNER=$(corner) MEQ_VIEW_GRADE=$(GRADE_DIR)/grade.sdc \
+	    MEQ_VIEW=$(HANDOFF_DIR)/meq_top/meq_top_$(corner).lib MEQ_NETLIST=$(HANDOFF_DIR)/meq_top/meq_top.v \
+	    MEQ_OUT=$(HANDOFF_LOGS)/ports_view_$(corner).txt) && \
+	    $(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/ports_view_alone_$(corner).log, \
+	    MEQ_ROOT=$(ROOT) MEQ_PORT_SOURCE=view MEQ_CORNER=$(corner) \
+	    MEQ_VIEW=$(HANDOFF_DIR)/meq_top/meq_top_$(corner).lib MEQ_NETLIST=$(HANDOFF_DIR)/meq_top/meq_top.v \
+	    MEQ_OUT=$(HANDOFF_LOGS)/ports_view_alone_$(corner).txt);)
+	status=0; $(PYTHON) $(ROOT)/scripts/port_comparison.py \
+	    $(foreach corner,slow fast,--pair $(corner) $(HANDOFF_LOGS)/ports_view_$(corner).txt \
+	        $(HANDOFF_LOGS)/ports_layout_$(corner).txt) \
+	    $(foreach corner,slow fast,--shown "$(corner), view alone" $(HANDOFF_LOGS)/ports_view_alone_$(corner).txt \
+	        $(HANDOFF_LOGS)/ports_layout_$(corner).txt) \
+	    --out $(RELEASE_DIR)/meq_top_port_comparison.txt || status=$$?; \
+	$(if $(RELEASE_RUN),$(PYTHON) $(ROOT)/scripts/handoff_manifest.py $(HANDOFF_DIR) --run "$(RELEASE_RUN)" \
+	    || status=2;) exit $$status
 
 # =============================================================================
 # Landing checks and sign-off

@@ -349,3 +349,192 @@ def test_targets_unreadable_def(tmp_path):
     write(folder / "final" / "meq_cluster.def", "not a DEF\n")
     code, out = run("check_targets.py", folder, "--grade", grade(tmp_path))
     assert code == 2, out
+
+
+# =============================================================================
+# handoff_manifest.py
+# =============================================================================
+
+def handoff(tmp_path, skip=None):
+    folder = tmp_path / "handoff"
+    for level in ("meq_cluster", "meq_top"):
+        names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef"]
+        names += [f"{level}_{corner}.lib" for corner in ("slow", "typical", "fast")]
+        names += [f"{level}_{mode}.sdc" for mode in MODES]
+        for name in names:
+            if name != skip:
+                write(folder / level / name, f"{name}\n")
+    write(folder / "logs" / "session.log", "left out\n")
+    return folder
+
+
+def test_manifest_lists_every_view(tmp_path):
+    folder = handoff(tmp_path)
+    code, out = run("handoff_manifest.py", folder, "--run", "r1", "--root", ROOT)
+    assert code == 0, out
+    lines = (folder / "manifest.csv").read_text().splitlines()
+    assert lines[0].startswith("file,level,kind,corner_or_mode,size_bytes,sha256,run,commit")
+    assert len(lines) == 21
+    spef = next(line for line in lines if line.startswith("meq_top/meq_top.spef"))
+    assert "slow typical fast" in spef and "one extraction" in spef and ",r1," in spef
+    assert not any(line.startswith("logs/") for line in lines)
+
+
+def test_manifest_missing_view(tmp_path):
+    code, out = run("handoff_manifest.py", handoff(tmp_path, skip="meq_top_fast.lib"), "--run", "r1", "--root", ROOT)
+    assert code == 2, out
+    assert "meq_top/meq_top_fast.lib" in out
+
+
+def test_manifest_unnamed_run(tmp_path):
+    code, out = run("handoff_manifest.py", handoff(tmp_path), "--run", " ", "--root", ROOT)
+    assert code == 2, out
+
+
+# =============================================================================
+# release_report.py
+# =============================================================================
+
+def release_inputs(tmp_path, uncertainty=True, first_line=None):
+    constraints = tmp_path / "constraints"
+    write(constraints / "meq_cluster_shift.sdc",
+          "set scan_enable 1\nsource [file join [file dirname [info script]] meq_cluster_test.sdc]\n")
+    write(constraints / "meq_cluster_test.sdc",
+          "set period 10000\ncreate_clock -name clk -period $period [get_ports clk]\n"
+          + ("set_clock_uncertainty -setup 21 [get_clocks clk]\nset_clock_uncertainty -hold  8  [get_clocks clk]\n"
+             if uncertainty else "")
+          + "source [file join $constraints_dir meq_environment.sdc]\n")
+    write(constraints / "meq_environment.sdc", "set_load 10 [all_outputs]\n")
+    body = write(tmp_path / "body.txt", (first_line or "meq_cluster shift slow setup: wns 4155.4 ps, tns 0.0 ps, "
+                                         "0 failing endpoints") + "\n\nStartpoint: a\n")
+    spef = write(tmp_path / "meq_cluster.spef", "*SPEF\n")
+    grade_file = write(tmp_path / "grade.sdc", "set sram_cells [get_lib_cells -quiet {*/fakeram_256x128}]\n" + GRADE_SDC)
+    return [body, "--title", "meq_cluster shift slow: setup", "--grade", grade_file,
+            "--constraints", constraints / "meq_cluster_shift.sdc", "--parasitics", spef,
+            "--liberty", "SS cells", "--out", tmp_path / "report.txt"]
+
+
+def test_release_report_header(tmp_path):
+    code, out = run("release_report.py", *release_inputs(tmp_path))
+    assert code == 0, out
+    text = (tmp_path / "report.txt").read_text()
+    assert "meq_cluster_test.sdc" in text and "meq_environment.sdc" in text
+    assert "cell delay       late             1.15  fakeram_256x128 (grade.sdc)" in text
+    assert "clk              period 10000 ps" in text
+    assert "setup            21 ps on clk (meq_cluster_test.sdc)" in text
+    assert text.rstrip().endswith("Startpoint: a")
+
+
+def test_release_report_unparsed_first_line(tmp_path):
+    code, out = run("release_report.py", *release_inputs(tmp_path, first_line="Startpoint: a"))
+    assert code == 2, out
+
+
+def test_release_report_without_uncertainty(tmp_path):
+    code, out = run("release_report.py", *release_inputs(tmp_path, uncertainty=False))
+    assert code == 2, out
+    assert "set_clock_uncertainty" in out
+
+
+def test_release_report_missing_parasitics(tmp_path):
+    arguments = release_inputs(tmp_path)
+    (tmp_path / "meq_cluster.spef").unlink()
+    code, out = run("release_report.py", *arguments)
+    assert code == 2, out
+
+
+# =============================================================================
+# port_comparison.py
+# =============================================================================
+
+def port_figures(path, setup=-180.0, late=650.0, ready=True):
+    lines = ["# group direction clock port late early",
+             f"samples    in  clk      smp_data[0]   {setup:8.1f}    290.0",
+             "samples    in  clk      smp_data[1]     -182.0    291.0",
+             f"output     out clk      out_data[0]   {late:8.1f}    540.0",
+             "register   in  clk_reg  reg_write_data[31]  -  -"]
+    if ready:
+        lines.append("ready      out clk      est_ready        638.7    531.4")
+    return write(path, "\n".join(lines) + "\n")
+
+
+def test_ports_agree(tmp_path):
+    view = port_figures(tmp_path / "view.txt", setup=-178.0)
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "slow", view, layout, "--out", tmp_path / "table.txt")
+    assert code == 0, out
+    assert "Samples in          setup" in out and "+2.0 ps at smp_data[0]" in out
+    assert "PASS" in out
+
+
+def test_ports_miss_beyond_tolerance(tmp_path):
+    view = port_figures(tmp_path / "view.txt", late=620.0)
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "fast", view, layout, "--out", tmp_path / "table.txt")
+    assert code == 1, out
+    assert "fast out_data[0] clock to output, late: view 620.0 ps, layout 650.0 ps" in out
+
+
+def test_ports_miss_on_path_one_side(tmp_path):
+    view = port_figures(tmp_path / "view.txt", ready=False)
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "slow", view, layout, "--out", tmp_path / "table.txt")
+    assert code == 1, out
+    assert "est_ready clock to output, late: no path in the view" in out
+
+
+def test_ports_unreadable_figures(tmp_path):
+    view = write(tmp_path / "view.txt", "samples in clk smp_data[0] fast\n")
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "slow", view, layout, "--out", tmp_path / "table.txt")
+    assert code == 2, out
+
+
+def test_ports_missing_figures(tmp_path):
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "slow", tmp_path / "none.txt", layout, "--out", tmp_path / "t.txt")
+    assert code == 2, out
+
+
+# =============================================================================
+# check_handoff_gds.py
+# =============================================================================
+
+def level_gds(tmp_path, drawn=True):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("meq_top")
+    block = layout.create_cell("meq_cluster")
+    if drawn:
+        block.shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000))
+    top.insert(db.CellInstArray(block.cell_index(), db.Trans()))
+    path = tmp_path / "meq_top.gds"
+    layout.write(str(path))
+    return path
+
+
+def test_gds_block_drawn(tmp_path):
+    code, out = run("check_handoff_gds.py", level_gds(tmp_path), "--block", "meq_cluster")
+    assert code == 0, out
+
+
+def test_gds_block_empty(tmp_path):
+    code, out = run("check_handoff_gds.py", level_gds(tmp_path, drawn=False), "--block", "meq_cluster")
+    assert code == 1, out
+    assert "FAIL meq_top: meq_cluster placed 1 times, empty" in out
+
+
+def test_gds_unreadable(tmp_path):
+    code, out = run("check_handoff_gds.py", write(tmp_path / "meq_top.gds", "not a GDS\n"), "--block", "meq_cluster")
+    assert code == 2, out
+
+
+def test_ports_shown_pair_not_judged(tmp_path):
+    view = port_figures(tmp_path / "view.txt")
+    alone = port_figures(tmp_path / "alone.txt", late=590.0)
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "slow", view, layout, "--shown", "slow, view alone", alone, layout,
+                    "--out", tmp_path / "table.txt")
+    assert code == 0, out
+    assert "Not judged: 1 port figures" in out and "view 590.0 ps, layout 650.0 ps" in out

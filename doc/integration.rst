@@ -1,0 +1,464 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst  Chip integration datasheet of Mayhaw-MEQ
+   ----------------------------------------------------------------------------
+
+==================================
+Mayhaw-MEQ integration datasheet
+==================================
+
+Mayhaw-MEQ is delivered as one hard macro, ``meq_top``, which holds four
+copies of the hardened partition ``meq_cluster`` and the top's own logic in
+a strip between them. The chip places ``meq_top`` whole; the partition's
+views are delivered only so that the top can be timed flat and checked
+against its layout. The design runs at 714 ps (1.40 GHz) at SS, 0.63 V and
+100 C, in ASAP7 with the long-life grade of the design specification,
+Section 11. Ports and registers are defined in the interface specification;
+this datasheet gives what the chip needs to place, clock, reset, test and
+power the macro.
+
+Figures that rest on the partition's abstract or on the SRAM macros' single
+typical view are marked as estimates (est.).
+
+1 Outline and pins
+==================
+
+1.1 Outlines
+------------
+
+Both outlines are rectangles. They are given below as width by height.
+
+.. table:: Outlines
+
+   ============  ====================  ==========  ==============  ===============  ==========
+   Level         Die (um)              Area (um2)  Routing layers  Supply pins      Source
+   ============  ====================  ==========  ==============  ===============  ==========
+   meq_top       437.1 x 699.3         305,700     M1 to M7        M9 straps        run 016
+   meq_cluster   211.5 x 274.9         58,138      M1 to M6        M6 straps        run 017
+   ============  ====================  ==========  ==============  ===============  ==========
+
+The top places the partitions at its corners. The north pair stands at R0
+with its pins on its south edge, and the south pair is mirrored about the x
+axis (MX), so its pins face north. A channel of 11.92 um (run 016) separates
+the west and east columns, and a strip of about 133 um runs west to east
+between the rows with the top's logic and its three weight macros. The top
+routes signals on M1 to M7, and M8 and M9 carry its power mesh. Its abstract
+blocks M1 to M9 over the whole outline, so the chip routes no wire across
+the macro.
+
+1.2 Pins of the top
+-------------------
+
+The top's 573 signal pins lie on three edges, counted from ``meq_top.lef``
+of the hand-off. The table gives each edge's groups, their layers and their
+span along the edge, measured from the die's lower left corner.
+
+.. table:: Pin map of meq_top
+
+   ======  ==================================================  =====  ==========  ================
+   Edge    Pins                                                Count  Layers      Span (um)
+   ======  ==================================================  =====  ==========  ================
+   West    Samples: smp_valid, smp_sos, smp_data[191:0]        194    M4, M6      y 276.1 to 348.1
+   West    clk, rst_n                                          2      M4, M6      y 348.4 to 349.6
+   West    Estimates: est_valid, est_first, est_subband[7:0],  107    M4, M6      y 351.0 to 423.0
+           est_data[95:0], est_ready
+   East    Fused output: out_valid, out_sos, out_layer[2:0],   53     M4, M6      y 277.3 to 422.0
+           out_data[47:0]
+   North   Register port: reg_req, reg_write,                  75     M3, M5, M7  x 212.6 to 220.6
+           reg_address[5:0], reg_write_data[31:0], reg_ack,
+           reg_read_data[31:0], clk_reg, rst_reg_n
+   North   Test: scan_in[69:0], scan_out[69:0], scan_en,       142    M3, M5, M7  x 214.7 to 224.5
+           test_mode
+   South   none                                                0      --          --
+   ======  ==================================================  =====  ==========  ================
+
+The west edge holds 303 pins, the east edge 53 and the north edge 217. The
+north pins lie within 12 um of each other, at the head of the channel
+between the partition columns.
+
+1.3 Pins of the partition
+-------------------------
+
+All 437 signal pins of ``meq_cluster`` lie on its south edge on M5, between
+x = 31.8 and 179.3 um, counted from ``meq_cluster.lef`` of the hand-off. The
+groups are listed below in order along the edge.
+
+.. table:: Pin map of meq_cluster
+
+   ===========================================  =====  ================
+   Pins                                         Count  Span (um)
+   ===========================================  =====  ================
+   rst_n, test_mode, commits (cmt_*)            11     x 35.3 to 37.3
+   Estimates (est_*)                            125    x 37.5 to 62.6
+   Samples (smp_*)                              203    x 62.8 to 103.6
+   clk                                          1      x 105.8
+   Local estimates (loc_*)                      36     x 108.2 to 139.7
+   Variances (var_*)                            28     x 140.6 to 164.9
+   Scan (scan_in, scan_out, scan_en)            33     x 31.8 to 179.3
+   ===========================================  =====  ================
+
+2 Clocks
+========
+
+2.1 Clock entry
+---------------
+
+``clk`` enters the top's west edge at y = 349.6 um. A line of SLVT
+repeaters carries it to the middle of each partition's pin edge, ahead of the
+top's own register tree, with its junction at the weight macros' west side.
+The top's registers are delayed until they come 100 ps (the lead) ahead of
+the partitions' mean register arrival at SS. ``clk_reg`` enters the north
+edge at x = 218.6 um and has its own small tree in the register block.
+
+The insertion delay from the ``clk`` port is given below at both corners.
+Figures with derates are the mean of the early and late arrival at the
+register clock pins from flat timing of the hand-off's layouts. The view's
+figures are the clock tree paths of ``meq_top_slow.lib`` and
+``meq_top_fast.lib`` at zero input slew.
+
+.. table:: Insertion delay of clk and clk_reg
+
+   ========================================  ==============  ==============  ==================
+   Figure                                    SS              FF              Source
+   ========================================  ==============  ==============  ==================
+   Top's registers, mean, derated            374.5 ps        224.2 ps        flat timing
+   Top's registers, mean                     391 ps          --              run 016
+   Partitions' registers, mean, derated      466.9 ps        318.5 ps        flat timing
+   Partitions' registers, mean               487 ps          --              run 016
+   Partition's own tree from its clk pin     300.6 ps        --              run 017
+   Skew across the hierarchy                 118.7 ps        117.4 ps        run 016
+   Skew within a partition                   26.6 ps         18.8 ps         run 016
+   Top view, clock tree path, min to max     342 to 492 ps   203 to 345 ps   hand-off views
+   clk_reg registers, mean, derated          173.3 ps        109.8 ps        flat timing
+   ========================================  ==============  ==============  ==================
+
+2.2 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the top's own
+registers, not from the edge at the ``clk`` port. The constraints name the
+register nearest that mean at each corner as the reference. The chip's
+logic that drives or takes these ports must therefore be clocked at that
+mean arrival, which is about 375 ps after the ``clk`` port at SS and 224 ps
+at FF with the grade's derates. The budgets of the functional mode are
+given below.
+
+.. table:: Port budgets, functional mode
+
+   ==========================  =======  ===================  ===================
+   Ports                       Clock    Delay outside, max   Delay outside, min
+   ==========================  =======  ===================  ===================
+   smp_valid, smp_sos,         clk      464 ps (65%)         0 ps
+   smp_data
+   est_valid, est_first,       clk      320 ps               0 ps
+   est_subband, est_data
+   est_ready, out_*            clk      285 ps               0 ps
+   reg_* inputs and outputs    clk_reg  10,000 ps (50%)      0 ps
+   ==========================  =======  ===================  ===================
+
+In the shift and capture modes both clocks run at 10 ns and every port,
+resets and scan included, has half the period outside. The sample inputs
+have the narrowest window, because the timer removes no common clock path
+from an input delay, so the derates take about 0.13 of the top's latency
+from each side of the window (design specification, Section 8). Their setup
+at SS is the design's open timing item (Section 8). The chip must time the
+macro's view with the grade's cell derates, which its clock-to-output arcs
+lack (Section 7.1).
+
+3 Resets
+========
+
+Each clock domain has its own active-low reset. Both are asserted
+asynchronously and released through a two-flop synchronizer inside the level
+that uses them; each partition synchronizes its own ``rst_n`` again. The
+resets are listed below.
+
+.. table:: Resets
+
+   ===========  =======  ==================================  ==========================================
+   Reset        Domain   Synchronizers                       After release
+   ===========  =======  ==================================  ==========================================
+   rst_n        clk      u_reset_sync, and one in each       Samples are dropped until the configuration
+                         partition                           has arrived and then until smp_sos;
+                                                             est_ready stays low until the configuration
+                                                             has arrived
+   rst_reg_n    clk_reg  u_register_port.u_reset_sync        Registers hold their reset values, which the
+                                                             core takes as a configuration change
+   ===========  =======  ==================================  ==========================================
+
+At power-on both resets are asserted with both clocks running. ``rst_n``
+must be held for several ``clk_reg`` cycles, so that the register domain sees
+it and sends the configuration again. The testbench holds it for at least
+200 ``clk`` cycles. The resets may then be released in either order, and
+each may later be asserted alone without disturbing the other domain
+(interface specification, Section 4). The path from each reset pin to its synchronizer is bounded to
+one core period (714 ps) without clock latency, and it has no hold or removal
+check, since the synchronizer covers the release.
+
+4 Register port
+===============
+
+The register port is a four-phase request and acknowledge port in the
+``clk_reg`` domain at 20 ns. The requester raises ``reg_req`` with
+``reg_write``, ``reg_address`` and ``reg_write_data`` stable and holds them
+until ``reg_ack`` rises. It then lowers ``reg_req``, and the design lowers
+``reg_ack`` after it. ``reg_read_data`` is valid while ``reg_ack`` is high.
+The eight registers are listed below; their fields are given in the
+interface specification, Section 3.
+
+.. table:: Registers
+
+   =======  ========  ====  ==========
+   Address  Name      Type  Reset
+   =======  ========  ====  ==========
+   0x00     IDENTITY  RO    0x4D455101
+   0x01     RHO       RW    0x00000100
+   0x02     CARRIER   RW    0x01110111
+   0x03     STATUS    RO    --
+   0x04     OVERRUN   RO    0
+   0x05     FRAMING   RO    0
+   0x06     LINK      RO    0
+   0x07     COMMITS   RO    0
+   =======  ========  ====  ==========
+
+Write data bits 25 to 31 are never stored, since no field lies above bit 24.
+
+5 Test
+======
+
+The top has 70 scan chains, each with its own ``scan_in`` and ``scan_out``
+pin. A chain stays in one clock domain and never ends on a synchronizer's
+first stage; synchronizer stages are not scanned. The chains are listed
+below.
+
+.. table:: Scan chains
+
+   ========  =======  ======================================  ==========================  ==========
+   Chains    Clock    Registers                               Flops a chain               Source
+   ========  =======  ======================================  ==========================  ==========
+   0 to 63   clk      Chain 16c + i is chain i of             1,520 or 1,521 (24,323 in   stitch step
+                      partition c                             16 chains)
+   64 to 67  clk      The top's own                           1,599                       run 006
+   68        clk      The top's own                           1,597                       run 006
+   69        clk_reg  The register block                      167                         run 006
+   ========  =======  ======================================  ==========================  ==========
+
+The test controls are listed below. Both are static in the functional mode,
+where they and ``scan_in`` must be held at 0.
+
+.. table:: Test controls
+
+   ==========  ==========================================================
+   Port        Function
+   ==========  ==========================================================
+   scan_en     1 while the chains shift, 0 for the capture cycle
+   test_mode   1 opens every clock gate and passes both resets from their
+               pins around the synchronizers
+   ==========  ==========================================================
+
+Both test clocks run at 10 ns. A shift through all 70 chains end to end is
+simulated on the placed netlists by ``make scan-sim``.
+
+6 Power
+=======
+
+6.1 Supplies
+------------
+
+The macro has one supply domain with the rails ``VDD`` and ``VSS``. Power is
+figured at the typical corner, 0.70 V and 25 C.
+
+6.2 Current
+-----------
+
+The current on each rail is the power over 0.70 V. The figures below come
+from the workload bench at sign-off and are estimates, because each SRAM
+macro is counted at the design specification's figure (6 mW for each
+256x128 and 4 mW for each 64x256).
+
+.. table:: Power and current on each rail
+
+   ===============================  ===========  =================  ==========================
+   Part                             Power        Current on a rail  Source
+   ===============================  ===========  =================  ==========================
+   One partition                    161.8 mW     231 mA (est.)      run 017, partition
+   Four partitions                  647.2 mW     925 mA (est.)      run 017, partition
+   The top's own logic and macros   61.8 mW      88 mA (est.)       difference
+   Whole macro                      0.709 W      1.013 A (est.)     run 017, top sign-off log
+   ===============================  ===========  =================  ==========================
+
+Of a partition's 161.8 mW, 127.0 mW is drawn by its 13 SRAM macros.
+
+6.3 Connection
+--------------
+
+The chip connects to the macro on M9 alone. The top's supply pins are its M9
+straps, and it is fed at bumps placed on them. Each rail has a 16 um pad every
+50 um in both directions, and the two rails are staggered by 25 um, which
+gives 126 ``VDD`` bumps in 9 columns of 14 and 104 ``VSS`` bumps in 8 columns
+of 13. Sign-off feeds each bump at three points on the strap under its pad.
+The bump points are written by ``scripts/bump_sources.py`` from the routed
+top into ``signoff/meq_top.bumps.toml``, and they must be generated again
+whenever the top's grid changes.
+
+6.4 Grid
+--------
+
+The top's power grid is being redesigned. The figures of this section and
+of Section 6.5 are those of the committed grid as routed in run 016 and
+signed off in run 017, and they are the ones to update when the new grid is
+signed off. The grid's layers are listed below.
+
+.. table:: Power grid of the top, run 017
+
+   ======  ==========================  ==========  ==========  ==========================
+   Layer   Use                         Width (um)  Pitch (um)  Note
+   ======  ==========================  ==========  ==========  ==========================
+   M1, M2  Rails along the rows        0.018       0.54        the strip
+   M5      Straps                      0.12        5.4         the strip
+   M6      Straps                      0.288       5.4         the strip
+   M7      Straps                      0.544       10.8        also over the partitions,
+                                                               onto their M6 pins
+   M8      Mesh                        1.6         25.0
+   M9      Mesh and supply pins        1.6         25.0        bumps on these straps
+   ======  ==========================  ==========  ==========  ==========================
+
+The partition's own grid has M1 and M2 rails, M5 straps every 2.7 um and M6
+straps every 5.4 um, which are its supply pins.
+
+6.5 Static drop
+---------------
+
+The specification allows 3% of static drop on each rail for the hierarchy
+(design specification, Section 9). It is divided as 0.5% inside a
+partition, from its M6 pins, and 2.5% from the bumps to the partitions' pins
+and the top's cells. The drop in the chip's package and bumps comes on top
+of these. The budget and the measured drop are compared below.
+
+.. table:: Static drop on each rail
+
+   ===============================  =================  =================================  ==========
+   Portion                          Budget             Measured                           Source
+   ===============================  =================  =================================  ==========
+   Inside a partition               0.5% (3.5 mV)      0.37% (2.56 mV) (est.)             run 017
+   Bumps to partition pins and      2.5% (17.5 mV)     8.68% (60.7 mV) VDD,               run 017
+   top cells                                           8.53% (59.7 mV) VSS, in
+                                                       u_cluster_3 (est.)
+   Hierarchy                        3% (21 mV)         --
+   ===============================  =================  =================================  ==========
+
+The top's drop fails its budget (Section 8).
+
+7 Views
+=======
+
+The hand-off is written by ``make handoff`` from the routed levels, with the
+release run's name given as ``RELEASE_RUN``. Its manifest,
+``manifest.csv``, lists every file with its level, corner or mode, size,
+SHA-256, run name and the commit of the checkout. The views of each level
+are listed below.
+
+.. table:: Views of each level
+
+   ======================  =================================================  ======================
+   File                    Content                                            Corners or modes
+   ======================  =================================================  ======================
+   LEVEL.gds               Layout, with the SRAM macros' cells empty, since   --
+                           the kit has no drawing of them
+   LEVEL.lef               Abstract with occupied layers blocked              --
+   LEVEL_CORNER.lib        Timing view with the tree's own latency and the    slow (SS, 0.63 V,
+                           grade's derates, one corner a session, without     100 C), typical (TT,
+                           drivers on the ports                               0.70 V, 25 C), fast
+                                                                              (FF, 0.77 V, 0 C)
+   LEVEL.v                 Routed netlist                                     --
+   LEVEL.spef              Parasitics of the routed layout                    every corner
+   LEVEL_MODE.sdc          Constraints as sign-off reads them, written out    func, shift, capture
+                           on the routed layout
+   ======================  =================================================  ======================
+
+``make handoff`` fails when the partitions are not drawn inside the top's
+GDS. The kit has one set of RC rules, so one SPEF serves every corner. The
+SRAM macros have a single typical view, derated by 1.15 late and 0.90 early,
+so every path through an SRAM is an estimate at each corner, and so is the
+partition's view wherever such a path reaches its pins. The top's view was
+compared with its routed layout at SS and FF; the result is in
+``reports/meq_top_port_comparison.txt`` and in Section 7.1.
+
+``make release-reports`` adds, under ``reports/``, the derated setup and hold
+reports of each level in each mode at SS and FF, the flat timing of the top
+with the partitions' netlists in each mode and corner, and the clock trunk's
+wire by layer of each level. Each timing report begins with the derates, the
+clock periods and uncertainty, and the parasitics that it read.
+
+7.1 View against layout
+-----------------------
+
+The top's view was timed at its ports against the routed top, both with no
+driver, a 10 fF load on each output and no uncertainty, and with each port's
+delay outside set to 0 against the clock edge at the clock port. The worst
+port of each group is given below, at SS and FF, from
+``reports/meq_top_port_comparison.txt``.
+
+.. table:: The top's view against its layout
+
+   ==================  ===============================  ================  ================  ===========
+   Port group          Figure                           SS, view/layout   FF, view/layout   Difference
+   ==================  ===============================  ================  ================  ===========
+   Samples in          Setup constraint                 -178.3 / -178.3   -115.2 / -115.2   0.1 ps
+   Samples in          Hold constraint                  308.9 / 308.9     190.3 / 190.3     0.1 ps
+   Estimates in        Setup constraint                 -107.0 / -107.0   -95.7 / -95.7     0.1 ps
+   Estimates in        Hold constraint                  261.6 / 261.6     172.8 / 172.8     0.1 ps
+   est_ready           Clock to output, late            640.7 / 638.7     363.0 / 361.0     2.0 ps
+   est_ready           Clock to output, early           531.2 / 531.4     301.6 / 301.9     0.3 ps
+   Fused output        Clock to output, late            677.0 / 674.3     395.7 / 393.0     3.1 ps
+   Fused output        Clock to output, early           512.9 / 513.1     306.6 / 306.7     0.7 ps
+   Register port in    Setup constraint                 205.7 / 205.6     80.3 / 80.3       0.1 ps
+   Register port in    Hold constraint                  94.9 / 95.0       74.7 / 74.7       0.1 ps
+   Register port out   Clock to output, late            760.9 / 757.1     403.9 / 401.1     3.9 ps
+   Register port out   Clock to output, early           456.8 / 456.8     251.8 / 252.0     0.5 ps
+   ==================  ===============================  ================  ================  ===========
+
+The view's setup and hold constraints carry the grade's derates, but its
+clock-to-output arcs do not. Timed alone, the view gives the fused output
+58.9 ps too early at SS for setup and 29.2 ps too late for hold, and the
+register port's outputs 65.4 ps and 32.8 ps. The chip must therefore time
+the macro with the grade's cell derates (1.10 late, 0.95 early), which act on
+the clock-to-output arcs and leave the check arcs alone. With them every
+port of the view is within 3.9 ps of the layout, on the safe side for setup,
+and the table above is timed that way. The partition's view is written by the
+same script and is likely to lack the derates in the same way; it was not
+measured here.
+
+8 Known limits and open items
+=============================
+
+With 8 MAC lanes the design filters 87.5 M vectors a second, which carries
+one 100 MHz carrier at full rate. Two carriers need 157 M vectors a second
+over a slot. The partition is 111,496 cells at 8 lanes, against an estimate
+of 76,000, and 16 lanes would take it to about 135,000 (design
+specification, Section 1.1).
+
+The design is not signed off. The items below are open, each with the run
+that measured it.
+
+.. table:: Open items
+
+   ====================================  ==============================================  ==========
+   Item                                  Figure                                          Source
+   ====================================  ==============================================  ==========
+   Top setup at SS, functional mode      -2.0 ps on four sample pin endpoints (TNS       run 017
+                                         -4.4 ps)
+   Flat setup at SS across the levels    -0.5 ps (TNS -2.3 ps) on the sample pin         run 016
+                                         registers
+   Top static drop                       8.68% on VDD and 8.53% on VSS against 2.5%      run 017
+   Top LVS                               The partition cell in the top's GDS is not      run 017
+                                         drawn as in its library
+   Top DRC                               Not seen to end                                 run 017
+   ====================================  ==============================================  ==========
+
+The derated reports of the hand-off read the parasitics before the
+constraints, as sign-off does, so that the port budgets count from the
+register that sign-off picks on the routed wires. They find the top's
+functional setup at SS at -0.5 ps (TNS -2.3 ps, 8 endpoints), as flat timing
+does, where the flow's own report, which reads the constraints first, gives
++2.9 ps. Hold at FF is +3.7 ps at the top and +9.7 ps in the partition.
