@@ -209,7 +209,7 @@ $$(L_$(1))/reports/route_gate.txt: $$(RESULTS_$(1))/5_1_grt.odb $$(STAMPS_$(1))/
 
 # Detailed route, hold repair on the routed layout, and fill
 $$(STAMPS_$(1))/route.stamp: FORCE $$(STAMPS_$(1))/grt.stamp
-	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $(ROOT)/flow/scripts/route_eco.tcl
+	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $(ROOT)/flow/scripts/route_eco.tcl $(ROOT)/flow/scripts/route_budgets.tcl
 
 $$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.stamp $$(RESULTS_$(1))/5_1_grt.odb $$(L_$(1))/reports/route_gate.txt
 	cd $(ROOT) && $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

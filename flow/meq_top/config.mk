@@ -38,7 +38,8 @@ export MEQ_SCAN_CHAINS = {clk 64 5} {clk_reg 69 1}
 # against FF hold; a margin of 10 ps took buffers that setup then took back.
 export HOLD_SLACK_MARGIN = 4
 
-# Sign-off read the sample pin registers' setup at SS 4.9 ps below the flow's
-# timer (run 017), so the routed repair keeps more setup at the top.
-export MEQ_ECO_SETUP_MARGIN       = 8
-export MEQ_ECO_FINAL_SETUP_MARGIN = 6
+# The routed repair reads the constraints again after the extracted wires,
+# as sign-off does, and keeps 4 ps of setup, since sign-off chooses the port
+# budgets' register one corner at a time and the repair for both at once.
+export PRE_DETAIL_ROUTE_TCL       = $(MEQ_SCRIPTS)/route_budgets.tcl
+export MEQ_ECO_FINAL_SETUP_MARGIN = 4

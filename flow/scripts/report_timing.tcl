@@ -13,13 +13,17 @@ foreach library $::env(MEQ_CORNER_LIBS) {
     read_liberty $library
 }
 read_db $::env(MEQ_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Wires before constraints, as at sign-off: the constraints choose the port
+# budgets' register from the clock arrivals that they find.
+if {$::env(MEQ_SPEF) ne ""} {
+    read_spef $::env(MEQ_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(MEQ_ROOT)/constraints/${level}_${mode}.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(MEQ_SPEF) ne ""} {
-    read_spef $::env(MEQ_SPEF)
-} else {
+if {$::env(MEQ_SPEF) eq ""} {
     estimate_parasitics -placement
 }
 
