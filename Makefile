@@ -173,8 +173,8 @@ $$(L_$(1))/reports/place.done: $$(RESULTS_$(1))/3_place.odb $$(STAMPS_$(1))/repo
 	touch $$@
 
 # Clock tree, then DEF, picture and timing of each mode at both corners
-$$(STAMPS_$(1))/cts.stamp: FORCE $$(STAMPS_$(1))/place.stamp $(CORNER_VIEWS_$(1))
-	@$(STAMP) $$@ $$(STAMPS_$(1))/place.stamp $$(CTS_HOOKS_$(1)) $$(call FLOW_SDC_FILES,$(1)) $(CORNER_VIEWS_$(1))
+$$(STAMPS_$(1))/cts.stamp: FORCE $$(STAMPS_$(1))/place.stamp
+	@$(STAMP) $$@ $$(STAMPS_$(1))/place.stamp $$(CTS_HOOKS_$(1)) $$(call FLOW_SDC_FILES,$(1))
 
 $$(RESULTS_$(1))/4_cts.odb: $$(STAMPS_$(1))/cts.stamp $$(RESULTS_$(1))/3_place.odb
 	cd $(ROOT) && $$(call orfs,$(1)) do-cts
@@ -259,11 +259,13 @@ ROUTE_GATE_WNS_PCT ?= 5
 TRUNK_LAYERS_meq_cluster := M5 M6
 TRUNK_LAYERS_meq_top     := M6 M7
 
-# The top is sized and placed around the partition's abstract, timed with its
-# corner views, and streamed with its GDS.
-FLOORPLAN_EXTRA_meq_top := $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
+# The top is sized around the partition's abstract and streamed with its GDS.
+# Every stage from the floorplan on also reads the partition's timing views,
+# and placement is timing-driven. The floorplan's stamp covers the views with
+# the LEF, because a new timing view alone must place the top again.
+FLOORPLAN_EXTRA_meq_top := $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef \
+                           $(addprefix $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster_,slow.lib fast.lib)
 SIZE_ARGS_meq_top       := --cluster-lef $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
-CORNER_VIEWS_meq_top    := $(addprefix $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster_,slow.lib fast.lib)
 GDS_EXTRA_meq_top       := $(call results,meq_cluster)/6_final.gds
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -275,6 +277,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 ABSTRACT_DIR    := $(LEVELS_DIR)/meq_cluster/abstract
 ABSTRACT_SOURCE := $(call results,meq_cluster)/6_final
+ABSTRACT_VIEWS  := $(ABSTRACT_DIR)/meq_cluster.lef \
+                   $(addprefix $(ABSTRACT_DIR)/meq_cluster_,slow.lib fast.lib typical.lib)
 
 .PHONY: abstract
 abstract: $(ABSTRACT_DIR)/meq_cluster.lef
@@ -289,11 +293,30 @@ define abstract_view
 	    MEQ_ODB=$(ABSTRACT_SOURCE).odb MEQ_SPEF=$(ABSTRACT_SOURCE).spef MEQ_CORNER_LIBS="$(2)")
 endef
 
-$(ABSTRACT_DIR)/meq_cluster.lef: $(call results,meq_cluster)/6_final.odb $(LEVELS_DIR)/meq_cluster/stamps/abstract.stamp
+# One recipe writes every view. The top's floorplan stamp lists the timing
+# views too, so all of them are targets of this rule.
+$(ABSTRACT_VIEWS) &: $(call results,meq_cluster)/6_final.odb $(LEVELS_DIR)/meq_cluster/stamps/abstract.stamp
 	mkdir -p $(ABSTRACT_DIR)
 	$(call abstract_view,slow,$(SYNTH_LIBERTY))
 	$(call abstract_view,fast,$(FAST_LIBS))
 	$(call abstract_view,typical,$(TYPICAL_LIBS))
+
+# =============================================================================
+# DEF of each stage's database with its hash, to compare two builds
+# =============================================================================
+
+HASH_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+
+.PHONY: def-hashes $(addprefix def-hashes-,$(LEVELS))
+def-hashes: $(addprefix def-hashes-,$(LEVELS))
+
+$(addprefix def-hashes-,$(LEVELS)): def-hashes-%:
+	rm -rf $(LEVELS_DIR)/$*/hashes
+	mkdir -p $(LEVELS_DIR)/$*/hashes
+	$(foreach stage,$(HASH_STAGES),$(call run_layout_script,$(ROOT)/flow/scripts/write_def.tcl, \
+	    $(LEVELS_DIR)/$*/hashes/$(stage).log, \
+	    MEQ_ODB=$(call results,$*)/$(stage).odb MEQ_DEF=$(LEVELS_DIR)/$*/hashes/$(stage).def);)
+	cd $(LEVELS_DIR)/$*/hashes && sha256sum $(addsuffix .def,$(HASH_STAGES)) | tee hashes.txt
 
 # =============================================================================
 # Whole flow and views
