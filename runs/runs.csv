@@ -22,3 +22,4 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 016,meq_top,final,func,2.9,0,2.4,0,0,8817,68267,SLVT feed; junction west of the weight macros; routed hold repair (FF hold -9.7 to +2.4 ps); flat setup -0.5 ps; skew across the hierarchy 118.7 ps
 019,meq_cluster,final,func,12.0,0,10.0,0,0,25226,198196,not landed: clock gates at their registers; SRAM feeds hung higher; tree 287.4-301.7 ps (from 298.8-309.6)
 019,meq_top,final,func,-25.0,-25.0,1.7,0,0,8782,68200,not landed: on the run 019 partition views; est_ready path -25.0 ps; flat setup -22.1 ps; sample pins +0.9 ps flat; skew across the hierarchy 141.2 ps
+020,meq_top,final,func,,,0.6,0,0,,67838,stamps: the partition's timing views now rerun the top from its floorplan; incremental and empty-folder DEF hashes equal at every stage of both levels
