@@ -296,7 +296,8 @@ The chip connects to the macro on M9 alone. The top's supply pins are its M9
 straps, and it is fed at bumps placed on them. Each rail has a 16 um pad every
 50 um in both directions, and the two rails are staggered by 25 um, which
 gives 126 ``VDD`` bumps in 9 columns of 14 and 104 ``VSS`` bumps in 8 columns
-of 13. Sign-off feeds each bump at three points on the strap under its pad.
+of 13. Sign-off feeds each bump at ten points of 1.6 um along the strap under
+its pad.
 The bump points are written by ``scripts/bump_sources.py`` from the routed
 top into ``signoff/meq_top.bumps.toml``, and they must be generated again
 whenever the top's grid changes.
@@ -304,12 +305,10 @@ whenever the top's grid changes.
 6.4 Grid
 --------
 
-The top's power grid is being redesigned. The figures of this section and
-of Section 6.5 are those of the committed grid as routed in run 016 and
-signed off in run 017, and they are the ones to update when the new grid is
-signed off. The grid's layers are listed below.
+The top's grid is listed below (run 018). Its derivation is in the design
+specification, Section 9.
 
-.. table:: Power grid of the top, run 017
+.. table:: Power grid of the top, run 018
 
    ======  ==========================  ==========  ==========  ==========================
    Layer   Use                         Width (um)  Pitch (um)  Note
@@ -319,12 +318,14 @@ signed off. The grid's layers are listed below.
    M6      Straps                      0.288       5.4         the strip
    M7      Straps                      0.544       10.8        also over the partitions,
                                                                onto their M6 pins
-   M8      Mesh                        1.6         25.0
-   M9      Mesh and supply pins        1.6         25.0        bumps on these straps
+   M8      Mesh                        2.0         10.0        power only
+   M9      Mesh and supply pins        2.0         10.0        bumps on these straps
    ======  ==========================  ==========  ==========  ==========================
 
 The partition's own grid has M1 and M2 rails, M5 straps every 2.7 um and M6
-straps every 5.4 um, which are its supply pins.
+straps every 5.4 um, which are its supply pins. Each M6 strap is written as
+39 pin shapes of 5.37 um, so that a drop analysis of the top which draws a
+block's current at the centre of its pin shapes spreads it along the straps.
 
 6.5 Static drop
 ---------------
