@@ -121,15 +121,15 @@ figures are the clock tree paths of ``meq_top_slow.lib`` and
    ========================================  ==============  ==============  ==================
    Figure                                    SS              FF              Source
    ========================================  ==============  ==============  ==================
-   Top's registers, mean, derated            374.5 ps        224.2 ps        flat timing
-   Top's registers, mean                     391 ps          --              run 016
-   Partitions' registers, mean, derated      466.9 ps        318.5 ps        flat timing
-   Partitions' registers, mean               487 ps          --              run 016
-   Partition's own tree from its clk pin     300.6 ps        --              run 017
-   Skew across the hierarchy                 118.7 ps        117.4 ps        run 016
-   Skew within a partition                   26.6 ps         18.8 ps         run 016
-   Top view, clock tree path, min to max     342 to 492 ps   203 to 345 ps   hand-off views
-   clk_reg registers, mean, derated          173.3 ps        109.8 ps        flat timing
+   Top's registers, mean, derated            377.0 ps        228.1 ps        run 018, flat
+   Top's registers, mean                     392.8 ps        --              run 018, tree step
+   Partitions' registers, mean, derated      467.7 ps        319.1 ps        run 018, flat
+   Partitions' registers, mean               486.6 ps        --              run 018, tree step
+   Partition's own tree from its clk pin     300.6 ps        --              run 018
+   Skew across the hierarchy                 120.2 ps        114.3 ps        run 018, flat
+   Skew within a partition                   26.6 ps         18.8 ps         run 018, flat
+   Top view, clock tree path, min to max     342 to 492 ps   206 to 345 ps   run 018 views
+   clk_reg registers, mean, derated          185.2 ps        115.4 ps        run 018, flat
    ========================================  ==============  ==============  ==================
 
 2.2 Port budgets
@@ -341,14 +341,17 @@ of these. The budget and the measured drop are compared below.
    ===============================  =================  =================================  ==========
    Portion                          Budget             Measured                           Source
    ===============================  =================  =================================  ==========
-   Inside a partition               0.5% (3.5 mV)      0.37% (2.56 mV) (est.)             run 017
-   Bumps to partition pins and      2.5% (17.5 mV)     8.68% (60.7 mV) VDD,               run 017
-   top cells                                           8.53% (59.7 mV) VSS, in
-                                                       u_cluster_3 (est.)
-   Hierarchy                        3% (21 mV)         --
+   Inside a partition               0.5% (3.5 mV)      0.37% (2.56 mV) (est.)             run 018
+   Bumps to partition pins and      2.5% (17.5 mV)     1.14% (7.96 mV) VDD,               run 018
+   top cells                                           1.38% (9.68 mV) VSS, worst in
+                                                       the strip (est.)
+   Hierarchy, worst partition pin   3% (21 mV)         8.9 mV (1.3%) bound (est.)         design
+                                                                                          spec. 9.3
    ===============================  =================  =================================  ==========
 
-The top's drop fails its budget (Section 8).
+The sign-off analysis joins a partition's pin pieces to one node, so its
+figure at a partition is near the mean drop of the pins. The worst pin is
+bounded in the design specification, Section 9.3.
 
 7 Views
 =======
@@ -405,27 +408,27 @@ port of each group is given below, at SS and FF, from
    ==================  ===============================  ================  ================  ===========
    Port group          Figure                           SS, view/layout   FF, view/layout   Difference
    ==================  ===============================  ================  ================  ===========
-   Samples in          Setup constraint                 -178.3 / -178.3   -115.2 / -115.2   0.1 ps
-   Samples in          Hold constraint                  308.9 / 308.9     190.3 / 190.3     0.1 ps
-   Estimates in        Setup constraint                 -107.0 / -107.0   -95.7 / -95.7     0.1 ps
-   Estimates in        Hold constraint                  261.6 / 261.6     172.8 / 172.8     0.1 ps
-   est_ready           Clock to output, late            640.7 / 638.7     363.0 / 361.0     2.0 ps
-   est_ready           Clock to output, early           531.2 / 531.4     301.6 / 301.9     0.3 ps
-   Fused output        Clock to output, late            677.0 / 674.3     395.7 / 393.0     3.1 ps
-   Fused output        Clock to output, early           512.9 / 513.1     306.6 / 306.7     0.7 ps
-   Register port in    Setup constraint                 205.7 / 205.6     80.3 / 80.3       0.1 ps
-   Register port in    Hold constraint                  94.9 / 95.0       74.7 / 74.7       0.1 ps
-   Register port out   Clock to output, late            760.9 / 757.1     403.9 / 401.1     3.9 ps
-   Register port out   Clock to output, early           456.8 / 456.8     251.8 / 252.0     0.5 ps
+   Samples in          Setup constraint                 -185.0 / -185.1   -125.7 / -125.7   0.1 ps
+   Samples in          Hold constraint                  316.6 / 316.6     198.3 / 198.3     0.1 ps
+   Estimates in        Setup constraint                 -100.2 / -100.2   -94.9 / -94.9     0.1 ps
+   Estimates in        Hold constraint                  263.1 / 263.1     178.6 / 178.6     0.1 ps
+   est_ready           Clock to output, late            638.6 / 636.3     365.4 / 363.1     2.3 ps
+   est_ready           Clock to output, early           529.7 / 529.9     303.5 / 303.7     0.2 ps
+   Fused output        Clock to output, late            697.3 / 694.5     409.7 / 406.6     3.1 ps
+   Fused output        Clock to output, early           516.2 / 516.7     309.3 / 309.4     0.5 ps
+   Register port in    Setup constraint                 188.1 / 188.1     72.4 / 72.4       0.0 ps
+   Register port in    Hold constraint                  114.3 / 114.3     84.0 / 84.0       0.1 ps
+   Register port out   Clock to output, late            781.5 / 778.5     410.6 / 407.8     4.1 ps
+   Register port out   Clock to output, early           474.5 / 474.5     259.9 / 260.1     0.5 ps
    ==================  ===============================  ================  ================  ===========
 
 The view's setup and hold constraints carry the grade's derates, but its
 clock-to-output arcs do not. Timed alone, the view gives the fused output
-58.9 ps too early at SS for setup and 29.2 ps too late for hold, and the
-register port's outputs 65.4 ps and 32.8 ps. The chip must therefore time
+60.6 ps too early at SS for setup and 29.9 ps too late for hold, and the
+register port's outputs 68.0 ps and 34.4 ps (run 018). The chip must therefore time
 the macro with the grade's cell derates (1.10 late, 0.95 early), which act on
 the clock-to-output arcs and leave the check arcs alone. With them every
-port of the view is within 3.9 ps of the layout, on the safe side for setup,
+port of the view is within 4.1 ps of the layout, on the safe side for setup,
 and the table above is timed that way. The partition's view is written by the
 same script and is likely to lack the derates in the same way; it was not
 measured here.
@@ -447,19 +450,12 @@ that measured it.
    ====================================  ==============================================  ==========
    Item                                  Figure                                          Source
    ====================================  ==============================================  ==========
-   Top setup at SS, functional mode      -2.0 ps on four sample pin endpoints (TNS       run 017
-                                         -4.4 ps)
-   Flat setup at SS across the levels    -0.5 ps (TNS -2.3 ps) on the sample pin         run 016
-                                         registers
-   Top static drop                       8.68% on VDD and 8.53% on VSS against 2.5%      run 017
-   Top LVS                               The partition cell in the top's GDS is not      run 017
-                                         drawn as in its library
-   Top DRC                               Not seen to end                                 run 017
+   Skew across the hierarchy, SS         120.2 ps against 120 ps in flat timing          run 018
+   Release                               signoff run --release not run                   --
    ====================================  ==============================================  ==========
 
 The derated reports of the hand-off read the parasitics before the
 constraints, as sign-off does, so that the port budgets count from the
 register that sign-off picks on the routed wires. They find the top's
-functional setup at SS at -0.5 ps (TNS -2.3 ps, 8 endpoints), as flat timing
-does, where the flow's own report, which reads the constraints first, gives
-+2.9 ps. Hold at FF is +3.7 ps at the top and +9.7 ps in the partition.
+functional setup at SS at +4.3 ps and hold at FF at +0.7 ps, as flat timing
+does (run 018).

@@ -598,6 +598,10 @@ by M5 and M6 straps every 5.4 um under the same mesh. In run 017 its worst
 cell read 14.9 mV, of which 5.4 mV lay below M6 and the rest in the mesh and
 feed, which the new mesh divides by about three.
 
+Run 018's sign-off read 1.14% (7.96 mV) on VDD and 1.38% (9.68 mV) on VSS,
+both worst in the strip beside the weight macros, and 2.5 to 3.5 mV from the
+bumps to the partitions' joined pin node.
+
 10 Scan
 =======
 

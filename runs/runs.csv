@@ -20,6 +20,11 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 014,meq_cluster,signoff,all,14.0,0,9.0,0,0,25574,,first whole sign-off: 23 pass; gatesim crossings ir electrical record fail
 015,meq_cluster,final,func,13.3,0,9.7,0,0,25468,201400,SLVT tree 298.8-309.6 ps; test_mode buffered; M5 straps 2.7 um; SLVT share 27.2% to 24.0% on the routed layout
 016,meq_top,final,func,2.9,0,2.4,0,0,8817,68267,SLVT feed; junction west of the weight macros; routed hold repair (FF hold -9.7 to +2.4 ps); flat setup -0.5 ps; skew across the hierarchy 118.7 ps
+017,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,whole sign-off: SIGNOFF PASS (27 checks)
+017,meq_top,signoff,all,-2.0,-4.4,3.1,0,,8817,68267,whole sign-off: slack ir lvs fail (ir 8.68%; the partition cell differs in the GDS); drc not seen to end
+018,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,supply pins in 5.4 um pieces; whole sign-off SIGNOFF PASS (28 checks)
+018,meq_top,final,func,4.3,0,0.7,0,0,8732,67337,M8/M9 2.0 um every 10 um; GDS merge keeps the partition's own; port budgets read after the wires; flat setup +4.3 ps; skew across the hierarchy 120.2 ps
+018,meq_top,signoff,all,2.7,0,0.1,0,0,8732,67337,whole sign-off SIGNOFF PASS (29 checks): ir 1.38%; lvs and drc pass
 019,meq_cluster,final,func,12.0,0,10.0,0,0,25226,198196,not landed: clock gates at their registers; SRAM feeds hung higher; tree 287.4-301.7 ps (from 298.8-309.6)
 019,meq_top,final,func,-25.0,-25.0,1.7,0,0,8782,68200,not landed: on the run 019 partition views; est_ready path -25.0 ps; flat setup -22.1 ps; sample pins +0.9 ps flat; skew across the hierarchy 141.2 ps
 020,meq_top,final,func,,,0.6,0,0,,67838,stamps: the partition's timing views now rerun the top from its floorplan; incremental and empty-folder DEF hashes equal at every stage of both levels
