@@ -230,6 +230,9 @@ $$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/6_final.odb $(GDS_EXTRA_$(1)) $(R
 	    cp $$(RESULTS_$(1))/6_1_merged.gds $$@)
 	touch $$@
 
+# The stream-out writes the merged GDS first and copies it to 6_final.gds.
+$$(RESULTS_$(1))/6_1_merged.gds: $$(RESULTS_$(1))/6_final.gds ;
+
 $$(L_$(1))/reports/final.done: $$(RESULTS_$(1))/6_final.gds $$(STAMPS_$(1))/report.stamp
 	$$(call stage_views,$(1),final,6_final.odb,$$(RESULTS_$(1))/6_final.spef)
 	$(PYTHON) $(ROOT)/scripts/trunk_layers.py $$(L_$(1))/final/$(1).def --layers $(TRUNK_LAYERS_$(1)) \
