@@ -104,6 +104,12 @@ clock tree on after its ``4_cts.odb`` was deleted.
    final        15d4ad24e194  15d4ad24e194
    ===========  ============  ============
 
+After the fix landed, its new floorplan stamp reran every stage of run 018's
+top over that top's own files. The rebuild gave the same DEF at the final
+stage (``b089f6da14f7``) as the layout that run 018 signed off, and the same
+flow figures (setup +4.3 ps at SS, hold +0.7 ps at FF, 67,337 cells). Its GDS
+differs in bytes, and was not compared by content.
+
 4 Not tested
 ============
 
