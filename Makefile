@@ -110,7 +110,8 @@ SETTINGS_$(1) := $(ROOT)/flow/common.mk $(ROOT)/flow/$(1)/config.mk $(ROOT)/tool
 FLOORPLAN_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/size.py $(ROOT)/flow/$(1)/pdn.tcl \
                 $(addprefix $(ROOT)/flow/scripts/,pins.tcl macros.tcl tapcell.tcl floorplan_post.tcl scan.tcl write_def.tcl)
 PLACE_HOOKS_$(1) := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,place_stitch.tcl scan.tcl resize_post.tcl)
-CTS_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl clock.tcl)
+CTS_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl clock.tcl) \
+                    $$(CTS_HOOKS_EXTRA_$(1))
 GRT_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,grt_pre.tcl grt_post.tcl clock.tcl)
 FINAL_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/scripts/final_pre.tcl
 
@@ -209,7 +210,8 @@ $$(L_$(1))/reports/route_gate.txt: $$(RESULTS_$(1))/5_1_grt.odb $$(STAMPS_$(1))/
 
 # Detailed route, hold repair on the routed layout, and fill
 $$(STAMPS_$(1))/route.stamp: FORCE $$(STAMPS_$(1))/grt.stamp
-	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $(ROOT)/flow/scripts/route_eco.tcl $(ROOT)/flow/scripts/route_budgets.tcl
+	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $(ROOT)/flow/scripts/route_eco.tcl $(ROOT)/flow/scripts/route_budgets.tcl \
+	    $$(ROUTE_HOOKS_EXTRA_$(1))
 
 $$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.stamp $$(RESULTS_$(1))/5_1_grt.odb $$(L_$(1))/reports/route_gate.txt
 	cd $(ROOT) && $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -278,6 +280,11 @@ FLOORPLAN_EXTRA_meq_top := $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef \
                            $(addprefix $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster_,slow.lib fast.lib)
 SIZE_ARGS_meq_top       := --cluster-lef $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
 GDS_EXTRA_meq_top       := $(call results,meq_cluster)/6_1_merged.gds
+
+# The top's own hook after the tree, with its partition feed and register delay
+CTS_HOOKS_EXTRA_meq_top := $(addprefix $(ROOT)/flow/meq_top/,cts_post.tcl clock_feed.tcl)
+# and its own hook after detailed routing
+ROUTE_HOOKS_EXTRA_meq_top := $(ROOT)/flow/meq_top/route_eco.tcl
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -534,10 +541,13 @@ check:
 	THREADS=$(THREADS) bash $(ROOT)/scripts/check.sh
 
 # Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS=--release runs both levels under the release bars, where
+# nothing may stand open.
+SIGNOFF_FLAGS ?=
 signoff: flow grade
 	cd $(ROOT) && status=0; \
-	signoff run signoff/meq_cluster.toml --out $(BUILD)/signoff/meq_cluster || status=1; \
-	signoff run signoff/meq_top.toml --out $(BUILD)/signoff/meq_top || status=1; \
+	signoff run signoff/meq_cluster.toml --out $(BUILD)/signoff/meq_cluster $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/meq_top.toml --out $(BUILD)/signoff/meq_top $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing hierarchy-check targets-check reset-sim scan-sim \
 	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_slack.py --pending $(ROOT)/signoff/pending \

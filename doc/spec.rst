@@ -485,14 +485,23 @@ at most 60 ps within a partition and 120 ps across the hierarchy, and
 registers on top-level ports lie within 30 ps of their mean clock arrival.
 
 The partitions' clock pins are fed by a line of SLVT repeaters of their own,
-ahead of the top's register tree. Its junction stands at the weight macros'
-west side, so the west partitions' registers come about 11 ps before the
-east ones'. The top's registers are delayed until they
-come 100 ps (the lead) ahead of the partitions' mean register arrival at the
-slow corner. Port budgets count from the mean arrival, and the timer removes
-no common clock path from an input delay, so the derates take about 0.13 of
-the top's latency from each side of the sample inputs' window. The lead
-shortens that latency and stays within the skew across the hierarchy. The
+ahead of the top's register tree. Its junction stands 6 um west of the
+weight macros' keep-out, so the east column of pins lies about 78 um further
+from it than the west one. At the tree step the timer chooses each branch's
+shape, with or without a buffer at the junction and with the fewest
+repeaters that keep each piece of wire within 75 um or one more: first by the
+latest pin arrival at the slow corner, then by the narrowest spread. The
+west branch then has a buffer at the junction and one repeater, the east
+branch two repeaters and none at the junction. The top's registers are
+delayed until they come 93 ps (the lead) ahead of the partitions' mean
+register arrival at the slow corner. The delay is a chain of BUFx4 buffers
+whose last one, or the one before it, takes the size and flavour that lands
+nearest. The skew across the hierarchy is the lead, plus the partitions'
+spread above their mean, plus the top's spread below its own. Port budgets
+count from the mean arrival, and the timer removes no common clock path from
+an input delay, so the derates take about 0.13 of the top's latency from
+each side of the sample inputs' window. The lead shortens that latency and
+stays within the skew across the hierarchy. The
 partitions' trees are built of SLVT buffers for the same reason, which took
 the top's latency from 477 ps to about 400 ps at the slow corner.
 clk_reg has its own small tree in the register block. Clock gates turn off

@@ -23,10 +23,20 @@ export GDS_ALLOW_EMPTY    = (meq_cluster|fakeram.*)
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 
-# Partitions' clock pins on a feed of their own, ahead of the register tree
+# Partitions' clock pins on a feed of their own, ahead of the register tree,
+# built by the top's own hook after the tree (flow/meq_top/cts_post.tcl). The
+# feed's junction keeps 6 um from the weight macros, beyond their halo. The
+# register delay ends on the trim buffer that lands nearest the lead, which
+# sets the skew across the hierarchy (Section 8 of the specification).
+export MEQ_TOP_SCRIPTS     = $(MEQ_ROOT)/flow/meq_top
+export POST_CTS_TCL        = $(MEQ_TOP_SCRIPTS)/cts_post.tcl
 export MEQ_PARTITION_CLOCK = clk
 export MEQ_PARTITION_VIEWS = slow $(MEQ_CLUSTER_VIEWS)/meq_cluster_slow.lib fast $(MEQ_CLUSTER_VIEWS)/meq_cluster_fast.lib
-MEQ_PARTITION_CLOCK_LEAD ?= 100
+export MEQ_FEED_CLEARANCE  = 6
+export MEQ_DELAY_TRIMS     = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL \
+                             BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_SL \
+                             BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL
+MEQ_PARTITION_CLOCK_LEAD ?= 93
 export MEQ_PARTITION_CLOCK_LEAD
 
 # Registers on the top's ports within 30 ps of their mean arrival
@@ -43,3 +53,9 @@ export HOLD_SLACK_MARGIN = 4
 # budgets' register one corner at a time and the repair for both at once.
 export PRE_DETAIL_ROUTE_TCL       = $(MEQ_SCRIPTS)/route_budgets.tcl
 export MEQ_ECO_FINAL_SETUP_MARGIN = 4
+
+# The top's own hook after detailed routing adds flop flavour steps and a
+# last round of buffer flavour steps, which keeps 3 ps of setup, to the
+# common hold repair.
+export POST_DETAIL_ROUTE_TCL      = $(MEQ_TOP_SCRIPTS)/route_eco.tcl
+export MEQ_ECO_LAST_SETUP_MARGIN  = 3
