@@ -401,9 +401,9 @@ targets-check:
 	$(PYTHON) $(ROOT)/scripts/check_targets.py --grade $(GRADE_DIR) $(foreach level,$(LEVELS),$(LEVELS_DIR)/$(level))
 
 # =============================================================================
-# Hand-off views of the routed levels: GDS, LEF, Liberty for each corner,
-# netlist, SPEF and the SDC of each mode, with a manifest; the top's abstract
-# is written like the partition's
+# Hand-off views of the routed levels, in an emptied folder: GDS, LEF,
+# Liberty for each corner, netlist, SPEF and the SDC of each mode, with a
+# manifest; the top's abstract is written like the partition's
 # =============================================================================
 
 HANDOFF_DIR   ?= $(BUILD)/handoff
@@ -432,6 +432,7 @@ endef
 handoff:
 	@test -n "$(RELEASE_RUN)" || { echo "name the release with RELEASE_RUN=NAME"; exit 2; }
 	$(call fresh,$(ABSTRACT_DIR)/meq_cluster.lef,$(call results,meq_cluster)/6_final.odb)
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
 	$(foreach level,$(LEVELS), \
 	    cp $(call results,$(level))/6_1_merged.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \

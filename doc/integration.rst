@@ -105,10 +105,13 @@ groups are listed below in order along the edge.
 
 ``clk`` enters the top's west edge at y = 349.6 um. A line of SLVT
 repeaters carries it to the middle of each partition's pin edge, ahead of the
-top's own register tree, with its junction at the weight macros' west side.
-The top's registers are delayed until they come 100 ps (the lead) ahead of
-the partitions' mean register arrival at SS. ``clk_reg`` enters the north
-edge at x = 218.6 um and has its own small tree in the register block.
+top's own register tree, with its junction 6 um west of the weight macros'
+keep-out. The west branch has a buffer at the junction and one repeater, the
+east branch two repeaters, which brings the east partitions' registers
+within 6.1 ps of the west ones' at SS (run 021, flat). The top's registers
+are delayed until they come 93 ps (the lead) ahead of the partitions' mean
+register arrival at SS. ``clk_reg`` enters the north edge at x = 218.6 um
+and has its own small tree in the register block.
 
 The insertion delay from the ``clk`` port is given below at both corners.
 Figures with derates are the mean of the early and late arrival at the
@@ -121,15 +124,15 @@ figures are the clock tree paths of ``meq_top_slow.lib`` and
    ========================================  ==============  ==============  ==================
    Figure                                    SS              FF              Source
    ========================================  ==============  ==============  ==================
-   Top's registers, mean, derated            377.0 ps        228.1 ps        run 018, flat
-   Top's registers, mean                     392.8 ps        --              run 018, tree step
-   Partitions' registers, mean, derated      467.7 ps        319.1 ps        run 018, flat
-   Partitions' registers, mean               486.6 ps        --              run 018, tree step
+   Top's registers, mean, derated            380.7 ps        227.7 ps        run 021, flat
+   Top's registers, mean                     396.7 ps        --              run 021, tree step
+   Partitions' registers, mean, derated      468.1 ps        318.3 ps        run 021, flat
+   Partitions' registers, mean               488.0 ps        --              run 021, tree step
    Partition's own tree from its clk pin     300.6 ps        --              run 018
-   Skew across the hierarchy                 120.2 ps        114.3 ps        run 018, flat
-   Skew within a partition                   26.6 ps         18.8 ps         run 018, flat
-   Top view, clock tree path, min to max     342 to 492 ps   206 to 345 ps   run 018 views
-   clk_reg registers, mean, derated          185.2 ps        115.4 ps        run 018, flat
+   Skew across the hierarchy                 114.4 ps        112.4 ps        run 021, flat
+   Skew within a partition                   26.6 ps         18.8 ps         run 021, flat
+   Top view, clock tree path, min to max     344 to 491 ps   206 to 343 ps   run 021 views
+   clk_reg registers, mean, derated          186.1 ps        115.9 ps        run 021, flat
    ========================================  ==============  ==============  ==================
 
 2.2 Port budgets
@@ -341,9 +344,9 @@ of these. The budget and the measured drop are compared below.
    ===============================  =================  =================================  ==========
    Portion                          Budget             Measured                           Source
    ===============================  =================  =================================  ==========
-   Inside a partition               0.5% (3.5 mV)      0.37% (2.56 mV) (est.)             run 018
-   Bumps to partition pins and      2.5% (17.5 mV)     1.14% (7.96 mV) VDD,               run 018
-   top cells                                           1.38% (9.68 mV) VSS, worst in
+   Inside a partition               0.5% (3.5 mV)      0.37% (2.56 mV) (est.)             run 021
+   Bumps to partition pins and      2.5% (17.5 mV)     1.14% (7.97 mV) VDD,               run 021
+   top cells                                           1.38% (9.69 mV) VSS, worst in
                                                        the strip (est.)
    Hierarchy, worst partition pin   3% (21 mV)         8.9 mV (1.3%) bound (est.)         design
                                                                                           spec. 9.3
@@ -401,34 +404,35 @@ The top's view was timed at its ports against the routed top, both with no
 driver, a 10 fF load on each output and no uncertainty, and with each port's
 delay outside set to 0 against the clock edge at the clock port. The worst
 port of each group is given below, at SS and FF, from
-``reports/meq_top_port_comparison.txt``.
+``reports/meq_top_port_comparison.txt`` of run 021.
 
 .. table:: The top's view against its layout
 
    ==================  ===============================  ================  ================  ===========
    Port group          Figure                           SS, view/layout   FF, view/layout   Difference
    ==================  ===============================  ================  ================  ===========
-   Samples in          Setup constraint                 -185.0 / -185.1   -125.7 / -125.7   0.1 ps
-   Samples in          Hold constraint                  316.6 / 316.6     198.3 / 198.3     0.1 ps
-   Estimates in        Setup constraint                 -100.2 / -100.2   -94.9 / -94.9     0.1 ps
-   Estimates in        Hold constraint                  263.1 / 263.1     178.6 / 178.6     0.1 ps
-   est_ready           Clock to output, late            638.6 / 636.3     365.4 / 363.1     2.3 ps
-   est_ready           Clock to output, early           529.7 / 529.9     303.5 / 303.7     0.2 ps
-   Fused output        Clock to output, late            697.3 / 694.5     409.7 / 406.6     3.1 ps
-   Fused output        Clock to output, early           516.2 / 516.7     309.3 / 309.4     0.5 ps
-   Register port in    Setup constraint                 188.1 / 188.1     72.4 / 72.4       0.0 ps
-   Register port in    Hold constraint                  114.3 / 114.3     84.0 / 84.0       0.1 ps
-   Register port out   Clock to output, late            781.5 / 778.5     410.6 / 407.8     4.1 ps
-   Register port out   Clock to output, early           474.5 / 474.5     259.9 / 260.1     0.5 ps
+   Samples in          Setup constraint                 -190.8 / -190.8   -122.6 / -122.6   0.1 ps
+   Samples in          Hold constraint                  321.6 / 321.6     196.9 / 196.9     0.1 ps
+   Estimates in        Setup constraint                 -108.0 / -108.0   -97.4 / -97.4     0.1 ps
+   Estimates in        Hold constraint                  268.0 / 267.9     178.4 / 178.4     0.1 ps
+   est_ready           Clock to output, late            633.0 / 630.7     363.1 / 360.8     2.3 ps
+   est_ready           Clock to output, early           523.8 / 524.1     301.1 / 301.3     0.3 ps
+   Fused output        Clock to output, late            703.4 / 700.6     408.7 / 405.9     3.1 ps
+   Fused output        Clock to output, early           520.1 / 520.4     308.3 / 308.4     0.6 ps
+   Register port in    Setup constraint                 186.8 / 186.8     73.0 / 73.0       0.1 ps
+   Register port in    Hold constraint                  107.5 / 107.5     80.4 / 80.4       0.1 ps
+   Register port out   Clock to output, late            790.7 / 786.7     419.0 / 415.9     4.2 ps
+   Register port out   Clock to output, early           474.5 / 474.5     261.9 / 262.1     0.5 ps
    ==================  ===============================  ================  ================  ===========
 
 The view's setup and hold constraints carry the grade's derates, but its
 clock-to-output arcs do not. Timed alone, the view gives the fused output
-60.6 ps too early at SS for setup and 29.9 ps too late for hold, and the
-register port's outputs 68.0 ps and 34.4 ps (run 018). The chip must therefore time
-the macro with the grade's cell derates (1.10 late, 0.95 early), which act on
-the clock-to-output arcs and leave the check arcs alone. With them every
-port of the view is within 4.1 ps of the layout, on the safe side for setup,
+61.1 ps too early at SS for setup and 30.1 ps too late for hold, and the
+register port's outputs 68.4 ps and 34.5 ps (run 021). The chip must
+therefore time the macro with the grade's cell derates (1.10 late, 0.95
+early), which act on the clock-to-output arcs and leave the check arcs
+alone. With them every port of the view is within 4.2 ps of the layout
+(run 021), on the safe side for setup,
 and the table above is timed that way. The partition's view is written by the
 same script and is likely to lack the derates in the same way; it was not
 measured here.
@@ -442,20 +446,23 @@ over a slot. The partition is 111,496 cells at 8 lanes, against an estimate
 of 76,000, and 16 lanes would take it to about 135,000 (design
 specification, Section 1.1).
 
-The design is not signed off. The items below are open, each with the run
-that measured it.
+Release 1.0 is signed off: both levels pass the sign-off command under its
+release bars, and every own check passes (run 021). The items below are
+known limits, each with the run that measured it.
 
-.. table:: Open items
+.. table:: Known limits
 
    ====================================  ==============================================  ==========
    Item                                  Figure                                          Source
    ====================================  ==============================================  ==========
-   Skew across the hierarchy, SS         120.2 ps against 120 ps in flat timing          run 018
-   Release                               signoff run --release not run                   --
+   Sample inputs' window, top            setup +4.4 ps at SS, hold +0.2 ps at FF         run 021
+   Skew across the hierarchy, SS         114.4 ps against 120 ps in flat timing          run 021
+   Views' clock-to-output arcs           no derates; up to 68.4 ps early alone           run 021
+   Partition view against its layout     not compared                                    --
    ====================================  ==============================================  ==========
 
 The derated reports of the hand-off read the parasitics before the
 constraints, as sign-off does, so that the port budgets count from the
 register that sign-off picks on the routed wires. They find the top's
-functional setup at SS at +4.3 ps and hold at FF at +0.7 ps, as flat timing
-does (run 018).
+functional setup at SS at +3.7 ps and hold at FF at +0.7 ps, as flat timing
+does (run 021).

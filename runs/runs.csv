@@ -28,3 +28,9 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 019,meq_cluster,final,func,12.0,0,10.0,0,0,25226,198196,not landed: clock gates at their registers; SRAM feeds hung higher; tree 287.4-301.7 ps (from 298.8-309.6)
 019,meq_top,final,func,-25.0,-25.0,1.7,0,0,8782,68200,not landed: on the run 019 partition views; est_ready path -25.0 ps; flat setup -22.1 ps; sample pins +0.9 ps flat; skew across the hierarchy 141.2 ps
 020,meq_top,final,func,,,0.6,0,0,,67838,stamps: the partition's timing views now rerun the top from its floorplan; incremental and empty-folder DEF hashes equal at every stage of both levels
+021,meq_top,final,func,5.1,0,-0.1,0,0,8732,67275,021a: feed branches chosen by the timer; register delay trimmed to the lead; lead 89 ps; flat skew across the hierarchy 110.4 ps; top latency +8.3 ps; hold FF -0.1 ps at a sample pin
+021,meq_top,final,func,3.8,0,-0.4,0,0,8734,67421,021b: lead 93 ps; flat skew across the hierarchy 114.4 ps SS / 112.4 ps FF; hold FF -0.4 ps at a sample pin
+021,meq_top,final,func,4.2,0,0.1,0,0,8734,67421,021c: capture flops of the last hold endpoints stepped to SLVT (18) after the routed repair; the sign-off slack check read hold -0.045 ps on this layout (021d alike)
+021,meq_top,final,func,3.7,0,0.7,0,0,8734,67421,021e: last buffer flavour steps keep 3 ps of setup; flat setup +3.7 ps SS; hold +0.7 ps FF; skew across the hierarchy 114.4 ps SS / 112.4 ps FF
+021,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,release 1.0: signoff --release SIGNOFF PASS (29 checks) on a clean checkout of c244b10; layout of run 018
+021,meq_top,signoff,all,4.4,0,0.2,0,0,8734,67421,release 1.0: signoff --release SIGNOFF PASS (30 checks) on a clean checkout of c244b10; ir 1.38%; lvs and drc pass
