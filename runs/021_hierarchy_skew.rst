@@ -236,8 +236,14 @@ empty pending list exits 0.
 4.4 Hand-off
 ------------
 
-``make handoff release-reports port-comparison RELEASE_RUN=021`` listed 58
-files in the manifest. The top's view is within 4.2 ps of its layout at every
+``make handoff release-reports port-comparison RELEASE_RUN=021`` at commit
+``73aab86``, in an emptied folder, listed 53 files in the manifest: for each
+level its GDS, LEF abstract, netlist, one SPEF (the kit's extraction has one
+set of RC rules for the slow and the fast corner), Liberty at the slow,
+typical and fast corners and the SDC of each of its three modes, which is 10
+views a level; 13 reports of the partition and 14 of the top (setup and hold
+of each mode and corner, trunk layers, and the top's port comparison); and 6
+flat timing reports. The top's view is within 4.2 ps of its layout at every
 port group with the grade's derates; its clock-to-output arcs, timed alone,
 are up to 68.4 ps early (register port, SS).
 
