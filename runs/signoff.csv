@@ -24,12 +24,12 @@ meq_top,core_area_um2,303235
 meq_top,die_area_um2,305685
 meq_top,excepted_endpoints,2894
 meq_top,exceptions,19
-meq_top,hold_slack_ns,0.00012
+meq_top,hold_slack_ns,0.000196
 meq_top,latency_beyond_vector_time,16
 meq_top,max_delays_ns,10.714
 meq_top,period_ns,0.714
 meq_top,power_mw,708.529
-meq_top,setup_slack_ns,0.002716
+meq_top,setup_slack_ns,0.004385
 meq_top,synth_cells,35433
 meq_top,timed_endpoints,54683
 meq_top,wire_length_um,568952
