@@ -182,7 +182,8 @@ VSS (9.69 mV); latency 380.0 ps at SS (376.6), skew at the top's registers
 16.6 ps, port skew 9.1 ps; 67,421 cells; 568,920 um of wire; power 708.6
 mW. Its ``levels`` check found the partition's release run passed on this
 GDS and RTL, and ``record`` held every figure within 2% of
-``runs/signoff.csv``, so the record was not written again. Lines of its
+``runs/signoff.csv``. A slack check with ``--record`` then renewed the top's
+two slack figures there (setup 0.004385 ns, hold 0.000196 ns). Lines of its
 log::
 
    PASS  slack        60 of 60 items passed, 327 s
