@@ -248,81 +248,6 @@ proc clock_buffer {name master x y input} {
     return $net
 }
 
-# West edge of the hard macro or placement blockage that covers a point, or
-# the point's own x where none does.
-proc clock_free_x {x y clearance} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            lappend boxes [$inst getBBox]
-        }
-    }
-    foreach blockage [$block getBlockages] {
-        lappend boxes [$blockage getBBox]
-    }
-    set moved 1
-    while {$moved} {
-        set moved 0
-        foreach box $boxes {
-            set x_low  [expr {double([$box xMin]) / $dbu - $clearance}]
-            set x_high [expr {double([$box xMax]) / $dbu + $clearance}]
-            set y_low  [expr {double([$box yMin]) / $dbu - $clearance}]
-            set y_high [expr {double([$box yMax]) / $dbu + $clearance}]
-            if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
-                set x $x_low
-                set moved 1
-            }
-        }
-    }
-    return $x
-}
-
-# Feed from the clock port to the partitions, ahead of the register tree: a
-# trunk from the port to a junction near the centre of the pins' columns, a
-# branch out to each column and a leg from there to each pin, with a repeater
-# at most every span microns.
-proc partition_clocks_feed {port master span} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 2.0}]
-    set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-
-    set columns {}
-    foreach entry $::partition_clocks {
-        lassign $entry inst_name pin_name
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        lassign [$iterm getAvgXY] ok x y
-        dict lappend columns [expr {round(double($x) / $dbu)}] [list $iterm [expr {double($y) / $dbu}]]
-    }
-    set column_xs [lsort -real [dict keys $columns]]
-    set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
-
-    # The weight macros stand at the centre of the strip, so the junction goes
-    # to their west side, never east of the centre. The east pins then lie as
-    # far from the port as they would from a junction at the centre, and the
-    # west pins lie nearer.
-    set junction_x [clock_free_x $centre_x $port_y 3.0]
-
-    set ::feed_index 0
-    set trunk [clock_line [[$block findBTerm $port] getNet] $master $port_x $port_y $junction_x $port_y $span]
-    # One buffer at the junction drives the branches, so that the trunk's last
-    # piece of wire ends on a single input.
-    set trunk [clock_buffer partition_clock_$::feed_index $master $junction_x $port_y $trunk]
-    incr ::feed_index
-    foreach column $column_xs {
-        set branch [clock_line $trunk $master $junction_x $port_y $column $port_y $span]
-        foreach load [dict get $columns $column] {
-            lassign $load iterm pin_y
-            set leg [clock_line $branch $master $column $port_y $column $pin_y $span]
-            $iterm connect $leg
-        }
-    }
-    puts [format "clock.tcl: partition clocks fed by %d buffers, junction at x %.1f um" $::feed_index $junction_x]
-}
-
 # Repeaters from one point to another, the first at the start and one at most
 # every span microns after it, ending short of the far point; returns the net
 # of the last one.
@@ -376,55 +301,6 @@ proc partition_clock_offset {clock corner view} {
     set partitions [expr {$sum / [llength $::partition_clocks] + [partition_view_latency $view]}]
     set registers [mean_clock_arrival $clock $corner]
     return [list $partitions $registers [expr {$partitions - $registers}]]
-}
-
-# Buffers between the port and the register tree's root delay the top's own
-# registers until they come lead ps ahead of the partitions' registers at the
-# slow corner.
-proc register_clock_delay {port clock master views lead} {
-    set block [ord::get_db_block]
-    set source [[$block findBTerm $port] getNet]
-    set roots {}
-    foreach iterm [$source getITerms] {
-        if {![string match partition_clock_* [[$iterm getInst] getName]]} {
-            lappend roots $iterm
-        }
-    }
-    if {![llength $roots]} {
-        error "clock.tcl: the register tree of $port has no root"
-    }
-    set root_pin [lindex $roots 0]
-    lassign [[$root_pin getInst] getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
-    set root_name "[[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]"
-
-    estimate_parasitics -placement
-    lassign [partition_clock_offset $clock slow [dict get $views slow]] partitions registers offset
-    set needed [expr {$offset - $lead}]
-    puts [format "clock.tcl: partitions' registers at %.1f ps, top's at %.1f ps (slow), %.1f ps to add" \
-              $partitions $registers $needed]
-    set start [clock_pin_arrival $root_name slow]
-    set count 0
-    while {$needed > 0} {
-        set net [clock_buffer register_clock_delay_$count $master $x $y $source]
-        foreach iterm $roots {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        set source $net
-        incr count
-        estimate_parasitics -placement
-        set added [expr {[clock_pin_arrival $root_name slow] - $start}]
-        if {$added <= 0} {
-            error "clock.tcl: the delay buffers added no delay"
-        }
-        if {$needed - $added < $added / $count / 2} {
-            break
-        }
-    }
-    puts "clock.tcl: $count delay buffers ahead of the register tree"
 }
 
 # The partitions' clock pins on their feed, found again in a later step.
