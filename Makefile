@@ -504,32 +504,47 @@ release-reports:
 	$(handoff_manifest)
 
 # =============================================================================
-# The top's timing view at its ports against its routed layout, at SS and FF;
-# the view is judged with the grade's derates, which its output arcs lack
+# Each level's timing view at its ports against its routed layout, at SS and
+# FF; the view is judged with the grade's cell derates, as the chip times it
 # =============================================================================
+
+PORT_LIBS_meq_cluster_slow = $(SYNTH_LIBERTY)
+PORT_LIBS_meq_cluster_fast = $(FAST_LIBS)
+PORT_LIBS_meq_top_slow     = $(HANDOFF_LIBS_slow)
+PORT_LIBS_meq_top_fast     = $(HANDOFF_LIBS_fast)
+
+# port_figures: level, corner; the layout, the view with the grade's derates,
+# and the view alone
+define port_figures
+	$(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/$(1)_ports_layout_$(2).log, \
+	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_LEVEL=$(1) MEQ_PORT_SOURCE=layout \
+	    MEQ_CORNER=$(2) MEQ_ODB=$(call results,$(1))/6_final.odb MEQ_SPEF=$(call results,$(1))/6_final.spef \
+	    MEQ_OUT=$(HANDOFF_LOGS)/$(1)_ports_layout_$(2).txt MEQ_CORNER_LIBS="$(PORT_LIBS_$(1)_$(2))");
+	$(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/$(1)_ports_view_$(2).log, \
+	    MEQ_ROOT=$(ROOT) MEQ_LEVEL=$(1) MEQ_PORT_SOURCE=view MEQ_CORNER=$(2) MEQ_VIEW_GRADE=$(GRADE_DIR)/grade.sdc \
+	    MEQ_VIEW=$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib MEQ_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	    MEQ_OUT=$(HANDOFF_LOGS)/$(1)_ports_view_$(2).txt);
+	$(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/$(1)_ports_view_alone_$(2).log, \
+	    MEQ_ROOT=$(ROOT) MEQ_LEVEL=$(1) MEQ_PORT_SOURCE=view MEQ_CORNER=$(2) \
+	    MEQ_VIEW=$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib MEQ_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	    MEQ_OUT=$(HANDOFF_LOGS)/$(1)_ports_view_alone_$(2).txt);
+endef
+
+# port_compare: level; appends its status to the shell's status
+define port_compare
+	$(PYTHON) $(ROOT)/scripts/port_comparison.py --level $(1) \
+	    $(foreach corner,slow fast,--pair $(corner) $(HANDOFF_LOGS)/$(1)_ports_view_$(corner).txt \
+	        $(HANDOFF_LOGS)/$(1)_ports_layout_$(corner).txt) \
+	    $(foreach corner,slow fast,--shown "$(corner), view alone" $(HANDOFF_LOGS)/$(1)_ports_view_alone_$(corner).txt \
+	        $(HANDOFF_LOGS)/$(1)_ports_layout_$(corner).txt) \
+	    --out $(RELEASE_DIR)/$(1)_port_comparison.txt || status=$$?;
+endef
 
 .PHONY: port-comparison
 port-comparison:
 	mkdir -p $(RELEASE_DIR) $(HANDOFF_LOGS)
-	$(foreach corner,slow fast, \
-	    $(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/ports_layout_$(corner).log, \
-	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_PORT_SOURCE=layout MEQ_CORNER=$(corner) \
-	    MEQ_ODB=$(call results,meq_top)/6_final.odb MEQ_SPEF=$(call results,meq_top)/6_final.spef \
-	    MEQ_OUT=$(HANDOFF_LOGS)/ports_layout_$(corner).txt MEQ_CORNER_LIBS="$(HANDOFF_LIBS_$(corner))") && \
-	    $(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/ports_view_$(corner).log, \
-	    MEQ_ROOT=$(ROOT) MEQ_PORT_SOURCE=view MEQ_CORNER=$(corner) MEQ_VIEW_GRADE=$(GRADE_DIR)/grade.sdc \
-	    MEQ_VIEW=$(HANDOFF_DIR)/meq_top/meq_top_$(corner).lib MEQ_NETLIST=$(HANDOFF_DIR)/meq_top/meq_top.v \
-	    MEQ_OUT=$(HANDOFF_LOGS)/ports_view_$(corner).txt) && \
-	    $(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/ports_view_alone_$(corner).log, \
-	    MEQ_ROOT=$(ROOT) MEQ_PORT_SOURCE=view MEQ_CORNER=$(corner) \
-	    MEQ_VIEW=$(HANDOFF_DIR)/meq_top/meq_top_$(corner).lib MEQ_NETLIST=$(HANDOFF_DIR)/meq_top/meq_top.v \
-	    MEQ_OUT=$(HANDOFF_LOGS)/ports_view_alone_$(corner).txt);)
-	status=0; $(PYTHON) $(ROOT)/scripts/port_comparison.py \
-	    $(foreach corner,slow fast,--pair $(corner) $(HANDOFF_LOGS)/ports_view_$(corner).txt \
-	        $(HANDOFF_LOGS)/ports_layout_$(corner).txt) \
-	    $(foreach corner,slow fast,--shown "$(corner), view alone" $(HANDOFF_LOGS)/ports_view_alone_$(corner).txt \
-	        $(HANDOFF_LOGS)/ports_layout_$(corner).txt) \
-	    --out $(RELEASE_DIR)/meq_top_port_comparison.txt || status=$$?; \
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,$(call port_figures,$(level),$(corner))))
+	status=0; $(foreach level,$(LEVELS),$(call port_compare,$(level))) \
 	$(if $(RELEASE_RUN),$(PYTHON) $(ROOT)/scripts/handoff_manifest.py $(HANDOFF_DIR) --run "$(RELEASE_RUN)" \
 	    || status=2;) exit $$status
 
@@ -543,7 +558,8 @@ check:
 
 # Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_FLAGS=--release runs both levels under the release bars, where
-# nothing may stand open.
+# nothing may stand open. With RELEASE_RUN=NAME the hand-off, its reports and
+# the port comparison of both views follow.
 SIGNOFF_FLAGS ?=
 signoff: flow grade
 	cd $(ROOT) && status=0; \
@@ -553,4 +569,6 @@ signoff: flow grade
 	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_slack.py --pending $(ROOT)/signoff/pending \
 	    $(LEVELS_DIR)/meq_cluster $(LEVELS_DIR)/meq_top || status=1; \
+	$(if $(RELEASE_RUN),$(MAKE) --no-print-directory -k handoff release-reports port-comparison \
+	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) RELEASE_RUN="$(RELEASE_RUN)" || status=1;) \
 	exit $$status

@@ -1,29 +1,38 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# port_comparison.py  The top's timing view against its routed layout
+# port_comparison.py  A level's timing view against its routed layout
 # -----------------------------------------------------------------------------
 
-"""Compares the port figures of the top's Liberty view with those of its
+"""Compares the port figures of a level's Liberty view with those of its
 routed layout at each corner, as written by flow/scripts/port_timing.tcl:
 setup and hold constraints of the inputs, late and early clock-to-output of
 the outputs. Writes a table of the worst figure of each port group, and exits
-1 when a port's figures differ by more than the tolerance, or when a port has
-a path in one source and none in the other. Pairs given with --shown are
-listed in the table but not judged. Exits 2 when a figure file is missing,
-unreadable or lists no port."""
+1 when a port's figures differ by more than the tolerance, when the view lies
+on the unsafe side of the layout by more than the rounding allowance, or when
+a port has a path in one source and none in the other. Pairs given with
+--shown are listed in the table but not judged. Exits 2 when a figure file is
+missing, unreadable or lists no port."""
 
 import argparse
 import sys
 from pathlib import Path
 
 TOLERANCE_PS = 5.0
+# Both sources print 0.1 ps and the view interpolates its tables, so a
+# difference up to this much on the unsafe side is taken as rounding.
+ROUNDING_PS = 0.5
 GROUP_NAMES = {
     ("samples", "in"): "Samples in",
     ("estimates", "in"): "Estimates in",
+    ("commits", "in"): "Commits in",
     ("ready", "out"): "Estimate ready out",
     ("output", "out"): "Fused output",
+    ("local", "out"): "Local estimates out",
+    ("variances", "out"): "Variances out",
     ("register", "in"): "Register port in",
     ("register", "out"): "Register port out",
+    ("test", "in"): "Reset and test in",
+    ("test", "out"): "Scan out",
 }
 FIGURE_NAMES = {
     ("in", "late"): "setup",
@@ -70,6 +79,15 @@ def worst(values, direction, side):
     return max(found)
 
 
+def unsafe(difference, direction, side):
+    """True where the view promises more than the layout gives: an input that
+    needs less setup or hold, an output that comes earlier late or later
+    early."""
+    if direction == "out" and side == "early":
+        return difference > ROUNDING_PS
+    return difference < -ROUNDING_PS
+
+
 def compare(corner, view, layout, tolerance):
     rows = []
     misses = []
@@ -95,13 +113,26 @@ def compare(corner, view, layout, tolerance):
                 if abs(a - b) > tolerance:
                     misses.append((a - b, f"{corner} {port} {FIGURE_NAMES[direction, side]}: "
                                           f"view {a:.1f} ps, layout {b:.1f} ps"))
+                elif unsafe(a - b, direction, side):
+                    misses.append((a - b, f"{corner} {port} {FIGURE_NAMES[direction, side]}: "
+                                          f"view {a:.1f} ps, layout {b:.1f} ps, on the unsafe side"))
             view_worst = worst([v[index] for v in group_view.values()], direction, side)
             layout_worst = worst([v[index] for v in group_layout.values()], direction, side)
             rows.append((name, FIGURE_NAMES[direction, side], corner, view_worst, layout_worst, largest))
     return rows, misses
 
 
-def render(rows, misses, tolerance, sources, unjudged):
+def pathless(view, layout):
+    """Ports with no path in either source, by group."""
+    found = {}
+    for key in GROUP_NAMES:
+        for port, values in view.get(key, {}).items():
+            if values == (None, None) and layout.get(key, {}).get(port) == (None, None):
+                found.setdefault(GROUP_NAMES[key], []).append(port)
+    return found
+
+
+def render(level, rows, misses, tolerance, sources, unjudged, untimed):
     def number(value):
         return "-" if value is None else f"{value:.1f}"
 
@@ -113,20 +144,29 @@ def render(rows, misses, tolerance, sources, unjudged):
     widths = [max(len(row[column]) for row in [head] + body) for column in range(len(head))]
     rule = "  ".join("=" * width for width in widths)
     lines = [
-        "The top's timing view against its routed layout",
+        f"The timing view of {level} against its routed layout",
         "",
         "Inputs: setup and hold constraint against the clock edge at the clock port.",
         "Outputs: arrival from that edge. Worst port of each group; no driver, 10 fF",
-        "on outputs, no uncertainty. The difference is view less layout. Rows marked",
-        "'view alone' time the view without the grade's cell derates and are not judged.",
+        "on outputs, no uncertainty. The difference is view less layout. The view is",
+        "timed with the grade's cell derates; rows marked 'view alone' time it without",
+        "them and are not judged. A port fails beyond the tolerance either way, or",
+        f"beyond {ROUNDING_PS:g} ps on the unsafe side (less setup or hold, an earlier late",
+        "or a later early arrival in the view).",
         "",
     ]
     lines += [f"  {source}" for source in sources]
     lines += ["", rule, "  ".join(text.ljust(width) for text, width in zip(head, widths)).rstrip(), rule]
     lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in body]
     lines += [rule, ""]
+    for name, ports in untimed.items():
+        lines.append(f"No path in either source: {name}, {len(ports)} ports ({', '.join(sorted(ports)[:6])}"
+                     f"{', ...' if len(ports) > 6 else ''})")
+    if untimed:
+        lines.append("")
     if misses:
-        lines.append(f"FAIL {len(misses)} port figures differ by more than {tolerance:g} ps or have a path on one side only:")
+        lines.append(f"FAIL {len(misses)} port figures differ by more than {tolerance:g} ps, lie on the unsafe side "
+                     f"or have a path on one side only:")
         lines += [f"  {text}" for _, text in misses[:40]]
         if len(misses) > 40:
             lines.append(f"  and {len(misses) - 40} more")
@@ -147,6 +187,7 @@ def main():
     parser.add_argument("--shown", nargs=3, action="append", default=[], metavar=("LABEL", "VIEW", "LAYOUT"),
                         help="a pair listed in the table but not judged")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="largest difference in ps")
+    parser.add_argument("--level", default="meq_top", help="the level's name, for the title")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -154,11 +195,15 @@ def main():
     misses = []
     unjudged = []
     sources = []
+    untimed = {}
     try:
         for judged, pairs in ((True, arguments.pair), (False, arguments.shown)):
             for corner, view_file, layout_file in pairs:
-                corner_rows, corner_misses = compare(corner, read_figures(view_file), read_figures(layout_file),
-                                                     arguments.tolerance)
+                view, layout = read_figures(view_file), read_figures(layout_file)
+                corner_rows, corner_misses = compare(corner, view, layout, arguments.tolerance)
+                if judged:
+                    for name, ports in pathless(view, layout).items():
+                        untimed.setdefault(name, set()).update(ports)
                 rows += corner_rows
                 (misses if judged else unjudged).extend(corner_misses)
                 sources += [f"{corner}: view {view_file}", f"{corner}: layout {layout_file}"]
@@ -166,7 +211,7 @@ def main():
         print(f"port_comparison: {error}")
         return 2
 
-    text = render(rows, misses, arguments.tolerance, sources, unjudged)
+    text = render(arguments.level, rows, misses, arguments.tolerance, sources, unjudged, untimed)
     Path(arguments.out).write_text(text)
     print(text, end="")
     return 1 if misses else 0

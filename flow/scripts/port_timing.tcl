@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# port_timing.tcl  Port constraints of the top, from its layout or view
+# port_timing.tcl  Port constraints of a level, from its layout or view
 # -----------------------------------------------------------------------------
 
 # Both sources are timed alike: no driver and a 10 fF load on each port, the
@@ -10,16 +10,39 @@
 set source  $::env(MEQ_PORT_SOURCE)
 set corner  $::env(MEQ_CORNER)
 set figures $::env(MEQ_OUT)
+set level   [expr {[info exists ::env(MEQ_LEVEL)] ? $::env(MEQ_LEVEL) : "meq_top"}]
 
-set groups {
-    samples    clk     in  {smp_valid smp_sos smp_data*}
-    estimates  clk     in  {est_valid est_first est_subband* est_data*}
-    ready      clk     out {est_ready}
-    output     clk     out {out_valid out_sos out_layer* out_data*}
-    register   clk_reg in  {reg_req reg_write reg_address* reg_write_data*}
-    register   clk_reg out {reg_ack reg_read_data*}
+# Port groups of each level
+set level_groups {
+    meq_top {
+        samples    clk     in  {smp_valid smp_sos smp_data*}
+        estimates  clk     in  {est_valid est_first est_subband* est_data*}
+        ready      clk     out {est_ready}
+        output     clk     out {out_valid out_sos out_layer* out_data*}
+        register   clk_reg in  {reg_req reg_write reg_address* reg_write_data*}
+        register   clk_reg out {reg_ack reg_read_data*}
+    }
+    meq_cluster {
+        samples    clk     in  {smp_valid smp_start smp_word smp_subband* smp_data*}
+        estimates  clk     in  {est_valid est_first est_subband* est_rho* est_data* est_complete est_discard}
+        commits    clk     in  {cmt_valid cmt_subband*}
+        ready      clk     out {est_ready}
+        local      clk     out {loc_valid loc_layer* loc_data*}
+        variances  clk     out {var_valid var_subband* var_layer* var_data*}
+        test       clk     in  {rst_n test_mode scan_en scan_in*}
+        test       clk     out {scan_out*}
+    }
 }
-set periods {clk 714 clk_reg 20000}
+set level_periods {
+    meq_top     {clk 714 clk_reg 20000}
+    meq_cluster {clk 714}
+}
+if {![dict exists $level_groups $level]} {
+    puts "port_timing: no port groups for level $level"
+    exit 2
+}
+set groups  [dict get $level_groups $level]
+set periods [dict get $level_periods $level]
 
 set needed [expr {$source eq "layout" ? {MEQ_ODB MEQ_SPEF} : {MEQ_VIEW MEQ_NETLIST}}]
 if {$source eq "view" && [info exists ::env(MEQ_VIEW_GRADE)] && $::env(MEQ_VIEW_GRADE) ne ""} {
@@ -37,28 +60,34 @@ foreach name $needed {
 # =============================================================================
 
 if {$source eq "layout"} {
-    # The routed top as its views were written from it
+    # The routed level as its views were written from it
     foreach library $::env(MEQ_CORNER_LIBS) {
         read_liberty $library
     }
     read_db $::env(MEQ_ODB)
     set ::meq_abstract 1
     set ::clock_tree_built 1
-    read_sdc $::env(MEQ_ROOT)/constraints/meq_top_func.sdc
+    read_sdc $::env(MEQ_ROOT)/constraints/${level}_func.sdc
     set_propagated_clock [all_clocks]
     source $::env(PLATFORM_DIR)/setRC.tcl
     read_spef $::env(MEQ_SPEF)
     set_clock_latency -source 0 [all_clocks]
+    # The view keeps the scan outputs' arcs, which these constraints take
+    # out as false paths in this mode, so the layout is timed without them.
+    set scan_outputs [get_ports -quiet scan_out*]
+    if {[llength $scan_outputs]} {
+        unset_path_exceptions -to $scan_outputs
+    }
 } elseif {$source eq "view"} {
-    # The view alone, in a wrapper with the top's ports
+    # The view alone, in a wrapper with the level's ports
     read_liberty $::env(MEQ_VIEW)
     set in [open $::env(MEQ_NETLIST)]
     set text [read $in]
     close $in
-    set start [string first "module meq_top " $text]
+    set start [string first "module $level " $text]
     set end [string first "endmodule" $text $start]
     if {$start < 0 || $end < 0} {
-        puts "port_timing: no module meq_top in $::env(MEQ_NETLIST)"
+        puts "port_timing: no module $level in $::env(MEQ_NETLIST)"
         exit 2
     }
     set body [string range $text $start $end]
@@ -74,13 +103,13 @@ if {$source eq "layout"} {
     }
     set wrapper [file rootname $figures].v
     set out [open $wrapper w]
-    puts $out "module meq_top_view ([join [lmap c $connections {regsub {^\.(\w+).*} $c {\1}}] {, }]);"
+    puts $out "module ${level}_view ([join [lmap c $connections {regsub {^\.(\w+).*} $c {\1}}] {, }]);"
     puts $out [join $declarations \n]
-    puts $out "  meq_top u_view ([join $connections {, }]);"
+    puts $out "  $level u_view ([join $connections {, }]);"
     puts $out "endmodule"
     close $out
     read_verilog $wrapper
-    link_design meq_top_view
+    link_design ${level}_view
     dict for {name period} $periods {
         create_clock -name $name -period $period [get_ports $name]
     }
@@ -131,7 +160,7 @@ proc figure {port direction side period} {
 }
 
 set out [open $figures w]
-puts $out "# group direction clock port late early ($source, $corner; inputs: setup and hold constraint, outputs: clock to output)"
+puts $out "# group direction clock port late early ($level $source, $corner; inputs: setup and hold constraint, outputs: clock to output)"
 set count 0
 foreach {group clock direction patterns} $groups {
     set period [dict get $periods $clock]
@@ -143,4 +172,4 @@ foreach {group clock direction patterns} $groups {
     }
 }
 close $out
-puts "port_timing: $count ports of the $source at $corner written to $figures"
+puts "port_timing: $count ports of the $level $source at $corner written to $figures"

@@ -557,6 +557,50 @@ def test_ports_miss_on_path_one_side(tmp_path):
     assert "est_ready clock to output, late: no path in the view" in out
 
 
+def test_ports_miss_on_unsafe_side(tmp_path):
+    view = port_figures(tmp_path / "view.txt", setup=-181.0)
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "slow", view, layout, "--out", tmp_path / "table.txt")
+    assert code == 1, out
+    assert "slow smp_data[0] setup: view -181.0 ps, layout -180.0 ps, on the unsafe side" in out
+
+
+def test_ports_rounding_on_unsafe_side(tmp_path):
+    view = port_figures(tmp_path / "view.txt", setup=-180.4)
+    layout = port_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--pair", "slow", view, layout, "--out", tmp_path / "table.txt")
+    assert code == 0, out
+
+
+def partition_figures(path, local_early=389.0):
+    lines = ["# group direction clock port late early",
+             "commits    in  clk      cmt_valid       -31.6    194.6",
+             f"local      out clk      loc_data[0]     512.8  {local_early:8.1f}",
+             "variances  out clk      var_valid       594.6    405.0",
+             "test       in  clk      scan_in[0]          -        -",
+             "test       out clk      scan_out[0]    1135.3    471.6"]
+    return write(path, "\n".join(lines) + "\n")
+
+
+def test_ports_partition_groups(tmp_path):
+    view = partition_figures(tmp_path / "view.txt")
+    layout = partition_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--level", "meq_cluster", "--pair", "slow", view, layout,
+                    "--out", tmp_path / "table.txt")
+    assert code == 0, out
+    assert "The timing view of meq_cluster" in out and "Commits in" in out and "Scan out" in out
+    assert "No path in either source: Reset and test in, 1 ports (scan_in[0])" in out
+
+
+def test_ports_partition_late_early_output(tmp_path):
+    view = partition_figures(tmp_path / "view.txt", local_early=390.0)
+    layout = partition_figures(tmp_path / "layout.txt")
+    code, out = run("port_comparison.py", "--level", "meq_cluster", "--pair", "fast", view, layout,
+                    "--out", tmp_path / "table.txt")
+    assert code == 1, out
+    assert "fast loc_data[0] clock to output, early: view 390.0 ps, layout 389.0 ps, on the unsafe side" in out
+
+
 def test_ports_unreadable_figures(tmp_path):
     view = write(tmp_path / "view.txt", "samples in clk smp_data[0] fast\n")
     layout = port_figures(tmp_path / "layout.txt")
