@@ -555,7 +555,7 @@ endef
 
 # port_compare: level; appends its status to the shell's status
 define port_compare
-	$(PYTHON) $(ROOT)/scripts/port_comparison.py --level $(1) \
+	$(PYTHON) $(ROOT)/scripts/port_comparison.py --level $(1) --pending $(ROOT)/signoff/pending \
 	    $(foreach corner,slow fast,--pair $(corner) $(HANDOFF_LOGS)/$(1)_ports_view_$(corner).txt \
 	        $(HANDOFF_LOGS)/$(1)_ports_layout_$(corner).txt) \
 	    $(foreach corner,slow fast,--shown "$(corner), view alone" $(HANDOFF_LOGS)/$(1)_ports_view_alone_$(corner).txt \

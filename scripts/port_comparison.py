@@ -10,8 +10,10 @@ the outputs. Writes a table of the worst figure of each port group, and exits
 1 when a port's figures differ by more than the tolerance, when the view lies
 on the unsafe side of the layout by more than the rounding allowance, or when
 a port has a path in one source and none in the other. Pairs given with
---shown are listed in the table but not judged. Exits 2 when a figure file is
-missing, unreadable or lists no port."""
+--shown are listed in the table but not judged. With --pending, a failing
+level passes when its key (port_comparison_LEVEL) stands in the pending file,
+and a listed level that fails nothing exits 1, since its row must go. Exits 2
+when a figure file is missing, unreadable or lists no port."""
 
 import argparse
 import sys
@@ -86,6 +88,16 @@ def unsafe(difference, direction, side):
     if direction == "out" and side == "early":
         return difference > ROUNDING_PS
     return difference < -ROUNDING_PS
+
+
+def pending_keys(path):
+    """Keys of the pending file: the first word of each row that is no comment."""
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
 
 
 def compare(corner, view, layout, tolerance):
@@ -188,6 +200,7 @@ def main():
                         help="a pair listed in the table but not judged")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="largest difference in ps")
     parser.add_argument("--level", default="meq_top", help="the level's name, for the title")
+    parser.add_argument("--pending", help="pending file, one row a key")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -211,9 +224,22 @@ def main():
         print(f"port_comparison: {error}")
         return 2
 
+    key = f"port_comparison_{arguments.level}"
+    try:
+        listed = arguments.pending is not None and key in pending_keys(arguments.pending)
+    except OSError as error:
+        print(f"port_comparison: pending file: {error}")
+        return 2
+
     text = render(arguments.level, rows, misses, arguments.tolerance, sources, unjudged, untimed)
+    if misses and listed:
+        text += f"OPEN the misses above are listed in the pending file as {key}\n"
+    elif listed:
+        text += f"FAIL {key} stands in the pending file, but nothing fails under it\n"
     Path(arguments.out).write_text(text)
     print(text, end="")
+    if listed:
+        return 0 if misses else 1
     return 1 if misses else 0
 
 

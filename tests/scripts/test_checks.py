@@ -601,6 +601,35 @@ def test_ports_partition_late_early_output(tmp_path):
     assert "fast loc_data[0] clock to output, early: view 390.0 ps, layout 389.0 ps, on the unsafe side" in out
 
 
+def test_ports_listed_miss_stands_open(tmp_path):
+    view = partition_figures(tmp_path / "view.txt", local_early=390.0)
+    layout = partition_figures(tmp_path / "layout.txt")
+    pending = write(tmp_path / "pending", "# key reason\nport_comparison_meq_cluster  scan outputs late\n")
+    code, out = run("port_comparison.py", "--level", "meq_cluster", "--pair", "fast", view, layout,
+                    "--pending", pending, "--out", tmp_path / "table.txt")
+    assert code == 0, out
+    assert "OPEN the misses above are listed in the pending file as port_comparison_meq_cluster" in out
+
+
+def test_ports_listed_level_without_miss(tmp_path):
+    view = partition_figures(tmp_path / "view.txt")
+    layout = partition_figures(tmp_path / "layout.txt")
+    pending = write(tmp_path / "pending", "port_comparison_meq_cluster  scan outputs late\n")
+    code, out = run("port_comparison.py", "--level", "meq_cluster", "--pair", "fast", view, layout,
+                    "--pending", pending, "--out", tmp_path / "table.txt")
+    assert code == 1, out
+    assert "stands in the pending file, but nothing fails under it" in out
+
+
+def test_ports_miss_listed_for_other_level(tmp_path):
+    view = partition_figures(tmp_path / "view.txt", local_early=390.0)
+    layout = partition_figures(tmp_path / "layout.txt")
+    pending = write(tmp_path / "pending", "port_comparison_meq_top  another level\n")
+    code, out = run("port_comparison.py", "--level", "meq_cluster", "--pair", "fast", view, layout,
+                    "--pending", pending, "--out", tmp_path / "table.txt")
+    assert code == 1, out
+
+
 def test_ports_unreadable_figures(tmp_path):
     view = write(tmp_path / "view.txt", "samples in clk smp_data[0] fast\n")
     layout = port_figures(tmp_path / "layout.txt")
