@@ -163,10 +163,9 @@ In the shift and capture modes both clocks run at 10 ns and every port,
 resets and scan included, has half the period outside. The sample inputs
 have the narrowest window, because the timer removes no common clock path
 from an input delay, so the derates take about 0.13 of the top's latency
-from each side of the window (design specification, Section 8). Their setup
-at SS is the design's open timing item (Section 8). The chip must time the
-macro's view with the grade's cell derates, which its clock-to-output arcs
-lack (Section 7.1).
+from each side of the window (design specification, Section 8). Their window
+is the design's thinnest margin (Section 8). The chip times the macro's view
+under the grade's derates (Section 7).
 
 3 Resets
 ========
@@ -359,6 +358,17 @@ bounded in the design specification, Section 9.3.
 7 Views
 =======
 
+Each level's timing view is timed under the grade's ordinary derates, which
+the chip applies to every cell and net, the views included: 1.10 late and
+0.95 early on cell delays, 1.05 and 0.95 on nets (design specification,
+Section 11). No exception is needed for the macro. The view's setup and hold
+arcs already hold the derates of the paths inside it, and the timer applies
+cell derates to delay arcs only, so the grade acts on the view's
+clock-to-output arcs alone, which are written without them. The top's own
+sign-off times the partition's view by this rule, and the figures of
+Section 7.1 are timed by it. A view timed with no derates at all gives its
+outputs too early for setup and too late for hold (Section 8).
+
 The hand-off is written by ``make handoff`` from the routed levels, with the
 release run's name given as ``RELEASE_RUN``. Its manifest,
 ``manifest.csv``, lists every file with its level, corner or mode, size,
@@ -373,9 +383,9 @@ are listed below.
    LEVEL.gds               Layout, with the SRAM macros' cells empty, since   --
                            the kit has no drawing of them
    LEVEL.lef               Abstract with occupied layers blocked              --
-   LEVEL_CORNER.lib        Timing view with the tree's own latency and the    slow (SS, 0.63 V,
-                           grade's derates, one corner a session, without     100 C), typical (TT,
-                           drivers on the ports                               0.70 V, 25 C), fast
+   LEVEL_CORNER.lib        Timing view with the tree's own latency, written   slow (SS, 0.63 V,
+                           one corner a session without drivers on the        100 C), typical (TT,
+                           ports; the grade's derates are in its check arcs   0.70 V, 25 C), fast
                                                                               (FF, 0.77 V, 0 C)
    LEVEL.v                 Routed netlist                                     --
    LEVEL.spef              Parasitics of the routed layout                    every corner
@@ -387,9 +397,7 @@ are listed below.
 GDS. The kit has one set of RC rules, so one SPEF serves every corner. The
 SRAM macros have a single typical view, derated by 1.15 late and 0.90 early,
 so every path through an SRAM is an estimate at each corner, and so is the
-partition's view wherever such a path reaches its pins. The top's view was
-compared with its routed layout at SS and FF; the result is in
-``reports/meq_top_port_comparison.txt`` and in Section 7.1.
+partition's view wherever such a path reaches its pins.
 
 ``make release-reports`` adds, under ``reports/``, the derated setup and hold
 reports of each level in each mode at SS and FF, the flat timing of the top
@@ -400,42 +408,72 @@ clock periods and uncertainty, and the parasitics that it read.
 7.1 View against layout
 -----------------------
 
-The top's view was timed at its ports against the routed top, both with no
-driver, a 10 fF load on each output and no uncertainty, and with each port's
-delay outside set to 0 against the clock edge at the clock port. The worst
-port of each group is given below, at SS and FF, from
-``reports/meq_top_port_comparison.txt`` of run 021.
+``make port-comparison`` times each level's view at its ports against its
+routed layout at SS and FF. Both are timed with no driver, a 10 fF load on
+each output and no uncertainty, and with each port's delay outside set to 0
+against the clock edge at the clock port. An input's figure is its setup or
+hold constraint, and an output's figure its late or early arrival. A port
+fails when its view and layout differ by more than 5 ps, or when the view
+lies more than 0.5 ps on the unsafe side, which is less setup or hold, an
+earlier late arrival or a later early arrival than the layout's. The
+reports are ``reports/meq_cluster_port_comparison.txt`` and
+``reports/meq_top_port_comparison.txt``.
 
-.. table:: The top's view against its layout
+The worst difference of each port group, view less layout, is given below
+for both levels (run 022).
 
-   ==================  ===============================  ================  ================  ===========
-   Port group          Figure                           SS, view/layout   FF, view/layout   Difference
-   ==================  ===============================  ================  ================  ===========
-   Samples in          Setup constraint                 -190.8 / -190.8   -122.6 / -122.6   0.1 ps
-   Samples in          Hold constraint                  321.6 / 321.6     196.9 / 196.9     0.1 ps
-   Estimates in        Setup constraint                 -108.0 / -108.0   -97.4 / -97.4     0.1 ps
-   Estimates in        Hold constraint                  268.0 / 267.9     178.4 / 178.4     0.1 ps
-   est_ready           Clock to output, late            633.0 / 630.7     363.1 / 360.8     2.3 ps
-   est_ready           Clock to output, early           523.8 / 524.1     301.1 / 301.3     0.3 ps
-   Fused output        Clock to output, late            703.4 / 700.6     408.7 / 405.9     3.1 ps
-   Fused output        Clock to output, early           520.1 / 520.4     308.3 / 308.4     0.6 ps
-   Register port in    Setup constraint                 186.8 / 186.8     73.0 / 73.0       0.1 ps
-   Register port in    Hold constraint                  107.5 / 107.5     80.4 / 80.4       0.1 ps
-   Register port out   Clock to output, late            790.7 / 786.7     419.0 / 415.9     4.2 ps
-   Register port out   Clock to output, early           474.5 / 474.5     261.9 / 262.1     0.5 ps
-   ==================  ===============================  ================  ================  ===========
+.. table:: Views against layouts, worst port of each group
 
-The view's setup and hold constraints carry the grade's derates, but its
-clock-to-output arcs do not. Timed alone, the view gives the fused output
-61.1 ps too early at SS for setup and 30.1 ps too late for hold, and the
-register port's outputs 68.4 ps and 34.5 ps (run 021). The chip must
-therefore time the macro with the grade's cell derates (1.10 late, 0.95
-early), which act on the clock-to-output arcs and leave the check arcs
-alone. With them every port of the view is within 4.2 ps of the layout
-(run 021), on the safe side for setup,
-and the table above is timed that way. The partition's view is written by the
-same script and is likely to lack the derates in the same way; it was not
-measured here.
+   ===========  ===================  ========================  ==========  ==========
+   Level        Port group           Figure                    SS (ps)     FF (ps)
+   ===========  ===================  ========================  ==========  ==========
+   meq_cluster  Samples in           Setup constraint          -0.1        -0.1
+                Samples in           Hold constraint           +0.1        +0.1
+                Estimates in         Setup constraint          +0.1        -0.1
+                Estimates in         Hold constraint           -0.1        +0.1
+                Commits in           Setup constraint          -0.1        +0.0
+                Commits in           Hold constraint           +0.0        +0.0
+                Estimate ready out   Clock to output, late     +2.7        +2.9
+                Estimate ready out   Clock to output, early    +0.0        +0.0
+                Local estimates out  Clock to output, late     +3.0        +3.0
+                Local estimates out  Clock to output, early    -0.1        -0.2
+                Variances out        Clock to output, late     +3.1        +3.1
+                Variances out        Clock to output, early    -0.4        -0.2
+                Scan out             Clock to output, late     +6.5        +5.7
+                Scan out             Clock to output, early    -0.7        -0.3
+   meq_top      Samples in           Setup constraint          -0.1        -0.1
+                Samples in           Hold constraint           +0.1        +0.1
+                Estimates in         Setup constraint          +0.1        +0.1
+                Estimates in         Hold constraint           -0.1        +0.1
+                Estimate ready out   Clock to output, late     +2.3        +2.3
+                Estimate ready out   Clock to output, early    -0.3        -0.2
+                Fused output         Clock to output, late     +3.1        +3.1
+                Fused output         Clock to output, early    -0.6        -0.3
+                Register port in     Setup constraint          -0.1        -0.1
+                Register port in     Hold constraint           -0.1        +0.1
+                Register port out    Clock to output, late     +4.2        +3.4
+                Register port out    Clock to output, early    -0.5        -0.3
+   ===========  ===================  ========================  ==========  ==========
+
+Every functional group of both views lies within 4.2 ps of its layout, and
+every output on the safe side. The inputs differ by 0.1 ps at most. The
+outputs come a little late because the cell derate of 1.10 also acts on the
+wire inside each clock-to-output arc, which the layout derates by 1.05. The
+partition's scan outputs have the longest arcs, with about 100 ps of net
+delay in the clock tree and from the last flop of a chain to its pin, so
+they lie up to 6.5 ps late at SS and 5.7 ps at FF. That is beyond the
+tolerance, on the safe side, and the comparison fails on it, so it is listed
+as open. The view's writer leaves the session's derates out of every
+clock-to-output arc (views written with every derate at 1.0 and with a cell
+derate of 1.5 have the same output arcs), so no derate set while the view is
+written can share that wire out at 1.05. Nor can a view be written exactly
+for both analyses, because each arc has one delay table, and the grade
+derates cells and nets alike early (0.95) but apart late (1.10 and 1.05).
+With this writer, only less wire in the arc, which means a chain that ends
+nearer its pin, brings these outputs within the tolerance, and the layout
+was not changed for it. The partition's reset input and its test inputs have
+no arc in the view, since the functional mode holds the test inputs at 0 and
+the reset input is bounded inside (Section 3).
 
 8 Known limits and open items
 =============================
@@ -446,23 +484,27 @@ over a slot. The partition is 111,496 cells at 8 lanes, against an estimate
 of 76,000, and 16 lanes would take it to about 135,000 (design
 specification, Section 1.1).
 
-Release 1.0 is signed off: both levels pass the sign-off command under its
-release bars, and every own check passes (run 021). The items below are
-known limits, each with the run that measured it.
+Release 1.0.1 is signed off: both levels pass the sign-off command under
+its release bars, and every own check of the specification's targets passes
+(run 022). The port comparison of the partition's view stands open in the
+project's pending list (Section 7.1). The items below are known limits, each
+with the run that measured it.
 
 .. table:: Known limits
 
    ====================================  ==============================================  ==========
    Item                                  Figure                                          Source
    ====================================  ==============================================  ==========
-   Sample inputs' window, top            setup +4.4 ps at SS, hold +0.2 ps at FF         run 021
-   Skew across the hierarchy, SS         114.4 ps against 120 ps in flat timing          run 021
-   Views' clock-to-output arcs           no derates; up to 68.4 ps early alone           run 021
-   Partition view against its layout     not compared                                    --
+   Sample inputs' window, top            setup +4.4 ps at SS, hold +0.2 ps at FF         run 022
+   Skew across the hierarchy, SS         114.4 ps against 120 ps in flat timing          run 022
+   Partition's scan outputs in its view  6.5 ps late at SS, 5.7 ps at FF, on the safe    run 022
+                                         side, against a tolerance of 5 ps
+   Views timed with no derates           outputs up to 97.6 ps early (partition's scan   run 022
+                                         outputs) and 68.4 ps (top's register port)
    ====================================  ==============================================  ==========
 
 The derated reports of the hand-off read the parasitics before the
 constraints, as sign-off does, so that the port budgets count from the
 register that sign-off picks on the routed wires. They find the top's
 functional setup at SS at +3.7 ps and hold at FF at +0.7 ps, as flat timing
-does (run 021).
+does (run 022).

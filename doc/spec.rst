@@ -475,6 +475,29 @@ pin lies at the bank's edge rather than 60 to 80 um inside the keep-out. The
 staging macro and the solver lie north of the array. The partition routes on
 M1 to M6.
 
+The routed layouts are drawn below with the supply nets hidden, the cells of
+each unit in a colour of its own and the clock trunk in yellow. Only the
+cells that keep their unit's instance name are coloured, and these are
+mostly registers. The partition is shown first, with its filter banks at the
+west and east edges, the MAC array along the pins at the south, and the
+staging macro, the Gram section and the solver to the north.
+
+.. figure:: images/meq_cluster_units.png
+   :width: 100%
+
+   Routed partition meq_cluster by unit
+
+The top is shown with the partitions as blocks. In the strip the distributor
+and the estimate router lie at the west end, the normalizer beside the weight
+macros and the fusion tree to the east.
+
+.. figure:: images/meq_top_units.png
+   :width: 100%
+
+   Routed top meq_top by unit
+
+Both pictures are made from the routed DEFs by ``make unit-pictures``.
+
 8 Clocks
 ========
 
