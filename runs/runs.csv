@@ -34,3 +34,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 021,meq_top,final,func,3.7,0,0.7,0,0,8734,67421,021e: last buffer flavour steps keep 3 ps of setup; flat setup +3.7 ps SS; hold +0.7 ps FF; skew across the hierarchy 114.4 ps SS / 112.4 ps FF
 021,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,release 1.0: signoff --release SIGNOFF PASS (29 checks) on a clean checkout of c244b10; layout of run 018
 021,meq_top,signoff,all,4.4,0,0.2,0,0,8734,67421,release 1.0: signoff --release SIGNOFF PASS (30 checks) on a clean checkout of c244b10; ir 1.38%; lvs and drc pass
+022,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,release 1.0.1: make signoff --release as one command from an empty build folder at 639d5eb; SIGNOFF PASS (28 checks; lock N/A outside the project's checkout); DEF of every stage equal to run 021
+022,meq_top,signoff,all,4.4,0,0.2,0,0,8734,67421,release 1.0.1: SIGNOFF PASS (29 checks; lock N/A); own checks pass; port comparison: top within 4.2 ps; partition functional groups within 3.1 ps; its scan outputs 6.5 ps late (safe side; fails the 5 ps tolerance)
