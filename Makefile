@@ -595,3 +595,9 @@ signoff: flow grade
 	$(if $(RELEASE_RUN),$(MAKE) --no-print-directory -k handoff release-reports port-comparison \
 	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) RELEASE_RUN="$(RELEASE_RUN)" || status=1;) \
 	exit $$status
+
+# =============================================================================
+# Release 1.1 ECO on the routed top
+# =============================================================================
+
+include $(ROOT)/eco/eco.mk
