@@ -105,3 +105,36 @@ equivalence-meq_cluster: final-meq_cluster
 
 equivalence-meq_top: final-meq_top
 	$(call run_equivalence,meq_top)
+
+# =============================================================================
+# ECO top against the patched RTL
+# =============================================================================
+
+# The ECO's layout is proved against the patched copy of the sources, and the
+# stages come from the patched RTL's synthesis.
+.PHONY: equivalence-meq_top_eco
+equivalence-meq_top_eco: eco-final
+	rm -rf $(EQUIVALENCE_DIR)/meq_top_eco
+	mkdir -p $(EQUIVALENCE_DIR)/meq_top_eco/inputs
+	cd $(ROOT) && MEQ_ODB=$(ECO_RESULTS)/eco_final.odb MEQ_NETLIST=$(EQUIVALENCE_DIR)/meq_top_eco/meq_top_final.v \
+	    $(PLACE_ROUTE_TOOL) -exit $(EQUIVALENCE_JOBS)/write_netlist.tcl > $(EQUIVALENCE_DIR)/meq_top_eco/write_netlist.log 2>&1 || \
+	  { tail -20 $(EQUIVALENCE_DIR)/meq_top_eco/write_netlist.log; exit 1; }
+	$(PYTHON) $(EQUIVALENCE_JOBS)/strip_ports.py $(EQUIVALENCE_DIR)/meq_top_eco/meq_top_final.v \
+	    $(EQUIVALENCE_DIR)/meq_top_eco/inputs/netlist.v --top meq_top --port scan_out
+	cd $(ROOT) && $(SYNTHESIS_TOOL) ref --top meq_top $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+	    $(addprefix --blackbox ,$(BLACKBOX_meq_top)) --remove-port scan_out \
+	    --findings $(EQUIVALENCE_DIR)/meq_top_eco/inputs/reference.findings \
+	    -o $(EQUIVALENCE_DIR)/meq_top_eco/inputs/reference.v \
+	    $(call design_sources,$(ECO_SOURCE)/design.json) > $(EQUIVALENCE_DIR)/meq_top_eco/reference.log 2>&1 || \
+	  { tail -20 $(EQUIVALENCE_DIR)/meq_top_eco/reference.log; exit 1; }
+	cd $(ROOT) && PLATFORM_DIR=$(GRADE_DIR) MEQ_GRADE_SDC=$(GRADE_DIR)/grade.sdc \
+	MEQ_TOP=meq_top MEQ_SYNTH_DIR=$(EQUIVALENCE_DIR)/meq_top_eco/synth \
+	MEQ_STAGES=$(EQUIVALENCE_DIR)/meq_top_eco/inputs/stages \
+	MEQ_SDC=$(ROOT)/constraints/meq_top_func.sdc MEQ_RTL="$(ECO_RTL)" MEQ_BLACKBOXES="$(BLACKBOX_meq_top)" \
+	MEQ_LIBERTY="$(SYNTH_LIBERTY)" MEQ_LEFS="$(SYNTH_LEFS)" MEQ_DONT_USE="$(SYNTH_DONT_USE)" \
+	MEQ_THREADS=$(EQUIVALENCE_THREADS) MEQ_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTHESIS_TOOL) $(EQUIVALENCE_JOBS)/stages.tcl > $(EQUIVALENCE_DIR)/meq_top_eco/synth.log 2>&1 || \
+	  { tail -20 $(EQUIVALENCE_DIR)/meq_top_eco/synth.log; exit 1; }
+	cmp -s $(EQUIVALENCE_DIR)/meq_top_eco/synth/meq_top.v $(ECO_LEVEL)/synth/meq_top.v || \
+	  echo "equivalence: the patched top synthesized again differs from the ECO's netlist"
+	$(call equivalence_proof,meq_top,$(EQUIVALENCE_DIR)/meq_top_eco)

@@ -18,6 +18,7 @@ SIMULATION_OPTIONS  = --seed 1 --threads $(SIMULATION_THREADS) --build-threads $
 # Design description of the RTL under test; file names in it are taken from
 # the project root unless they are absolute.
 RESET_SIM_DESIGN ?= $(ROOT)/design.json
+RESET_SIM_TB     ?= $(ROOT)/tb
 RESET_SIM_DIR     = $(SIMULATION_DIR)/reset
 
 reset_sim_sources = $(shell $(PYTHON) -c 'import json, os, sys; \
@@ -31,7 +32,7 @@ reset-sim:
 	cd $(ROOT) && start=$$SECONDS; \
 	$(SIMULATOR) sim $(SIMULATION_OPTIONS) --top meq_reset_tb \
 	    $(call reset_sim_sources,$(RESET_SIM_DESIGN)) $(sort $(wildcard $(ROOT)/rtl/models/*.sv)) \
-	    $(ROOT)/tb/meq_clock_gate_cell.sv $(ROOT)/tb/meq_reset_tb.sv \
+	    $(RESET_SIM_TB)/meq_clock_gate_cell.sv $(RESET_SIM_TB)/meq_reset_tb.sv \
 	    > $(RESET_SIM_DIR)/sim.log 2>&1; status=$$?; \
 	grep -v 'warning:' $(RESET_SIM_DIR)/sim.log; \
 	echo "reset-sim: exit $$status, $$((SECONDS - start)) s"; \
@@ -56,13 +57,18 @@ SCAN_SOURCES_meq_top      = $(SCAN_NETLIST_meq_cluster) $(SCAN_NETLIST_meq_top)
 SCAN_DEFINES_meq_top     := -D MEQ_SCAN_TOP
 SCAN_PARTITION_meq_top    = --partition $(SCAN_SIM_DIR)/meq_cluster/chains.json
 
+# Saved stage of each level; SCAN_ODB_meq_top names another database, such
+# as the ECO's final one.
+SCAN_ODB_meq_cluster = $(call results,meq_cluster)/$(SCAN_SIM_STAGE).odb
+SCAN_ODB_meq_top    ?= $(call results,meq_top)/$(SCAN_SIM_STAGE).odb
+
 # scan_netlist: level, folder; the netlist and the kit's cell models
 define scan_netlist
 	rm -rf $(2)
 	mkdir -p $(2)
-	test -f $(call results,$(1))/$(SCAN_SIM_STAGE).odb || \
-	  { echo "scan-sim: no $(SCAN_SIM_STAGE).odb for $(1)"; exit 1; }
-	cp $(call results,$(1))/$(SCAN_SIM_STAGE).odb $(2)/stage.odb
+	test -f $(SCAN_ODB_$(1)) || \
+	  { echo "scan-sim: no $(SCAN_ODB_$(1)) for $(1)"; exit 1; }
+	cp $(SCAN_ODB_$(1)) $(2)/stage.odb
 	cd $(ROOT) && MEQ_ODB=$(2)/stage.odb MEQ_NETLIST=$(2)/$(1).v \
 	    $(PLACE_ROUTE_TOOL) -threads $(SIMULATION_THREADS) -exit $(ROOT)/tools/equivalence/write_netlist.tcl \
 	    > $(2)/write_netlist.log 2>&1 || { tail -20 $(2)/write_netlist.log; exit 1; }
