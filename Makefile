@@ -385,6 +385,19 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(LEVELS_DIR)/$(level)) $(BUILD)/flow/stamps
 
 # =============================================================================
+# Routed levels as the checks and hand-off below read them: database,
+# netlist and parasitics by one prefix, the GDS, and the level's folder. The
+# release 1.1 top is the ECO's layout (eco/eco.mk) and overrides them.
+# =============================================================================
+
+FINAL_meq_cluster     := $(call results,meq_cluster)/6_final
+FINAL_meq_top         ?= $(call results,meq_top)/6_final
+GDS_meq_cluster       := $(call results,meq_cluster)/6_1_merged.gds
+GDS_meq_top           ?= $(call results,meq_top)/6_1_merged.gds
+LEVEL_DIR_meq_cluster := $(LEVELS_DIR)/meq_cluster
+LEVEL_DIR_meq_top     ?= $(LEVELS_DIR)/meq_top
+
+# =============================================================================
 # Flat timing across the hierarchy: the top's routed netlist with the
 # partition's in every instance, one mode and corner a session; and the
 # targets sign-off does not judge
@@ -410,7 +423,7 @@ flat-timing:
 	    $(call run_layout_script,$(ROOT)/flow/scripts/flat_timing.tcl,$(HIERARCHY_DIR)/flat_$(mode)_$(corner).log, \
 	    MEQ_ROOT=$(ROOT) MEQ_TOP=$(FLAT_TOP) MEQ_PARTITION=$(FLAT_PARTITION) \
 	    MEQ_MODE=$(mode) MEQ_CORNER=$(corner) MEQ_CORNER_LIBS="$(FLAT_LIBS_$(corner))" \
-	    MEQ_TOP_NETLIST=$(call results,$(FLAT_TOP))/6_final.v MEQ_TOP_SPEF=$(call results,$(FLAT_TOP))/6_final.spef \
+	    MEQ_TOP_NETLIST=$(FINAL_$(FLAT_TOP)).v MEQ_TOP_SPEF=$(FINAL_$(FLAT_TOP)).spef \
 	    MEQ_PARTITION_NETLIST=$(call results,$(FLAT_PARTITION))/6_final.v \
 	    MEQ_PARTITION_SPEF=$(call results,$(FLAT_PARTITION))/6_final.spef \
 	    MEQ_REPORT=$(HIERARCHY_DIR)/flat_$(mode)_$(corner).txt \
@@ -458,20 +471,20 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
 	$(foreach level,$(LEVELS), \
-	    cp $(call results,$(level))/6_1_merged.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
-	    cp $(call results,$(level))/6_final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
-	    cp $(call results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level)/$(level).spef;)
+	    cp $(GDS_$(level)) $(HANDOFF_DIR)/$(level)/$(level).gds && \
+	    cp $(FINAL_$(level)).v $(HANDOFF_DIR)/$(level)/$(level).v && \
+	    cp $(FINAL_$(level)).spef $(HANDOFF_DIR)/$(level)/$(level).spef;)
 	cp $(ABSTRACT_DIR)/meq_cluster.lef $(addprefix $(ABSTRACT_DIR)/meq_cluster_,slow.lib fast.lib typical.lib) \
 	    $(HANDOFF_DIR)/meq_cluster/
 	$(foreach corner,slow fast typical, \
 	    $(call run_layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(HANDOFF_LOGS)/meq_top_$(corner)_view.log, \
 	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_VIEWS=$(HANDOFF_DIR)/meq_top \
-	    MEQ_CORNER=$(corner) MEQ_LEVEL=meq_top MEQ_ODB=$(call results,meq_top)/6_final.odb \
-	    MEQ_SPEF=$(call results,meq_top)/6_final.spef MEQ_CORNER_LIBS="$(HANDOFF_LIBS_$(corner))");)
+	    MEQ_CORNER=$(corner) MEQ_LEVEL=meq_top MEQ_ODB=$(FINAL_meq_top).odb \
+	    MEQ_SPEF=$(FINAL_meq_top).spef MEQ_CORNER_LIBS="$(HANDOFF_LIBS_$(corner))");)
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES), \
 	    $(call run_layout_script,$(ROOT)/flow/scripts/write_mode_sdc.tcl,$(HANDOFF_LOGS)/$(level)_$(mode)_sdc.log, \
 	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_LEVEL=$(level) MEQ_MODE=$(mode) \
-	    MEQ_ODB=$(call results,$(level))/6_final.odb MEQ_SPEF=$(call results,$(level))/6_final.spef \
+	    MEQ_ODB=$(FINAL_$(level)).odb MEQ_SPEF=$(FINAL_$(level)).spef \
 	    MEQ_OUT=$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc MEQ_CORNER_LIBS="$(SLOW_LIBS_$(level))");))
 	$(PYTHON) $(ROOT)/scripts/check_handoff_gds.py $(HANDOFF_DIR)/meq_top/meq_top.gds --block $(BLACKBOX_meq_top)
 	$(handoff_manifest)
@@ -492,22 +505,22 @@ RELEASE_PARTITION_VIEW_meq_top = , partition view meq_cluster_$(1).lib
 define release_timing
 	$(call run_layout_script,$(ROOT)/flow/scripts/release_timing.tcl,$(HANDOFF_LOGS)/$(1)_$(2)_$(3)_timing.log, \
 	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_LEVEL=$(1) MEQ_MODE=$(2) MEQ_CORNER=$(3) \
-	    MEQ_ODB=$(call results,$(1))/6_final.odb MEQ_SPEF=$(call results,$(1))/6_final.spef \
+	    MEQ_ODB=$(FINAL_$(1)).odb MEQ_SPEF=$(FINAL_$(1)).spef \
 	    MEQ_OUT=$(HANDOFF_LOGS) MEQ_CORNER_LIBS="$(call RELEASE_LIBS_$(3),$(1))")
 	$(foreach check,setup hold,$(PYTHON) $(ROOT)/scripts/release_report.py $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_$(check).body \
 	    --title "$(1) $(2) $(3): $(check), derated" --grade $(GRADE_DIR)/grade.sdc \
-	    --constraints $(ROOT)/constraints/$(1)_$(2).sdc --parasitics $(call results,$(1))/6_final.spef \
+	    --constraints $(ROOT)/constraints/$(1)_$(2).sdc --parasitics $(FINAL_$(1)).spef \
 	    --liberty "$(RELEASE_LIBERTY_$(3))$(call RELEASE_PARTITION_VIEW_$(1),$(3))" \
 	    --out $(RELEASE_DIR)/$(1)_$(2)_$(3)_$(check).txt;)
 endef
 
 # release_flat: mode, corner; the report of make flat-timing with its header
 define release_flat
-	$(call fresh,$(HIERARCHY_DIR)/flat_$(1)_$(2).txt,$(foreach level,$(LEVELS),$(call results,$(level))/6_final.spef))
+	$(call fresh,$(HIERARCHY_DIR)/flat_$(1)_$(2).txt,$(foreach level,$(LEVELS),$(FINAL_$(level)).spef))
 	$(PYTHON) $(ROOT)/scripts/release_report.py $(HIERARCHY_DIR)/flat_$(1)_$(2).txt \
 	    --title "meq_top with four partition netlists, $(1) $(2): setup and hold, derated" --grade $(GRADE_DIR)/grade.sdc \
 	    --constraints $(ROOT)/constraints/meq_top_$(1).sdc $(ROOT)/constraints/meq_top_flat.sdc \
-	    --parasitics meq_top=$(call results,meq_top)/6_final.spef \
+	    --parasitics meq_top=$(FINAL_meq_top).spef \
 	    "u_cluster_0 to 3=$(call results,meq_cluster)/6_final.spef" \
 	    --liberty "$(RELEASE_LIBERTY_$(2)), partitions from their netlists" \
 	    --out $(RELEASE_DIR)/flat_$(1)_$(2).txt;
@@ -520,8 +533,8 @@ release-reports:
 	    $(call release_timing,$(level),$(mode),$(corner)))))
 	$(foreach corner,slow fast,$(foreach mode,$(MODES),$(call release_flat,$(mode),$(corner))))
 	$(foreach level,$(LEVELS), \
-	    $(call fresh,$(LEVELS_DIR)/$(level)/reports/trunk_layers.txt,$(LEVELS_DIR)/$(level)/final/$(level).def) \
-	    cp $(LEVELS_DIR)/$(level)/reports/trunk_layers.txt $(RELEASE_DIR)/$(level)_trunk_layers.txt && \
+	    $(call fresh,$(LEVEL_DIR_$(level))/reports/trunk_layers.txt,$(LEVEL_DIR_$(level))/final/$(level).def) \
+	    cp $(LEVEL_DIR_$(level))/reports/trunk_layers.txt $(RELEASE_DIR)/$(level)_trunk_layers.txt && \
 	    grep "^PASS trunk on $(firstword $(TRUNK_LAYERS_$(level)))-$(lastword $(TRUNK_LAYERS_$(level))): " \
 	        $(RELEASE_DIR)/$(level)_trunk_layers.txt;)
 	$(handoff_manifest)
@@ -541,7 +554,7 @@ PORT_LIBS_meq_top_fast     = $(HANDOFF_LIBS_fast)
 define port_figures
 	$(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/$(1)_ports_layout_$(2).log, \
 	    $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) PLATFORM_DIR=$(GRADE_DIR) MEQ_LEVEL=$(1) MEQ_PORT_SOURCE=layout \
-	    MEQ_CORNER=$(2) MEQ_ODB=$(call results,$(1))/6_final.odb MEQ_SPEF=$(call results,$(1))/6_final.spef \
+	    MEQ_CORNER=$(2) MEQ_ODB=$(FINAL_$(1)).odb MEQ_SPEF=$(FINAL_$(1)).spef \
 	    MEQ_OUT=$(HANDOFF_LOGS)/$(1)_ports_layout_$(2).txt MEQ_CORNER_LIBS="$(PORT_LIBS_$(1)_$(2))");
 	$(call run_layout_script,$(ROOT)/flow/scripts/port_timing.tcl,$(HANDOFF_LOGS)/$(1)_ports_view_$(2).log, \
 	    MEQ_ROOT=$(ROOT) MEQ_LEVEL=$(1) MEQ_PORT_SOURCE=view MEQ_CORNER=$(2) MEQ_VIEW_GRADE=$(GRADE_DIR)/grade.sdc \

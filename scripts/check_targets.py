@@ -240,8 +240,8 @@ def clock_latency(check, level, folder):
 # Main
 # =============================================================================
 
-def check_level(check, folder, grade):
-    level = folder.name
+def check_level(check, folder, grade, level=None):
+    level = level or folder.name
     if level not in TARGETS:
         raise Unreadable(f"{folder} is no level's build folder")
     lefs = [grade / "lef" / name for name in KIT_LEFS]
@@ -268,15 +268,18 @@ def check_level(check, folder, grade):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("levels", nargs="+", help="build folders of the levels, such as build/meq_cluster")
+    parser.add_argument("levels", nargs="+",
+                        help="build folders of the levels, such as build/meq_cluster, or FOLDER:LEVEL for a "
+                             "folder that holds a level of another name, such as build/meq_top_eco:meq_top")
     parser.add_argument("--grade", default=str(ROOT / "build" / "flow" / "grade" / "asap7"),
                         help="graded kit copy, for its LEFs")
     arguments = parser.parse_args()
 
     check = Check()
     try:
-        for folder in map(Path, arguments.levels):
-            check_level(check, folder, Path(arguments.grade))
+        for entry in arguments.levels:
+            folder, _, level = entry.partition(":")
+            check_level(check, Path(folder), Path(arguments.grade), level or None)
     except (OSError, UnicodeDecodeError, AttributeError, KeyError, ValueError, Unreadable) as error:
         print(f"check_targets: cannot read the inputs: {error}")
         return 2

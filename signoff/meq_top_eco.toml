@@ -13,6 +13,34 @@ def   = "build/meq_top_eco/final/meq_top.def"
 gds   = "build/meq_top_eco/final/meq_top.gds"
 
 # ==============================================================================
+# Frozen release layout
+# ==============================================================================
+
+[frozen]
+start  = "build/meq_top/final/meq_top.def"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+except = [
+    # Added flops, on leaves of the top's own register tree
+    "u_config_sync.config_fusion[0]$_DFFE_PP_", "u_config_sync.config_fusion[1]$_DFFE_PP_",
+    "u_config_sync.config_fusion[2]$_DFFE_PP_", "u_config_sync.config_fusion[3]$_DFFE_PP_",
+    "u_config_sync.hold_fusion[0]$_DFFE_PP_", "u_config_sync.hold_fusion[1]$_DFFE_PP_",
+    "u_config_sync.hold_fusion[2]$_DFFE_PP_", "u_config_sync.hold_fusion[3]$_DFFE_PP_",
+    "u_normalizer.engine_enable[0]$_DFFE_PP_", "u_normalizer.engine_enable[1]$_DFFE_PP_",
+    "u_normalizer.engine_enable[2]$_DFFE_PP_", "u_normalizer.engine_enable[3]$_DFFE_PP_",
+    "u_register_port.config_fusion[0]$_DFFE_PP_", "u_register_port.config_fusion[1]$_DFFE_PP_",
+    "u_register_port.config_fusion[2]$_DFFE_PP_", "u_register_port.config_fusion[3]$_DFFE_PP_",
+    # Dead gates of the old cones, swept from the changed registers' data pins
+    "_57962_", "_57963_", "_57971_", "_57979_", "_57987_", "_57995_",
+    "_58003_", "_58011_", "_58019_", "_58027_", "_58035_", "_58043_",
+    "_58050_", "_58056_", "_58061_", "_58062_", "_58063_", "_58064_",
+    "_58065_", "_58066_", "_58067_", "_58068_", "_58069_", "_58070_",
+    "_58071_", "_58072_", "_58073_", "_58074_", "_58075_", "_58076_",
+    "_64085_", "rebuffer20876",
+]
+reason = "the 16 flops of FUSION, its held and core copies and the engine's enable are added as sinks of the top's own register tree; the listed gates fed only the changed registers' old data pins and are removed. No start cell is moved or resized. Fill and decap cells taken out around the new cells and put back are not counted by the placement item and are listed in the ECO's run record"
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 
@@ -138,3 +166,29 @@ what   = "unread_input"
 names  = ["reg_write_data[25]", "reg_write_data[26]", "reg_write_data[27]", "reg_write_data[28]",
           "reg_write_data[29]", "reg_write_data[30]", "reg_write_data[31]"]
 reason = "no register field lies above bit 24 (CARRIER's RB1 ends there), so these write data bits are never stored"
+
+# ==============================================================================
+# Size of the ECO
+# ==============================================================================
+
+# The change's plan bounds the patch at about 16 flops and a few hundred
+# gates; no start cell moves.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600

@@ -337,6 +337,20 @@ def test_targets_miss_on_channel(tmp_path):
     assert "channel 14.00 um wide along 60.0 um: u_cluster_0 (meq_cluster) east to u_cluster_1" in out
 
 
+def test_targets_folder_of_another_name(tmp_path):
+    routed_cluster(tmp_path)
+    folder = routed_top(tmp_path, channel=14.0).rename(tmp_path / "meq_top_eco")
+    code, out = run("check_targets.py", f"{folder}:meq_top", "--grade", grade(tmp_path))
+    assert code == 1, out
+    assert "FAIL meq_top: 10 channels 1.08 to 14.00 um wide, 2 over 12 um" in out
+
+
+def test_targets_folder_of_unknown_level(tmp_path):
+    folder = routed_top(tmp_path).rename(tmp_path / "meq_top_eco")
+    code, out = run("check_targets.py", folder, "--grade", grade(tmp_path))
+    assert code == 2, out
+
+
 def test_targets_missing_def(tmp_path):
     folder = routed_cluster(tmp_path)
     (folder / "final" / "meq_cluster.def").unlink()
