@@ -593,20 +593,25 @@ check:
 	THREADS=$(THREADS) bash $(ROOT)/scripts/check.sh
 
 # Every step runs, and the target fails at the end if any of them failed.
-# SIGNOFF_FLAGS=--release runs both levels under the release bars, where
-# nothing may stand open. With RELEASE_RUN=NAME the hand-off, its reports and
-# the port comparison of both views follow.
-SIGNOFF_FLAGS ?=
-signoff: flow grade
+# The released levels of release 1.1 are the partition and the ECO top
+# (eco/eco.mk), whose own checks, proof and hand-off read the ECO's layout;
+# the frozen top is rebuilt under it, and the DEF of every frozen stage is
+# hashed. SIGNOFF_FLAGS=--release runs the levels under the release bars,
+# where nothing may stand open. With RELEASE_RUN=NAME the hand-off, its
+# reports and the port comparison of both views follow.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS ?= meq_cluster meq_top_eco
+signoff: flow grade eco-final
 	cd $(ROOT) && status=0; \
-	signoff run signoff/meq_cluster.toml --out $(BUILD)/signoff/meq_cluster $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/meq_top.toml --out $(BUILD)/signoff/meq_top $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing hierarchy-check targets-check reset-sim scan-sim \
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml --out $(BUILD)/signoff/$(config) \
+	    $(SIGNOFF_FLAGS) || status=1;) \
+	$(MAKE) --no-print-directory -k def-hashes eco-checks equivalence-meq_top_eco \
 	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_slack.py --pending $(ROOT)/signoff/pending \
 	    $(LEVELS_DIR)/meq_cluster $(LEVELS_DIR)/meq_top || status=1; \
-	$(if $(RELEASE_RUN),$(MAKE) --no-print-directory -k handoff release-reports port-comparison \
-	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) RELEASE_RUN="$(RELEASE_RUN)" || status=1;) \
+	$(if $(RELEASE_RUN),$(MAKE) --no-print-directory -k handoff release-reports port-comparison $(ECO_TOP_SETTINGS) \
+	    HIERARCHY_DIR=$(ECO_HIERARCHY_DIR) THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) RELEASE_RUN="$(RELEASE_RUN)" \
+	    || status=1;) \
 	exit $$status
 
 # =============================================================================

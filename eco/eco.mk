@@ -77,7 +77,7 @@ eco:         eco-final
 # routed start is stamped by its DEF, whose content is stable.
 $(ECO_STAMPS)/netlist.stamp: FORCE $(ECO_LEVEL)/synth/meq_top.v $(ECO_START).odb
 	@$(STAMP) $@ $(ECO_LEVEL)/synth/meq_top.v $(ECO_START_DEF) $(ECO_START).v $(ROOT)/eco/changed_registers.txt \
-	    $(ECO_SCRIPTS)/cone_copy.py $(ECO_SCRIPTS)/eco_netlist.tcl
+	    $(ECO_SCRIPTS)/cone_copy.py $(ECO_SCRIPTS)/cone_check.py $(ECO_SCRIPTS)/eco_netlist.tcl
 
 $(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_STAMPS)/netlist.stamp
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -88,6 +88,8 @@ $(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_STAMPS)/netlist.stamp
 	    MEQ_ODB=$(ECO_START).odb MEQ_CONES=$(ECO_REPORTS)/cones.tcl MEQ_OUT=$(ECO_REPORTS) \
 	    MEQ_ODB_OUT=$@)
 	grep "^eco_netlist.tcl" $(ECO_REPORTS)/eco_1_netlist.log
+	$(PYTHON) $(ECO_SCRIPTS)/cone_check.py $(ECO_LEVEL)/synth/meq_top.v $(ECO_REPORTS)/eco_netlist.v \
+	    --lef $(ECO_LEFS) --liberty $(SYNTH_LIBERTY) | tee $(ECO_REPORTS)/cone_check.txt
 
 # Placement: new cells legalized into the space of the swept gates and of
 # fill taken out around them, every other cell locked; fill put back

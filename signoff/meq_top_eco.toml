@@ -31,14 +31,23 @@ except = [
     "u_register_port.config_fusion[0]$_DFFE_PP_", "u_register_port.config_fusion[1]$_DFFE_PP_",
     "u_register_port.config_fusion[2]$_DFFE_PP_", "u_register_port.config_fusion[3]$_DFFE_PP_",
     # Dead gates of the old cones, swept from the changed registers' data pins
-    "_57962_", "_57963_", "_57971_", "_57979_", "_57987_", "_57995_",
-    "_58003_", "_58011_", "_58019_", "_58027_", "_58035_", "_58043_",
-    "_58050_", "_58056_", "_58061_", "_58062_", "_58063_", "_58064_",
-    "_58065_", "_58066_", "_58067_", "_58068_", "_58069_", "_58070_",
-    "_58071_", "_58072_", "_58073_", "_58074_", "_58075_", "_58076_",
-    "_64085_", "rebuffer20876",
+    "_39290_", "_39293_", "_39294_", "_39295_", "_39299_", "_39300_",
+    "_39301_", "_39302_", "_39305_", "_39306_", "_39307_", "_39311_",
+    "_39312_", "_57962_", "_57963_", "_57971_", "_57979_", "_57987_",
+    "_57995_", "_58003_", "_58011_", "_58019_", "_58027_", "_58035_",
+    "_58043_", "_58050_", "_58056_", "_58061_", "_58062_", "_58063_",
+    "_58064_", "_58065_", "_58066_", "_58067_", "_58068_", "_58069_",
+    "_58070_", "_58071_", "_58072_", "_58073_", "_58074_", "_58075_",
+    "_58076_", "_64085_", "rebuffer20876", "rebuffer21016",
 ]
-reason = "the 16 flops of FUSION, its held and core copies and the engine's enable are added as sinks of the top's own register tree; the listed gates fed only the changed registers' old data pins and are removed. No start cell is moved or resized. Fill and decap cells taken out around the new cells and put back are not counted by the placement item and are listed in the ECO's run record"
+reason = "the 16 flops of FUSION, its held and core copies and the engine's enable are added as sinks of the top's own register tree; the listed gates fed only the changed registers' old data pins and are removed (eco/scripts/eco_netlist.tcl lists them in removed_cells.txt). No start cell is moved or resized. Fill and decap cells taken out around the new cells and put back are not counted by the placement item and are listed in the ECO's run record"
+
+# ==============================================================================
+# Power: the sustained workload with partition 2 out of the fusion
+# ==============================================================================
+
+[power]
+workload = "test=workload_disabled"
 
 # ==============================================================================
 # Modes

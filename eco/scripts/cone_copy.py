@@ -134,31 +134,59 @@ def python_function(text):
     return compile(expression.strip(), text, "eval")
 
 
-WIDTH = 256
+# Signatures are blocks of 1024 random values each, one block a bias: the
+# chance of a one steps from a half down to 1/64 and up to 63/64, so that a
+# decode of a few bits, whose value is rare under even odds, is exercised.
+BLOCK = 1024
+BIASES = [(1, False)] + [(ands, invert) for ands in range(2, 7) for invert in (False, True)]
+WIDTH = BLOCK * len(BIASES)
 MASK = (1 << WIDTH) - 1
+BLOCK_MASK = (1 << BLOCK) - 1
+# A net whose signature holds fewer ones or zeros than this is too rare to be
+# told from another: its logic is copied, never matched.
+RARE = WIDTH // 256
+SEEDS = ("first", "second", "third")
+
+
+def random_block(key, index):
+    words = [hashlib.sha256(f"{key} {index} {part}".encode()).digest() for part in range(BLOCK // 256)]
+    return int.from_bytes(b"".join(words), "big") & BLOCK_MASK
 
 
 def random_vector(key):
-    return int.from_bytes(hashlib.sha256(key.encode()).digest(), "big") & MASK
+    value = 0
+    for position, (ands, invert) in enumerate(BIASES):
+        block = BLOCK_MASK
+        for index in range(ands):
+            block &= random_block(key, f"{position} {index}")
+        if invert:
+            block ^= BLOCK_MASK
+        value |= block << (position * BLOCK)
+    return value
 
 
-def signatures(instances, ports, functions, directions):
+def signatures(instances, ports, functions, directions, seed):
     """Bit vectors of every net over random values of the registers,
-    macros and input ports, so that nets of equal function match."""
+    macros and input ports, so that nets of equal function match. A match is
+    a candidate only: the equivalence proof of the ECO's netlist decides."""
     driver_of = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
-            if directions[master].get(pin) == "OUTPUT":
+            if directions.get(master, {}).get(pin) is None:
+                sys.exit(f"cone_copy: pin {pin} of {master} has no direction in the LEF files")
+            if directions[master][pin] == "OUTPUT":
                 driver_of[net] = (name, pin)
     values = {}
     for port, direction in ports.items():
         if direction == "input":
-            values[port] = random_vector("port " + port)
+            values[port] = random_vector(f"{seed} port {port}")
     for name, (master, pins) in instances.items():
-        if master not in functions or master.startswith(SEQUENTIAL):
+        if master not in functions and not master.startswith(SEQUENTIAL):
+            sys.exit(f"cone_copy: {master} of {name} has no function in the Liberty files")
+        if master.startswith(SEQUENTIAL):
             for pin, net in pins.items():
                 if directions[master].get(pin) == "OUTPUT":
-                    values[net] = random_vector(f"pin {name} {pin}")
+                    values[net] = random_vector(f"{seed} pin {name} {pin}")
 
     def evaluate(net):
         stack = [net]
@@ -256,12 +284,20 @@ def main():
     for master, _ in list(layout_instances.values()) + list(instances.values()):
         if master not in directions:
             sys.exit(f"cone_copy: no LEF for master {master}")
-    new_values = signatures(instances, ports, functions, directions)
-    layout_values = signatures(layout_instances, layout_ports, functions, directions)
+    # A match must hold under every seed.
+    new_values = {}
+    layout_values = {}
+    for seed in SEEDS:
+        for net, value in signatures(instances, ports, functions, directions, seed).items():
+            new_values.setdefault(net, []).append(value)
+        for net, value in signatures(layout_instances, layout_ports, functions, directions, seed).items():
+            layout_values.setdefault(net, []).append(value)
+    new_values = {net: tuple(values) for net, values in new_values.items()}
     layout_nets = {}
-    for net, value in layout_values.items():
-        if value not in (0, MASK):
-            layout_nets.setdefault(value, []).append(net)
+    for net, values in layout_values.items():
+        if all(RARE <= bin(value).count("1") <= WIDTH - RARE for value in values):
+            layout_nets.setdefault(tuple(values), []).append(net)
+    del layout_values
 
     # Walk back from each root's data pins to the cone's boundary
     gates = {}

@@ -433,4 +433,16 @@ puts "eco_netlist.tcl: $reused_nets nets of the cones found in the layout"
 puts "eco_netlist.tcl: [llength $added_cells] cells added, [llength $removed_cells] removed,\
       [llength $changed_nets] nets changed, [llength $removed_nets] removed"
 
+# Netlist for the simulation screen; taps, fill and decaps have no logic.
+set physical {}
+foreach library [$db getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match "DECAP*" [$master getName]]
+                || [string match "FILLER*" [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/eco_netlist.v
+
 write_db $::env(MEQ_ODB_OUT)

@@ -214,8 +214,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The estimate of placement reads short of the routed wires by a few ps of
+# slew, so the repair aims a fifth under the limits.
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 set buffers {}
 foreach inst [$block getInsts] {

@@ -699,3 +699,126 @@ def test_ports_shown_pair_not_judged(tmp_path):
                     "--out", tmp_path / "table.txt")
     assert code == 0, out
     assert "Not judged: 1 port figures" in out and "view 590.0 ps, layout 650.0 ps" in out
+
+
+# =============================================================================
+# ECO netlist screen against the patched netlist
+# =============================================================================
+
+ECO_LEF = """MACRO AND2x2_ASAP7_75t_R
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END AND2x2_ASAP7_75t_R
+MACRO OR2x2_ASAP7_75t_R
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END OR2x2_ASAP7_75t_R
+MACRO DFFHQNx1_ASAP7_75t_L
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END DFFHQNx1_ASAP7_75t_L
+"""
+
+ECO_LIBERTY = """library (cells) {
+  cell (AND2x2_ASAP7_75t_R) {
+    pin (A) {
+      direction : input;
+    }
+    pin (B) {
+      direction : input;
+    }
+    pin (Y) {
+      direction : output;
+      function : "(A * B)";
+    }
+  }
+  cell (OR2x2_ASAP7_75t_R) {
+    pin (A) {
+      direction : input;
+    }
+    pin (B) {
+      direction : input;
+    }
+    pin (Y) {
+      direction : output;
+      function : "(A + B)";
+    }
+  }
+  cell (DFFHQNx1_ASAP7_75t_L) {
+    pin (QN) {
+      direction : output;
+      function : "IQN";
+    }
+  }
+}
+"""
+
+
+def eco_netlist(gate):
+    return f"""module top(clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n;
+  {gate} g0 (.A(a), .B(b), .Y(n));
+  DFFHQNx1_ASAP7_75t_L \\r0$_DFF_P_  (.CLK(clk), .D(n), .QN(y));
+endmodule
+"""
+
+
+def cone_check(tmp_path, gate):
+    write(tmp_path / "cells.lef", ECO_LEF)
+    write(tmp_path / "cells.lib", ECO_LIBERTY)
+    write(tmp_path / "patched.v", eco_netlist("AND2x2_ASAP7_75t_R"))
+    write(tmp_path / "eco.v", eco_netlist(gate))
+    result = subprocess.run([sys.executable, str(ROOT / "eco" / "scripts" / "cone_check.py"),
+                             str(tmp_path / "patched.v"), str(tmp_path / "eco.v"),
+                             "--lef", str(tmp_path / "cells.lef"), "--liberty", str(tmp_path / "cells.lib")],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_cone_check_equal(tmp_path):
+    code, out = cone_check(tmp_path, "AND2x2_ASAP7_75t_R")
+    assert code == 0, out
+    assert "2 register inputs and outputs compared, 0 differ" in out
+
+
+def test_cone_check_gate_without_function(tmp_path):
+    code, out = cone_check(tmp_path, "AND2x2_ASAP7_75t_R")
+    write(tmp_path / "cells.lib", ECO_LIBERTY.replace('function : "(A + B)";', ""))
+    write(tmp_path / "eco.v", eco_netlist("OR2x2_ASAP7_75t_R"))
+    result = subprocess.run([sys.executable, str(ROOT / "eco" / "scripts" / "cone_check.py"),
+                             str(tmp_path / "patched.v"), str(tmp_path / "eco.v"),
+                             "--lef", str(tmp_path / "cells.lef"), "--liberty", str(tmp_path / "cells.lib")],
+                            capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "OR2x2_ASAP7_75t_R of g0 has no function" in result.stdout + result.stderr
+
+
+def test_cone_check_differs(tmp_path):
+    code, out = cone_check(tmp_path, "OR2x2_ASAP7_75t_R")
+    assert code == 1, out
+    assert "register r0$_DFF_P_: data input differs" in out
