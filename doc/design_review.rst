@@ -11,6 +11,15 @@ the plan added cases 11 to 15, and a review of the top's power grid before run
 018, with the derivation of the specification's power-grid section alone,
 added cases 16 to 19.
 
+A review of the release 1.1 change, from the requirements, the change's plan
+and the released design's documents and RTL, added cases 20 to 23. It also
+traced a ``FUSION`` write in traffic, a write while a subband's weights are
+computed or wait for their commit, each reset alone, the first access after
+each reset and ``FUSION`` at 0 through the RTL, and found no fault in them.
+The fixes of cases 20 to 22 are in the ECO's layout flow and its sign-off
+configuration, and that of case 23 in the interface specification and the
+integration datasheet.
+
 1 Findings
 ==========
 
@@ -93,4 +102,30 @@ run (``+test=NAME``) or flow run that covers it.
          only; the strip's worst cell read 14.9              9.9 mW each as the sign-off power gives
          mV in run 017, 5.4 mV of it below M6                them, and the M5 and M6 straps under the
                                                              new mesh
+   20    The changed nets run from the             Serious   The changed nets are routed with every        [frozen] clock_tree item of
+         configuration crossing to the                       untouched net held, the trunks and the feed   signoff/meq_top_eco.toml;
+         normalizer, past the partitions' clock              included; new flops hang only on leaves of    flat timing and hierarchy
+         feed and the top's trunk, and the router            the top's own register tree; the ECO lands    skew on the ECO layout
+         moves neighbouring wires and trunks even            only with flat timing and the hierarchy skew
+         when they are fixed. The release keeps              passing
+         0.7 ps of flat hold at FF and 5.6 ps of
+         skew across the hierarchy
+   21    The ECO's sign-off configuration          Minor     The ECO configuration carries over the top's  Sign-off crossings check on
+         includes only the top's limits, and the             crossing, allow and inserted entries, and     signoff/meq_top_eco.toml
+         top's qualified crossing names rho and              its qualified crossing adds the enable's
+         the two carrier fields alone, so the                held and core copies
+         enable's crossing from hold_fusion to
+         config_fusion has no scheme
+   22    The routed top holds 212,536 fill, decap  Minor     Unchanged cells are LOCKED through detailed   [frozen] placement item of
+         and tap cells, so the new cells need                placement and fill is put back; dead gates    signoff/meq_top_eco.toml,
+         fill removed, and timing repair may                 are listed as exceptions with their reason,   with its figures and the
+         resize or move unchanged cells, each of             and the repair may resize new cells alone     removed fill in the ECO's
+         which frozen placement counts                                                                     run record
+   23    FUSION is 0x7 in traffic, rst_reg_n       Minor     One rule for every configuration register;    reset_alone of the patched
+         pulses and the host writes 0x7 in the               the interface's reset table states the        testbench, each vector
+         first clk_reg cycle after release. The              window, and the integration datasheet has     against the model with its
+         reset values cross first, so subbands               the host send a full update after a register  subband's enable
+         whose weights start in the next 140 to              reset while a partition is disabled
+         200 core cycles use 0xF until their next
+         update
    ====  ========================================  ========  ============================================  ============================

@@ -46,6 +46,11 @@ routes signals on M1 to M7, and M8 and M9 carry its power mesh. Its abstract
 blocks M1 to M9 over the whole outline, so the chip routes no wire across
 the macro.
 
+The top of release 1.1 is made by an ECO on the routed top of release 1.0.1,
+which adds the partition enable to the top's own logic. It keeps the
+outline, the pins, the four partitions and the partition's views given in
+this datasheet.
+
 1.2 Pins of the top
 -------------------
 
@@ -205,8 +210,9 @@ The register port is a four-phase request and acknowledge port in the
 ``reg_write``, ``reg_address`` and ``reg_write_data`` stable and holds them
 until ``reg_ack`` rises. It then lowers ``reg_req``, and the design lowers
 ``reg_ack`` after it. ``reg_read_data`` is valid while ``reg_ack`` is high.
-The eight registers are listed below; their fields are given in the
-interface specification, Section 3.
+The registers of release 1.1 are listed below; their fields are given in
+the interface specification, Section 3. Releases 1.0 and 1.0.1 have the
+first eight, with ``IDENTITY`` at 0x4D455101.
 
 .. table:: Registers
 
@@ -221,9 +227,28 @@ interface specification, Section 3.
    0x05     FRAMING   RO    0
    0x06     LINK      RO    0
    0x07     COMMITS   RO    0
+   0x08     FUSION    RW    0x0000000F
    =======  ========  ====  ==========
 
 Write data bits 25 to 31 are never stored, since no field lies above bit 24.
+
+4.1 Partition enable
+--------------------
+
+``FUSION`` takes partitions out of the fusion, for instance a cluster whose
+RF chain has failed. The partitions keep receiving, solving and committing
+every subband, and only the fusion weights change. A new enable reaches each
+subband with its next channel update, so a host that wants it to act at once
+writes ``FUSION``, waits for ``STATUS[0]`` to fall and then sends a full
+update of 138 subbands. With samples flowing and the link at full rate, the
+update is committed within 50,000 core cycles of its first beat (interface
+specification, Section 2.5).
+
+After a reset of the register domain alone, the reset value 0xF reaches the
+core ahead of the host's next write, and subbands whose weights start in
+that window use every partition (interface specification, Section 4). While
+a partition is to stay disabled, the host must therefore write ``FUSION``
+again after every ``rst_reg_n`` and then send a full update in the same way.
 
 5 Test
 ======
@@ -508,3 +533,8 @@ constraints, as sign-off does, so that the port budgets count from the
 register that sign-off picks on the routed wires. They find the top's
 functional setup at SS at +3.7 ps and hold at FF at +0.7 ps, as flat timing
 does (run 022).
+
+The measured figures of this datasheet are those of release 1.0.1. The top
+of release 1.1 is signed off on its own configuration,
+``signoff/meq_top_eco.toml``, and the ECO does not land unless flat timing
+and the skew across the hierarchy pass on its layout.

@@ -160,6 +160,8 @@ vector 0 of a symbol. Vectors leave in arrival order.
 The last layer of a vector leaves at most 20 + 128/L cycles after the last
 word of the vector enters (28 cycles at 16 lanes). A vector whose subband
 holds no committed filter leaves with I and Q of 0 and a variance of 0xFFFF.
+So does a vector of a subband whose weights were computed with ``FUSION`` at
+0 (design specification, Section 3.8).
 
 2.5 Channel updates and commits
 -------------------------------
@@ -200,7 +202,8 @@ address reads 0.
    =======  ========  ====  ==========  ========================================================
    Address  Name      Type  Reset       Fields
    =======  ========  ====  ==========  ========================================================
-   0x00     IDENTITY  RO    0x4D455101  Design identity and version
+   0x00     IDENTITY  RO    0x4D455102  Design identity and version (0x4D455101 in releases
+                                        1.0 and 1.0.1)
    0x01     RHO       RW    0x00000100  [15:0] regularization rho, unsigned, value / 2^16
    0x02     CARRIER   RW    0x01110111  [8:0] RB0, resource blocks of carrier 0 (1 to 273);
                                         [24:16] RB1, of carrier 1 (0 to 273, 0 turns it off)
@@ -211,28 +214,47 @@ address reads 0.
    0x05     FRAMING   RO    0           [15:0] vectors dropped for framing, saturating
    0x06     LINK      RO    0           [15:0] estimate subbands dropped, saturating
    0x07     COMMITS   RO    0           [15:0] subband commits, wrapping
+   0x08     FUSION    RW    0x0000000F  [3:0] partition c takes part in the fusion when bit c
+                                        is set; [31:4] read 0
    =======  ========  ====  ==========  ========================================================
 
 A write to ``CARRIER`` stores RB0 clamped to 1 to 273 and RB1 clamped to 0 to
 273, and reads return the stored values. The counters at 0x04 to 0x07 live in
 the core and are cleared by ``rst_n``; they read 0 while the core is in reset.
 
+``FUSION`` is present in release 1.1 and later. In releases 1.0 and 1.0.1
+address 0x08 is unmapped, so it reads 0 and a write to it has no effect, and
+a host can tell the releases apart by ``IDENTITY``. A read of ``FUSION``
+returns the value last written, which subbands committed before the write do
+not yet use (Section 3.1).
+
 3.1 Configuration in traffic
 ----------------------------
 
-Every write to ``RHO`` or ``CARRIER`` sends the whole configuration to the
-core through a handshake synchronizer, and ``STATUS[0]`` is high until the
-core has it. Writes that come faster than the crossing are merged, and the
-core ends with the last values written. The core uses a new rho for every
-subband whose first beat is taken after the configuration arrives. A new
-carrier configuration takes effect at the next ``smp_sos``, so a symbol is
-always numbered with one configuration.
+Every write to ``RHO``, ``CARRIER`` or ``FUSION`` sends the whole
+configuration (RHO, CARRIER and FUSION) to the core through a handshake
+synchronizer, and ``STATUS[0]`` is high until the core has it. Writes that
+come faster than the crossing are merged, and the core ends with the last
+values written. The core uses a new rho for every subband whose first beat
+is taken after the configuration arrives. A new carrier configuration takes
+effect at the next ``smp_sos``, so a symbol is always numbered with one
+configuration.
+
+The core takes the partition enable once for each subband, in the cycle in
+which the normalizer starts that subband's weights, and keeps it until the
+last of the subband's eight weight entries is computed. A new enable
+therefore reaches a subband with its next channel update. Subbands already
+committed keep their weights, and so does a subband whose weights are being
+computed or wait for their commit when the enable arrives. Every vector
+leaves with its eight layers computed from one channel update and one enable
+value, so the rules of Section 2.5 hold with the enable as well.
 
 4 Reset of one domain
 =====================
 
-Each reset acts on its own domain alone. The table gives what the other
-domain sees.
+Each reset acts on its own domain alone. The configuration is RHO, CARRIER
+and, in release 1.1, FUSION, and each reset treats the three alike. The
+table gives what the other domain sees.
 
 .. table:: Reset of one domain
 
@@ -246,12 +268,27 @@ domain sees.
                         arrived and then until smp_sos; est_ready low     a request
                         until the configuration has arrived
    rst_reg_n asserted   Unchanged; keeps its configuration                reg_ack low; registers at their reset values
+                                                                          (FUSION 0xF)
    rst_reg_n released   Takes the reset values as a configuration change  A request in the first cycle is served
    ===================  ================================================  ================================================
 
 A request that is waiting for a core counter when ``rst_n`` is asserted
 completes with 0. No port takes a transfer while the logic behind it is in
 reset.
+
+``rst_n`` clears the core's copy of the enable with the rest of its
+configuration, and at release the register domain sends the stored
+``FUSION`` value again. No weights are computed from the cleared enable,
+because the core takes no estimate beat before it holds a valid
+configuration.
+
+A reset of the register domain alone enables every partition again for a
+short window. At release the reset values cross to the core first, so a
+``FUSION`` write in the first ``clk_reg`` cycle after release reaches the
+core one handshake later, about 5 to 7 ``clk_reg`` cycles (some 140 to 200
+core cycles). Subbands whose weights start in that window are computed with
+``FUSION`` at 0xF and keep those weights until their next update. The
+integration datasheet, Section 4.1, gives what the host does about it.
 
 5 Partition ports
 =================

@@ -227,6 +227,10 @@ x of 1 to 2^17 - 1, recip(x) gives a shift e and a mantissa m:
 Then 1/x is m 2^(e - 33). The hardware takes a seed from a table, refines it
 by Newton-Raphson steps and corrects the last bit, so that m is exact.
 
+An operand of 0 occurs only in the fusion sum, when no partition takes part
+in the fusion (Section 3.8). The hardware then gives m = 130,817 and
+e = 16.
+
 3.3 Gram matrix and regularization
 ----------------------------------
 
@@ -308,6 +312,28 @@ the weight is always at least 6. These are the weights nu_c = sigma^2 /
 sigma_c^2 of Lemma 4. They are rounded, not truncated, so that they sum to 1
 within 2 LSB and four equal variances give exactly 512 each.
 
+In release 1.1 the register FUSION selects the partitions that take part in
+the fusion. The normalizer takes its value once for each subband, in the
+cycle in which it starts the subband's weights (Section 4, rule 2), and both
+passes over the variances, for the sum and for the weights, use that value.
+For a partition whose bit is clear, I_c = 0 in both passes, and the rest of
+the rule is unchanged. The weights of the enabled partitions are then those
+of Lemma 4 over these partitions alone, and nu_c = 0 for a disabled one.
+The cases below follow from the rule and need no logic of their own.
+
+.. table:: Fusion weights with partitions disabled
+
+   ======================  ================================================================
+   FUSION                  Result
+   ======================  ================================================================
+   One bit set             nu_c = 2048 exactly for that partition. The fused variance is
+                           its own variance, exactly below 0x4000 and at most 15 LSB
+                           (0.024%) above it from 0x4000 up, from the two reciprocals
+   0                       S = 0, and recip(0) saturates the fused variance to 0xFFFF and
+                           rounds every weight to 0. The subband's vectors leave with I
+                           and Q of 0 and a variance of 0xFFFF
+   ======================  ================================================================
+
 3.9 Fusion
 ----------
 
@@ -379,6 +405,27 @@ The top contains the units below.
    Register port       meq_register_port      Request/acknowledge port and register file in clk_reg
    Configuration sync  meq_config_sync        Handshake crossing of configuration and counters
    ==================  =====================  ============================================================
+
+Release 1.1 adds the partition enable to three of these modules and to the
+top's wiring, by an ECO on the routed top of release 1.0.1. The partitions
+do not change. The changes are listed below.
+
+.. table:: Changes of release 1.1 at the top
+
+   ==================  =====================  ============================================================
+   Unit                Module                 Change
+   ==================  =====================  ============================================================
+   Register port       meq_register_port      FUSION decode at 0x08, four flops and the read mux; IDENTITY
+                                              value 0x4D455102
+   Configuration sync  meq_config_sync        Four bits more in the held and core copies of the
+                                              configuration
+   Normalizer          meq_normalizer         Enable register loaded at engine start; I_c gated in both
+                                              passes (Section 3.8)
+   Top                 meq_top                Wiring of the enable
+   ==================  =====================  ============================================================
+
+Synthesis of the patched top gives 8,192 flops, 16 more than the top of
+release 1.0.1. Latency, throughput, ports and pins do not change.
 
 5.2 Weight store
 ----------------
