@@ -286,6 +286,19 @@ where they and ``scan_in`` must be held at 0.
 Both test clocks run at 10 ns. A shift through all 70 chains end to end is
 simulated on the placed netlists by ``make scan-sim``.
 
+Release 1.1 adds 16 flops that are in no chain: ``FUSION`` in the register
+block, its held copy (both on ``clk_reg``), its core copy and the
+normalizer's engine enable (both on ``clk``). They were added by the ECO as
+plain flops on leaves of the top's own register tree. Stitching them would
+have swapped them to scan flops and cut two frozen chains, changing the
+chain lengths above, which a tester's patterns depend on, and rerouting
+scan nets of the frozen layout. Their outputs are still observed by test,
+since they feed the read data and the inverse variances, which are scanned.
+Faults on their own data inputs are not controlled by a shift and are left
+to the functional tests. The chains and their lengths are those of release
+1.0.1, and ``make eco-scan-sim`` shifts all 70 through the ECO's routed
+netlist.
+
 6 Power
 =======
 

@@ -46,8 +46,12 @@ reason = "the 16 flops of FUSION, its held and core copies and the engine's enab
 # Power: the sustained workload with partition 2 out of the fusion
 # ==============================================================================
 
+# Each partition counts with the power of its own release sign-off, whose
+# layout the ECO reuses unchanged (run 022), so that the top's figure does
+# not hang on a partition run in the same build folder.
 [power]
 workload = "test=workload_disabled"
+macro_mw.meq_cluster = 161.8
 
 # ==============================================================================
 # Modes

@@ -30,6 +30,13 @@ proc write_list {path lines} {
     close $channel
 }
 
+set start_places {}
+foreach inst [$block getInsts] {
+    if {![string match "FILLER*" [$inst getName]]} {
+        lappend start_places [$inst getName] [$inst getLocation]
+    }
+}
+
 set added {}
 foreach name [read_list $::env(MEQ_ADDED)] {
     set inst [$block findInst $name]
@@ -206,11 +213,18 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
+# The repair also shifts neighbours of a buffer that it places, unless they
+# are locked.
 set before {}
+set locked {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
     if {![dict exists $added [$inst getName]]} {
         $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
 }
 
@@ -238,6 +252,9 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 puts "eco_place.tcl: [dict size $buffers] buffers from the slew and capacitance repair"
 if {[dict size $buffers] > 0} {
     legalize $buffers
@@ -246,6 +263,19 @@ if {[dict size $buffers] > 0} {
 # =============================================================================
 # Fill back and lists
 # =============================================================================
+
+# No cell of the start may have moved.
+set shifted 0
+foreach {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![dict exists $added $name] && [$inst getLocation] ne $place} {
+        puts "eco_place.tcl: $name moved from $place to [$inst getLocation]"
+        incr shifted
+    }
+}
+if {$shifted > 0} {
+    error "eco_place.tcl: $shifted cells of the start moved"
+}
 
 filler_placement -prefix ECO_FILLER_ $::env(MEQ_FILL_CELLS)
 check_placement
