@@ -33,3 +33,21 @@ meq_top,setup_slack_ns,0.004385
 meq_top,synth_cells,35433
 meq_top,timed_endpoints,54683
 meq_top,wire_length_um,568952
+meq_top_eco,array_cycles_per_vector,128
+meq_top_eco,bench_lanes,8
+meq_top_eco,bench_latency_cycles,32
+meq_top_eco,bench_vector_cycles,16
+meq_top_eco,cell_area_um2,8749.74
+meq_top_eco,core_area_um2,303235
+meq_top_eco,die_area_um2,305685
+meq_top_eco,excepted_endpoints,2950
+meq_top_eco,exceptions,19
+meq_top_eco,hold_slack_ns,0.000325
+meq_top_eco,latency_beyond_vector_time,16
+meq_top_eco,max_delays_ns,10.714
+meq_top_eco,period_ns,0.714
+meq_top_eco,power_mw,707.454
+meq_top_eco,setup_slack_ns,0.004322
+meq_top_eco,synth_cells,35484
+meq_top_eco,timed_endpoints,54731
+meq_top_eco,wire_length_um,571029
