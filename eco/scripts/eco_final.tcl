@@ -5,8 +5,24 @@
 read_db $::env(MEQ_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Every added cell gets its supply pins.
+# Every added cell gets its supply pins. The route stage's DEF round trip
+# drops the grid's connection rules, so they are given again as the top's
+# grid script gives them.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "eco_final.tcl: $unconnected supply pins on no net"
+}
 
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
