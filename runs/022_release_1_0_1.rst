@@ -72,7 +72,7 @@ move:
    2_floorplan  c074b795...   36ad88aa...
    3_place      3822fe6d...   b117d532...
    4_cts        891b082a...   f4f649bb...
-   5_1_grt      ec4f4291...   7656e262...
+   5_1_grt      ec4f4298...   7656e262...
    5_route      15d4ad24...   2694aace...
    6_final      301130a6...   ffdc06ab...
    ===========  ============  ================

@@ -36,3 +36,6 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 021,meq_top,signoff,all,4.4,0,0.2,0,0,8734,67421,release 1.0: signoff --release SIGNOFF PASS (30 checks) on a clean checkout of c244b10; ir 1.38%; lvs and drc pass
 022,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,release 1.0.1: make signoff --release as one command from an empty build folder at 639d5eb; SIGNOFF PASS (28 checks; lock N/A outside the project's checkout); DEF of every stage equal to run 021
 022,meq_top,signoff,all,4.4,0,0.2,0,0,8734,67421,release 1.0.1: SIGNOFF PASS (29 checks; lock N/A); own checks pass; port comparison: top within 4.2 ps; partition functional groups within 3.1 ps; its scan outputs 6.5 ps late (safe side; fails the 5 ps tolerance)
+023,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,release 1.1: make signoff --release as one command from an empty build folder at 67b068a; SIGNOFF PASS (28 checks; lock N/A); layout of run 022 (DEF of every stage equal)
+023,meq_top_eco,eco,func,6.6,0,1.4,0,0,8750,67559,release 1.1 ECO on the routed top: 184 cells added, 46 removed, 0 moved or resized, 474 nets rerouted; flat setup SS +6.6 ps and hold FF +1.4 ps; skew across the hierarchy 117.0 ps SS / 113.5 ps FF; proved equal to the patched RTL
+023,meq_top_eco,signoff,all,4.3,0,0.3,0,0,8750,67559,release 1.1: SIGNOFF PASS (30 checks; lock N/A) with [frozen] against the rebuilt release top; own checks pass; port comparison of the ECO top within 3.5 ps; partition scan outputs open as listed
