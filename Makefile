@@ -386,8 +386,7 @@ clean-flow:
 
 # =============================================================================
 # Routed levels as the checks and hand-off below read them: database,
-# netlist and parasitics by one prefix, the GDS, and the level's folder. The
-# release 1.1 top is the ECO's layout (eco/eco.mk) and overrides them.
+# netlist and parasitics by one prefix, the GDS, and the level's folder.
 # =============================================================================
 
 FINAL_meq_cluster     := $(call results,meq_cluster)/6_final
@@ -593,29 +592,19 @@ check:
 	THREADS=$(THREADS) bash $(ROOT)/scripts/check.sh
 
 # Every step runs, and the target fails at the end if any of them failed.
-# The released levels of release 1.1 are the partition and the ECO top
-# (eco/eco.mk), whose own checks, proof and hand-off read the ECO's layout;
-# the frozen top is rebuilt under it, and the DEF of every frozen stage is
-# hashed. SIGNOFF_FLAGS=--release runs the levels under the release bars,
-# where nothing may stand open. With RELEASE_RUN=NAME the hand-off, its
-# reports and the port comparison of both views follow.
+# SIGNOFF_FLAGS=--release runs the levels under the release bars, where
+# nothing may stand open. With RELEASE_RUN=NAME the hand-off, its reports and
+# the port comparison of both views follow.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS ?= meq_cluster meq_top_eco
-signoff: flow grade eco-final
+SIGNOFF_CONFIGS ?= meq_cluster meq_top
+signoff: flow grade
 	cd $(ROOT) && status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml --out $(BUILD)/signoff/$(config) \
 	    $(SIGNOFF_FLAGS) || status=1;) \
-	$(MAKE) --no-print-directory -k def-hashes eco-checks equivalence-meq_top_eco \
-	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) || status=1; \
+	$(MAKE) --no-print-directory -k def-hashes flat-timing hierarchy-check targets-check reset-sim scan-sim \
+	    equivalence THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_slack.py --pending $(ROOT)/signoff/pending \
 	    $(LEVELS_DIR)/meq_cluster $(LEVELS_DIR)/meq_top || status=1; \
-	$(if $(RELEASE_RUN),$(MAKE) --no-print-directory -k handoff release-reports port-comparison $(ECO_TOP_SETTINGS) \
-	    HIERARCHY_DIR=$(ECO_HIERARCHY_DIR) THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) RELEASE_RUN="$(RELEASE_RUN)" \
-	    || status=1;) \
+	$(if $(RELEASE_RUN),$(MAKE) --no-print-directory -k handoff release-reports port-comparison \
+	    THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) RELEASE_RUN="$(RELEASE_RUN)" || status=1;) \
 	exit $$status
-
-# =============================================================================
-# Release 1.1 ECO on the routed top
-# =============================================================================
-
-include $(ROOT)/eco/eco.mk

@@ -78,7 +78,10 @@
       "+test=overrun",
       "+test=reset_alone",
       "+test=registers",
-      "+test=framing"
+      "+test=framing",
+      "+test=fusion",
+      "+test=fusion_update",
+      "+test=workload_disabled"
     ]
   },
   "spec": "doc/spec.rst",

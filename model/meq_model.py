@@ -26,6 +26,7 @@ WEIGHT_BITS = 12
 VARIANCE_MAX = (1 << VARIANCE_BITS) - 1
 VARIANCE_INVALID = VARIANCE_MAX
 WEIGHT_ONE = 1 << 11
+ENABLE_ALL = (1 << CLUSTERS) - 1
 
 FILTER_MACROS = 12
 FILTER_WORDS = 21
@@ -296,13 +297,18 @@ def local_estimate(w_mat, y, valid=True):
     return z
 
 
-def weights(sigmas):
+def weights(sigmas, enable=ENABLE_ALL):
+    """Bit c of enable set: partition c takes part in the fusion."""
     inverse = []
-    for sigma in sigmas:
+    for c, sigma in enumerate(sigmas):
         m, e = recip(sigma)
-        inverse.append(scale_floor(m, e - 5))
+        inverse.append(scale_floor(m, e - 5) if (enable >> c) & 1 else 0)
 
+    # S = 0 lies outside the reciprocal's range. The design gives weights of 0
+    # and the saturated variance there, as for a subband without a filter.
     total = sum(inverse)
+    if total == 0:
+        return [0] * CLUSTERS, VARIANCE_MAX
     k = max(0, total.bit_length() - RECIP_BITS)
     m_s, e_s = recip(total >> k)
 
@@ -404,7 +410,7 @@ def unpack_output(word):
 # Full chain
 # =============================================================================
 
-def equalize(h64, rho, y64):
+def equalize(h64, rho, y64, enable=ENABLE_ALL):
     estimates = []
     variances = []
     for c in range(CLUSTERS):
@@ -415,7 +421,7 @@ def equalize(h64, rho, y64):
 
     out = []
     for u in range(LAYERS):
-        nu, fused_sigma2 = weights([variances[c][u] for c in range(CLUSTERS)])
+        nu, fused_sigma2 = weights([variances[c][u] for c in range(CLUSTERS)], enable)
         zi, zq, var = fuse(nu, [estimates[c][u] for c in range(CLUSTERS)], fused_sigma2)
         out.append(pack_output(zi, zq, var))
     return out

@@ -164,12 +164,16 @@ def test_store_locations():
 # Weights and fusion
 # =============================================================================
 
-def test_weights_sum():
-    rng = random.Random(11)
+def variance_cases(seed=11):
+    rng = random.Random(seed)
     cases = [[1] * 4, [0xFFFF] * 4, [1, 0xFFFF, 0xFFFF, 0xFFFF], [100, 200, 400, 800]]
     cases += [[rng.randint(1, 0xFFFF) for _ in range(4)] for _ in range(300)]
     cases += [[int(2 ** rng.uniform(0, 16)) for _ in range(4)] for _ in range(300)]
-    for sigmas in cases:
+    return cases
+
+
+def test_weights_sum():
+    for sigmas in variance_cases():
         nu, fused = mm.weights(sigmas)
         assert 2048 - WEIGHT_SLACK <= sum(nu) <= 2048 + WEIGHT_SLACK, sigmas
         harmonic = 1.0 / sum(1.0 / s for s in sigmas)
@@ -196,6 +200,81 @@ def test_invalid_outputs():
     assert mm.local_estimate(None, None, valid=False) == [(0, 0)] * 8
     assert mm.fuse(None, None, 5, valid=False) == (0, 0, 0xFFFF)
     assert mm.equalize_invalid() == [0xFFFF << 32] * 8
+
+
+# =============================================================================
+# Partition enable
+# =============================================================================
+
+def release_weights(sigmas):
+    """Weights of release 1.0.1, in which every partition takes part."""
+    inverse = [mm.scale_floor(m, e - 5) for m, e in map(mm.recip, sigmas)]
+    total = sum(inverse)
+    k = max(0, total.bit_length() - 17)
+    m_s, e_s = mm.recip(total >> k)
+    fused = min(max(mm.scale_floor(m_s, e_s - k - 5), 1), 0xFFFF)
+    return [min(mm.rnd(i * m_s, 22 + k - e_s), 2048) for i in inverse], fused
+
+
+def test_enable_all_is_release_rule():
+    for sigmas in variance_cases():
+        assert mm.weights(sigmas, 0xF) == release_weights(sigmas), sigmas
+        assert mm.weights(sigmas) == release_weights(sigmas), sigmas
+
+
+def test_enable_none():
+    rng = random.Random(17)
+    for sigmas in variance_cases():
+        assert mm.weights(sigmas, 0) == ([0] * 4, 0xFFFF), sigmas
+    for _ in range(100):
+        zs = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(4)]
+        assert mm.fuse([0] * 4, zs, 0xFFFF) == (0, 0, 0xFFFF)
+
+    rng = np.random.default_rng(19)
+    h64 = rayleigh(rng, mm.ANTENNAS)
+    y64 = quantize(rng.standard_normal(mm.ANTENNAS) / 4)
+    assert mm.equalize(h64, 256, y64, 0) == mm.equalize_invalid()
+
+
+# A single partition's weight is exactly 2048, so the fused estimate is its
+# own. Its variance comes back exactly only below 0x4000: above, I_c keeps
+# fewer bits than sigma_c, and the rule returns up to 15 LSB more.
+SINGLE_EXACT_BELOW = 0x4000
+SINGLE_EXCESS_MAX = 15
+
+
+@pytest.mark.parametrize("partition", range(4))
+def test_single_partition(partition):
+    rng = random.Random(23 + partition)
+    sigmas = list(range(1, 0x10000, 7)) + [0x3FFF, 0x4000, 0x4001, 0xFFFE, 0xFFFF]
+    for sigma in sigmas:
+        others = [rng.randint(1, 0xFFFF) for _ in range(4)]
+        others[partition] = sigma
+        nu, fused = mm.weights(others, 1 << partition)
+        assert nu == [2048 if c == partition else 0 for c in range(4)], sigma
+        if sigma < SINGLE_EXACT_BELOW:
+            assert fused == sigma, sigma
+        else:
+            assert sigma <= fused <= sigma + SINGLE_EXCESS_MAX, sigma
+        zs = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(4)]
+        assert mm.fuse(nu, zs, fused)[:2] == zs[partition]
+
+
+@pytest.mark.parametrize("enable", [0x3, 0x5, 0x6, 0x9, 0xA, 0xC, 0x7, 0xB, 0xD, 0xE])
+def test_enable_subset(enable):
+    rng = random.Random(enable)
+    members = [c for c in range(4) if (enable >> c) & 1]
+    for sigmas in variance_cases(seed=enable):
+        nu, fused = mm.weights(sigmas, enable)
+        assert all(nu[c] == 0 for c in range(4) if c not in members), sigmas
+        assert 2048 - WEIGHT_SLACK <= sum(nu) <= 2048 + WEIGHT_SLACK, sigmas
+        harmonic = 1.0 / sum(1.0 / sigmas[c] for c in members)
+        assert abs(fused - harmonic) <= 0.01 * harmonic + 1, sigmas
+
+        # a disabled partition's variance has no effect
+        changed = [sigma if c in members else rng.randint(1, 0xFFFF)
+                   for c, sigma in enumerate(sigmas)]
+        assert mm.weights(changed, enable) == (nu, fused), sigmas
 
 
 # =============================================================================

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# check.sh  Landing checks: model, bench, mutants, flow, ECO, early sign-off
+# check.sh  Landing checks: model, bench, mutants, flow, early sign-off
 # -----------------------------------------------------------------------------
 
 set -uo pipefail
@@ -56,12 +56,6 @@ step signoff_function_top signoff_step "$OUT/signoff_function_top" signoff/meq_t
 step signoff_function_cluster signoff_step "$OUT/signoff_function_cluster" signoff/meq_cluster.toml \
   --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci-function-cluster"
 
-# The release 1.1 ECO's sources: the frozen ones with eco/ patches applied
-step eco_source make eco-source
-
-step signoff_function_eco signoff_step "$OUT/signoff_function_eco" signoff/meq_top_eco.toml \
-  --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci-function-eco"
-
 # =============================================================================
 # Flow at full size
 # =============================================================================
@@ -94,12 +88,6 @@ step signoff_early_top signoff_step "$OUT/signoff_early_top" signoff/meq_top.tom
   --early "$BUILD/meq_top/place/meq_top.def" --out "$BUILD/signoff/ci-early-top"
 
 step equivalence make equivalence THREADS="$THREADS" ROUTE_GATE=0
-
-# The ECO on the routed top, screened against the patched netlist and
-# proved equal to the patched RTL
-step eco_layout make eco-final THREADS="$THREADS" ROUTE_GATE=0
-
-step eco_equivalence make equivalence-meq_top_eco THREADS="$THREADS" ROUTE_GATE=0
 
 step reset_simulation make reset-sim
 

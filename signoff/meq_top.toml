@@ -103,8 +103,10 @@ reason = "levels of the four-phase configuration and counter handshakes, and the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_config_sync.hold_rho", "u_config_sync.hold_rb0", "u_config_sync.hold_rb1"]
-to     = ["u_config_sync.config_rho", "u_config_sync.config_rb0", "u_config_sync.config_rb1"]
+from   = ["u_config_sync.hold_rho", "u_config_sync.hold_rb0", "u_config_sync.hold_rb1",
+          "u_config_sync.hold_fusion"]
+to     = ["u_config_sync.config_rho", "u_config_sync.config_rb0", "u_config_sync.config_rb1",
+          "u_config_sync.config_fusion"]
 reason = "the configuration bundle is held while send_request is high and taken once the synchronized request arrives"
 
 [[crossing]]

@@ -117,9 +117,11 @@ module meq_tb;
     logic [15:0] rho;
     int          rb0;
     int          rb1;
+    logic [3:0]  fusion;
   } config_t;
 
-  localparam config_t CONFIG_RESET = '{rho: RHO_RESET, rb0: int'(RB_RESET), rb1: int'(RB_RESET)};
+  localparam config_t CONFIG_RESET = '{rho: RHO_RESET, rb0: int'(RB_RESET), rb1: int'(RB_RESET),
+                                       fusion: FUSION_RESET_VALUE};
 
   // NONE: surely without a configuration; WAKING: released, may have it;
   // VALID: holds core_config, or next_config once moving has settled
@@ -132,6 +134,19 @@ module meq_tb;
   bit          moving;
   int          none_until;
   int          old_until;
+
+  // Enable values the core may hold from now on, one bit each
+  logic [ENABLES-1:0] core_enables;
+  int                 core_resets;
+
+  // Updates are widened and settled by processes of their own, because the
+  // register tasks that start them are expanded at every call.
+  event enables_grew;
+  event commits_read;
+  int   commits_count;
+
+  always @(enables_grew) widen_choices(core_enables);
+  always @(commits_read) updates_settled(commits_count);
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : value > high ? high : value;
@@ -160,6 +175,16 @@ module meq_tb;
     if (!moving) old_until = cycle;
     moving = 1;
     next_config = reg_config;
+    core_enables[reg_config.fusion] = 1;
+    -> enables_grew;
+  endfunction
+
+  function automatic void config_arrived();
+    core_phase   = CORE_VALID;
+    core_config  = reg_config;
+    moving       = 0;
+    core_enables = '0;
+    core_enables[reg_config.fusion] = 1;
   endfunction
 
   // ===========================================================================
@@ -427,7 +452,9 @@ module meq_tb;
         expect_link++;
       end else begin
         if (open_mixed) fail("bench: subband assembled from beats of different subbands");
-        add_version(open_subband, combo_of(open_channel, open_rho));
+        if (core_enables == '0) fail("bench: subband taken while the core has no enable");
+        add_version(open_subband, combo_of(open_channel, open_rho), core_enables,
+                    expect_commits + 1);
         expect_commits++;
       end
       last_beat_cycle = cycle;
@@ -447,11 +474,7 @@ module meq_tb;
       link_synced   = 0;
     end else begin
       if (core_phase == CORE_NONE && cycle > none_until) core_phase = CORE_WAKING;
-      if (core_phase == CORE_WAKING && est_ready) begin
-        core_phase  = CORE_VALID;
-        core_config = reg_config;
-        moving      = 0;
-      end
+      if (core_phase == CORE_WAKING && est_ready) config_arrived();
 
       if (smp_valid) sample_word();
 
@@ -493,19 +516,25 @@ module meq_tb;
                             input logic [31:0] data, output logic [31:0] read_data,
                             input bit at_once = 0);
     int edges;
+    int resets;
+    bit counted;
     while (reg_busy) @(posedge clk_reg);
     reg_busy = 1;
     if (!at_once) @(negedge clk_reg);
 
     // The core may see a write from the moment it is requested.
-    if (write && rst_reg_n && (address == REG_RHO || address == REG_CARRIER)) begin
+    if (write && rst_reg_n &&
+        (address == REG_RHO || address == REG_CARRIER || address == FUSION_ADDRESS)) begin
       if (address == REG_RHO) reg_config.rho = data[15:0];
       if (address == REG_CARRIER) begin
         reg_config.rb0 = clamp(int'(data[8:0]), 1, CARRIER_MAX_RB);
         reg_config.rb1 = clamp(int'(data[24:16]), 0, CARRIER_MAX_RB);
       end
+      if (address == FUSION_ADDRESS) reg_config.fusion = data[3:0];
       config_written();
     end
+    resets = core_resets;
+    counted = !write && address == REG_COMMITS && core_phase == CORE_VALID;
     reg_req        = 1;
     reg_write      = write;
     reg_address    = address;
@@ -518,6 +547,10 @@ module meq_tb;
     end while (!reg_ack && edges < 400);
     if (!reg_ack) fail($sformatf("no reg_ack for address 0x%02h", address));
     read_data = reg_read_data;
+    if (counted && reg_ack && resets == core_resets && core_phase == CORE_VALID) begin
+      commits_count = int'(read_data[15:0]);
+      -> commits_read;
+    end
 
     @(negedge clk_reg);
     reg_req        = 0;
@@ -561,6 +594,18 @@ module meq_tb;
     wait_config();
   endtask
 
+  // Bits 31 to 4 of FUSION are written at random, as they must be ignored.
+  task automatic write_fusion(logic [3:0] enable, bit at_once = 0);
+    logic [31:0] ignored;
+    reg_access(1, FUSION_ADDRESS, {28'($urandom), enable}, ignored, at_once);
+  endtask
+
+  task automatic set_fusion(logic [3:0] enable);
+    write_fusion(enable);
+    reg_expect(FUSION_ADDRESS, 32'(enable), "FUSION after a write");
+    wait_config();
+  endtask
+
   // Polls STATUS until the core holds the configuration written last
   task automatic wait_config();
     logic [31:0] status;
@@ -573,9 +618,7 @@ module meq_tb;
     if (status[2:0] !== 3'b100)
       fail($sformatf("STATUS 0x%08h: the configuration did not reach the core", status));
     if (status[31:3] !== '0) fail($sformatf("STATUS 0x%08h: bits above 2 set", status));
-    core_phase  = CORE_VALID;
-    core_config = reg_config;
-    moving      = 0;
+    config_arrived();
   endtask
 
   // Waits until every subband received has been committed, by COMMITS
@@ -619,6 +662,8 @@ module meq_tb;
     core_phase = CORE_NONE;
     none_until = 32'h7fff_ffff;
     moving = 0;
+    core_enables = '0;
+    core_resets++;
     @(posedge clk);
     @(negedge clk);
     clear_versions();
@@ -669,21 +714,26 @@ module meq_tb;
     core_phase = CORE_NONE;
     none_until = 32'h7fff_ffff;
     reg_config = CONFIG_RESET;
+    core_enables = '0;
     clear_versions();
     clear_counters();
     repeat (4) @(posedge clk_reg);
 
-    // A request in the first cycle after rst_reg_n ends is served.
+    // A request in the first cycle after rst_reg_n ends is served. The core
+    // is released by a process of its own without a join, since Verilator
+    // may split this process between a fork and its join, which then does
+    // not compile.
     @(negedge clk_reg);
     rst_reg_n = 1;
     fork
-      reg_access(0, REG_IDENTITY, '0, identity, 1);
       begin
         repeat (3) @(posedge clk_reg);
         core_reset_release();
       end
-    join
-    if (identity !== IDENTITY_VALUE)
+    join_none
+    reg_access(0, REG_IDENTITY, '0, identity, 1);
+    wait (rst_n);
+    if (identity !== IDENTITY_EXPECTED)
       fail($sformatf("IDENTITY 0x%08h in the first cycle after reset", identity));
     wait_config();
   endtask
@@ -741,9 +791,13 @@ module meq_tb;
   localparam int SMALL_RB0 = 8;
   localparam int SMALL_RB1 = 4;
 
-  task automatic run_workload();
+  // Partition 2 out of the fusion in the sustained workload
+  localparam logic [3:0] WORKLOAD_ENABLE = 4'hB;
+
+  task automatic run_workload(logic [3:0] enable = FUSION_RESET_VALUE);
     int vectors;
     set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
+    if (enable != FUSION_RESET_VALUE) set_fusion(enable);
     load(0, 0);
     load(1, 1);
     load(69, 69);
@@ -772,6 +826,8 @@ module meq_tb;
              figure_vectors > 1 ? real'(figure_last - figure_first) / (figure_vectors - 1) : 0.0);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (figure_vectors < 10 * vectors) fail($sformatf("only %0d vectors out", figure_vectors));
+    if (enable_vectors[enable] < 10 * vectors)
+      fail($sformatf("only %0d vectors out at FUSION 0x%0h", enable_vectors[enable], enable));
   endtask
 
   task automatic run_full_update();
@@ -1212,13 +1268,27 @@ module meq_tb;
   localparam int READ_RESET_STEPS  = 25;
   localparam int READ_RESET_STRIDE = 7;
 
+  // FUSION keeps partition 3 out of the fusion through both resets. In the
+  // last part the host writes it again in the first register cycle after
+  // rst_reg_n, and each try places the reset WINDOW_STEP cycles later
+  // against the last beat of one update, so that the weights of some update
+  // start while the reset values hold the core.
+  localparam logic [3:0] RESET_ENABLE = 4'h7;
+  localparam int WINDOW_TRIES = 10;
+  localparam int WINDOW_FIRST = 440;
+  localparam int WINDOW_STEP  = 60;
+
   task automatic run_reset_alone();
     int start;
     int vectors;
+    int all_four;
+    int three;
+    int tried [WINDOW_TRIES][2];
     logic [31:0] value;
     logic [31:0] last_old;
 
     set_config(SMALL_RB0, SMALL_RB1, RHO_SECOND);
+    set_fusion(RESET_ENABLE);
     vectors = symbol_vectors();
     load(0, 50);
     load(1, 51);
@@ -1271,6 +1341,7 @@ module meq_tb;
     link_wait();
     wait_config();
     reg_expect(REG_CARRIER, 32'h0111_0111, "CARRIER after rst_reg_n");
+    reg_expect(FUSION_ADDRESS, 32'(FUSION_RESET_VALUE), "FUSION after rst_reg_n");
     wait_commits();
     stream_wait();
     drain();
@@ -1283,6 +1354,7 @@ module meq_tb;
 
     // rst_n alone, with a read waiting on a core counter as it falls
     set_config(SMALL_RB0, SMALL_RB1, RHO_SECOND);
+    set_fusion(RESET_ENABLE);
     reg_read_word(REG_COMMITS, last_old);
     start = cycle + 20;
     stream_from(start, 3, vectors);
@@ -1304,6 +1376,7 @@ module meq_tb;
     reg_expect(REG_OVERRUN, 0, "OVERRUN in core reset");
     reg_expect(REG_RHO, {16'd0, RHO_SECOND}, "RHO in core reset");
     reg_expect(REG_CARRIER, carrier_word(SMALL_RB0, SMALL_RB1), "CARRIER in core reset");
+    reg_expect(FUSION_ADDRESS, 32'(RESET_ENABLE), "FUSION in core reset");
 
     // A flag, a first beat and a register read in the first cycle out
     wait_cycle(cycle + 20);
@@ -1347,6 +1420,64 @@ module meq_tb;
       core_wait_ready();
       reg_expect(REG_COMMITS, 0, $sformatf("COMMITS after a read met rst_n at step %0d", step));
     end
+
+    // rst_reg_n while a partition is out, FUSION written in the first cycle
+    set_config(SMALL_RB0, SMALL_RB1, RHO_SECOND);
+    set_fusion(RESET_ENABLE);
+    load(0, 60);
+    load(1, 61);
+    load(69, 62);
+    wait_commits();
+    for (int t = 0; t < WINDOW_TRIES; t++) begin
+      tried[t][0] = t % 3 == 0 ? 0 : t % 3 == 1 ? 1 : 69;
+      start = cycle + 20;
+      fork
+        stream_from(start, 1, vectors);
+        begin
+          wait_cycle(start + 10);
+          load(tried[t][0], 63 + t);
+          tried[t][1] = newest(tried[t][0]);
+          wait_cycle(last_beat_cycle + WINDOW_FIRST + WINDOW_STEP * t);
+          reg_reset_assert();
+          repeat (4) @(posedge clk_reg);
+          reg_reset_release();
+          write_fusion(RESET_ENABLE, 1);
+          reg_write_word(REG_CARRIER, carrier_word(SMALL_RB0, SMALL_RB1));
+          reg_write_word(REG_RHO, {16'd0, RHO_SECOND});
+          wait_config();
+          reg_expect(FUSION_ADDRESS, 32'(RESET_ENABLE), "FUSION written in the first cycle");
+          wait_commits();
+        end
+      join
+      stream_wait();
+      drain();
+    end
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+
+    // The window must have been met, and missed on either side.
+    all_four = 0;
+    three = 0;
+    for (int t = 0; t < WINDOW_TRIES; t++) begin
+      logic [ENABLES-1:0] mask;
+      mask = choices[tried[t][0]][tried[t][1]];
+      if (first_serial[tried[t][0]][tried[t][1]] < 0)
+        fail($sformatf("subband %0d never showed the update of try %0d", tried[t][0], t));
+      else if (mask == (ENABLES'(1) << FUSION_RESET_VALUE)) all_four++;
+      else if (mask == (ENABLES'(1) << RESET_ENABLE)) three++;
+    end
+    note($sformatf("after rst_reg_n %0d of %0d updates used 0xF and %0d used 0x%0h", all_four,
+                   WINDOW_TRIES, three, RESET_ENABLE));
+    if (all_four == 0 || three == 0)
+      fail("bench: the tries did not span the window of the reset values");
+
+    // A read of FUSION in the first cycle after rst_reg_n
+    reg_reset_assert();
+    repeat (4) @(posedge clk_reg);
+    reg_reset_release();
+    reg_access(0, FUSION_ADDRESS, '0, value, 1);
+    if (value !== 32'(FUSION_RESET_VALUE))
+      fail($sformatf("FUSION 0x%08h in the first cycle after rst_reg_n", value));
   endtask
 
   task automatic run_registers();
@@ -1356,7 +1487,7 @@ module meq_tb;
     int cases [8][3];
 
     // Reset values
-    reg_expect(REG_IDENTITY, IDENTITY_VALUE, "IDENTITY");
+    reg_expect(REG_IDENTITY, IDENTITY_EXPECTED, "IDENTITY");
     reg_expect(REG_RHO, {16'd0, RHO_RESET}, "RHO reset value");
     reg_expect(REG_CARRIER, 32'h0111_0111, "CARRIER reset value");
     reg_expect(REG_STATUS, 32'h4, "STATUS");
@@ -1364,7 +1495,8 @@ module meq_tb;
     reg_expect(REG_EXCESS, 0, "FRAMING reset value");
     reg_expect(REG_LINK, 0, "LINK reset value");
     reg_expect(REG_COMMITS, 0, "COMMITS reset value");
-    for (int a = 8; a < 64; a += 5) reg_expect(6'(a), 0, "unmapped address");
+    reg_expect(FUSION_ADDRESS, 32'(FUSION_RESET_VALUE), "FUSION reset value");
+    for (int a = 9; a < 64; a += 5) reg_expect(6'(a), 0, "unmapped address");
 
     // Read after write and clamping
     reg_write_word(REG_RHO, 32'hFFFF_1234);
@@ -1380,6 +1512,13 @@ module meq_tb;
       reg_expect(REG_CARRIER, cases[i][2], $sformatf("CARRIER %0d %0d", cases[i][0],
                                                      cases[i][1]));
     end
+    for (int e = 0; e < ENABLES; e++) begin
+      write_fusion(4'(e));
+      reg_expect(FUSION_ADDRESS, e, $sformatf("FUSION after writing 0x%0h", e));
+    end
+    reg_expect(REG_RHO, 32'h0000_FFFF, "RHO after FUSION writes");
+    reg_expect(REG_CARRIER, 32'h0001_0111, "CARRIER after FUSION writes");
+    reg_write_word(FUSION_ADDRESS, 32'h5);
 
     // Read-only and unmapped addresses keep their values.
     reg_write_word(REG_IDENTITY, 32'h0);
@@ -1390,7 +1529,8 @@ module meq_tb;
     reg_write_word(REG_COMMITS, 32'hFFFF);
     reg_write_word(6'h09, 32'hFFFF_FFFF);
     reg_write_word(6'h3F, 32'hFFFF_FFFF);
-    reg_expect(REG_IDENTITY, IDENTITY_VALUE, "IDENTITY after a write");
+    reg_expect(REG_IDENTITY, IDENTITY_EXPECTED, "IDENTITY after a write");
+    reg_expect(FUSION_ADDRESS, 32'h5, "FUSION after writes elsewhere");
     reg_expect(REG_OVERRUN, 0, "OVERRUN after a write");
     reg_expect(REG_EXCESS, 0, "FRAMING after a write");
     reg_expect(REG_LINK, 0, "LINK after a write");
@@ -1400,9 +1540,11 @@ module meq_tb;
 
     // Writes faster than the crossing merge into the last values.
     reg_write_word(REG_RHO, {16'd0, RHO_THIRD});
+    reg_write_word(FUSION_ADDRESS, 32'h3);
     reg_write_word(REG_CARRIER, carrier_word(4, 8));
     reg_write_word(REG_RHO, {16'd0, RHO_SECOND});
     reg_write_word(REG_CARRIER, carrier_word(SMALL_RB0, SMALL_RB1));
+    reg_write_word(FUSION_ADDRESS, 32'(FUSION_RESET_VALUE));
     wait_config();
     vectors = symbol_vectors();
     load(0, 90);
@@ -1502,6 +1644,166 @@ module meq_tb;
   endtask
 
   // ===========================================================================
+  // Partition enable
+  // ===========================================================================
+
+  // Carriers of 4 and 4 resource blocks hold subbands 0 and 69. Each enable
+  // is set, then both subbands are loaded again while a symbol streams, and
+  // that symbol still shows the enable before. The channels of each step are
+  // those of the enable pairs of generate.py.
+  localparam int ENABLE_RB = 4;
+  localparam int ENABLE_STEPS = 16;
+
+  logic [3:0] enable_order [ENABLE_STEPS] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'h5, 4'h6,
+                                              4'h9, 4'hA, 4'hC, 4'h7, 4'hB, 4'hD, 4'hE, 4'hF};
+  int enable_channels [ENABLE_STEPS][2] = '{'{22, 23}, '{147, 24}, '{146, 25}, '{26, 146},
+                                            '{146, 27}, '{28, 29}, '{30, 31}, '{32, 33},
+                                            '{34, 35}, '{36, 37}, '{38, 39}, '{40, 41},
+                                            '{42, 43}, '{44, 45}, '{145, 47}, '{48, 49}};
+
+  task automatic run_fusion();
+    int vectors;
+    int lone;
+
+    set_config(ENABLE_RB, ENABLE_RB, RHO_SECOND);
+    vectors = symbol_vectors();
+    load(0, 20);
+    load(69, 21);
+    wait_commits();
+
+    foreach (enable_order[i]) begin
+      set_fusion(enable_order[i]);
+      fork
+        stream_from(cycle + 10, 1, vectors);
+        begin
+          queue_subband(0, enable_channels[i][0]);
+          queue_subband(69, enable_channels[i][1]);
+          link_wait();
+          wait_commits();
+        end
+      join
+      drain();
+    end
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+
+    // Every enable reached the outputs on a whole symbol, so FUSION 0 gave
+    // I and Q of 0 and variance 0xFFFF, and each lone partition its own.
+    for (int e = 0; e < ENABLES; e++)
+      if (enable_vectors[e] < vectors)
+        fail($sformatf("only %0d vectors out at FUSION 0x%0h", enable_vectors[e], e));
+    lone = enable_vectors[1] + enable_vectors[2] + enable_vectors[4] + enable_vectors[8];
+    if (single_layers != LAYERS * lone)
+      fail($sformatf("%0d layers compared with a lone partition, expected %0d", single_layers,
+                     LAYERS * lone));
+    check_counters();
+  endtask
+
+  // A full update at full link rate while samples stream, with FUSION
+  // changed when half of it is committed. Carriers of 24 and 24 resource
+  // blocks show subbands 0 to 5 and 69 to 74, whose updates are placed every
+  // other one around the change.
+  localparam int UPDATE_RB        = 24;
+  localparam int UPDATE_SHOWN     = 12;
+  localparam int UPDATE_FIRST     = 56;
+  localparam int UPDATE_SWITCH    = 66;
+  localparam logic [3:0] UPDATE_ENABLE = 4'hD;
+
+  function automatic int update_channel(int s);
+    return 110 + (s < CARRIER_SUBBANDS ? s : s - CARRIER_SUBBANDS + 6) % UPDATE_SHOWN;
+  endfunction
+
+  task automatic run_fusion_update();
+    int shown_subbands [UPDATE_SHOWN];
+    int order [$];
+    int others [$];
+    int base;
+    int start;
+    int vectors;
+    int old_last;
+    int new_first;
+    int open;
+    logic [31:0] count;
+
+    set_config(UPDATE_RB, UPDATE_RB, RHO_FIRST);
+    vectors = symbol_vectors();
+    foreach (shown_subbands[i])
+      shown_subbands[i] = i < UPDATE_SHOWN / 2 ? i : CARRIER_SUBBANDS + i - UPDATE_SHOWN / 2;
+    foreach (shown_subbands[i]) queue_subband(shown_subbands[i], shown_subbands[i]);
+    link_wait();
+    wait_commits();
+    base = expect_commits;
+
+    // Link order of the update
+    for (int s = 0; s < SUBBANDS; s++)
+      if (!(s < UPDATE_SHOWN / 2 || (s >= CARRIER_SUBBANDS && s < CARRIER_SUBBANDS + UPDATE_SHOWN / 2)))
+        others.push_back(s);
+    for (int k = 0; k < SUBBANDS; k++)
+      if (k >= UPDATE_FIRST && k < UPDATE_FIRST + 2 * UPDATE_SHOWN && (k - UPDATE_FIRST) % 2 == 0)
+        order.push_back(shown_subbands[(k - UPDATE_FIRST) / 2]);
+      else
+        order.push_back(others.pop_front());
+
+    wait_cycle(cycle + 10);
+    start = cycle + 2;
+    foreach (order[k]) queue_subband(order[k], update_channel(order[k]));
+    fork
+      stream_from(start + 10, 6, vectors);
+      begin
+        do reg_read_word(REG_COMMITS, count);
+        while (count[15:0] < 16'(base + UPDATE_SWITCH) && cycle - start < 50000);
+        if (count[15:0] > 16'(base + UPDATE_SWITCH + 4))
+          fail($sformatf("bench: FUSION written after %0d commits of the update",
+                         count[15:0] - base));
+        write_fusion(UPDATE_ENABLE);
+        open = open_updates.size();
+        wait_config();
+        note($sformatf("FUSION 0x%0h reached the core %0d cycles into the update, %0d updates %s",
+                       UPDATE_ENABLE, cycle - start, open, "open to either enable"));
+        wait_cycle(start + 50000 - 400);
+        reg_read_word(REG_COMMITS, count);
+        if (count[15:0] != 16'(base + SUBBANDS))
+          fail($sformatf("COMMITS %0d by cycle %0d of the update, expected %0d", count[15:0],
+                         cycle - start, base + SUBBANDS));
+        wait_cycle(start + 50000);
+        foreach (shown_subbands[i]) required[shown_subbands[i]] = 2;
+      end
+    join
+    stream_wait();
+    drain();
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+
+    // In link order the shown updates use 0xF up to one point and the new
+    // enable after it, and the point lies among them.
+    old_last = -1;
+    new_first = -1;
+    for (int i = 0; i < UPDATE_SHOWN; i++) begin
+      int s;
+      logic [ENABLES-1:0] mask;
+      s = shown_subbands[i];
+      mask = choices[s][2];
+      if (shown[s] != 2 || first_serial[s][2] < 0)
+        fail($sformatf("subband %0d never showed its update", s));
+      else if (mask == (ENABLES'(1) << FUSION_RESET_VALUE)) begin
+        old_last = i;
+        if (new_first >= 0)
+          fail($sformatf("subband %0d uses 0xF after an earlier update used 0x%0h", s,
+                         UPDATE_ENABLE));
+      end else if (mask == (ENABLES'(1) << UPDATE_ENABLE)) begin
+        if (new_first < 0) new_first = i;
+      end else begin
+        fail($sformatf("subband %0d: its update agrees with FUSION %s", s, enable_list(mask)));
+      end
+    end
+    note($sformatf("shown updates at 0xF up to number %0d, at 0x%0h from number %0d", old_last,
+                   UPDATE_ENABLE, new_first));
+    if (old_last < 0 || new_first < 0)
+      fail("bench: the change of FUSION did not fall among the shown updates");
+    check_counters();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1547,6 +1849,9 @@ module meq_tb;
       "reset_alone":      run_reset_alone();
       "registers":        run_registers();
       "framing":          run_framing();
+      "fusion":           run_fusion();
+      "fusion_update":    run_fusion_update();
+      "workload_disabled": run_workload(WORKLOAD_ENABLE);
       default:            fail($sformatf("unknown test %s", test));
     endcase
 

@@ -12,6 +12,7 @@ module meq_config_sync
   input  logic [RHO_BITS-1:0]  reg_rho,
   input  logic [RB_BITS-1:0]   reg_rb0,
   input  logic [RB_BITS-1:0]   reg_rb1,
+  input  logic [CLUSTERS-1:0]  reg_fusion,
   output logic                 change_pending,
   output logic                 core_in_reset,
   output logic                 core_configured,
@@ -27,6 +28,7 @@ module meq_config_sync
   output logic [RHO_BITS-1:0]  config_rho,
   output logic [RB_BITS-1:0]   config_rb0,
   output logic [RB_BITS-1:0]   config_rb1,
+  output logic [CLUSTERS-1:0]  config_fusion,
   input  logic [15:0]          overrun_count,
   input  logic [15:0]          framing_count,
   input  logic [15:0]          link_count,
@@ -84,6 +86,7 @@ module meq_config_sync
   logic [RHO_BITS-1:0] hold_rho;
   logic [RB_BITS-1:0]  hold_rb0;
   logic [RB_BITS-1:0]  hold_rb1;
+  logic [CLUSTERS-1:0] hold_fusion;
   logic                resend;
 
   assign resend         = core_active_seen && !configured_seen && (send_state == SEND_IDLE);
@@ -125,7 +128,8 @@ module meq_config_sync
     if ((send_state == SEND_IDLE) && pending) begin
       hold_rho <= reg_rho;
       hold_rb0 <= reg_rb0;
-      hold_rb1 <= reg_rb1;
+      hold_rb1    <= reg_rb1;
+      hold_fusion <= reg_fusion;
     end
   end
 
@@ -139,8 +143,9 @@ module meq_config_sync
       config_valid <= 1'b0;
       config_rho   <= '0;
       config_rb0   <= '0;
-      config_rb1   <= '0;
-      core_active  <= 1'b0;
+      config_rb1    <= '0;
+      config_fusion <= '0;
+      core_active   <= 1'b0;
     end else begin
       core_active <= 1'b1;
       send_ack    <= send_request_core;
@@ -148,7 +153,8 @@ module meq_config_sync
         config_valid <= 1'b1;
         config_rho   <= hold_rho;
         config_rb0   <= hold_rb0;
-        config_rb1   <= hold_rb1;
+        config_rb1    <= hold_rb1;
+        config_fusion <= hold_fusion;
       end
     end
   end

@@ -11,6 +11,9 @@ module meq_normalizer
   input  logic                                clk,
   input  logic                                reset_n,
 
+  // Partitions that take part in the fusion
+  input  logic [CLUSTERS-1:0]                 fusion_enable,
+
   // Variance reports from the partitions
   input  logic [CLUSTERS-1:0]                 var_valid,
   input  logic [CLUSTERS*SUBBAND_BITS-1:0]    var_subband,
@@ -123,8 +126,9 @@ module meq_normalizer
   // eight sums, and the variances again. The second pass over the variances
   // gives each I_c once more, in the order of the weights, so the 32 values
   // need not be stored.
-  logic       engine_busy;
-  logic       engine_slot;
+  logic                engine_busy;
+  logic                engine_slot;
+  logic [CLUSTERS-1:0] engine_enable;
   logic       engine_start;
   logic       fill_slot;
   logic       weight_last;
@@ -255,9 +259,19 @@ module meq_normalizer
     end
   end
 
+  // The enable is taken once per subband, so both passes over the
+  // variances see one value even when the register changes meanwhile.
+  always_ff @(posedge clk) begin
+    if (engine_start) begin
+      engine_enable <= fusion_enable;
+    end
+  end
+
   always_ff @(posedge clk) begin
     inverse_index <= result_entry;
-    if (recip_out_shift >= 5'd5) begin
+    if (!engine_enable[result_entry[1:0]]) begin
+      inverse_value <= '0;
+    end else if (recip_out_shift >= 5'd5) begin
       inverse_value <= 29'(recip_out_mantissa) << (recip_out_shift - 5'd5);
     end else begin
       inverse_value <= 29'(recip_out_mantissa) >> (5'd5 - recip_out_shift);

@@ -78,6 +78,7 @@ module meq_top
   logic [RHO_BITS-1:0] reg_rho;
   logic [RB_BITS-1:0]  reg_rb0;
   logic [RB_BITS-1:0]  reg_rb1;
+  logic [CLUSTERS-1:0] reg_fusion;
   logic                change_pending;
   logic                core_in_reset;
   logic                core_configured;
@@ -90,6 +91,7 @@ module meq_top
   logic [RHO_BITS-1:0] config_rho;
   logic [RB_BITS-1:0]  config_rb0;
   logic [RB_BITS-1:0]  config_rb1;
+  logic [CLUSTERS-1:0] config_fusion;
   logic [15:0]         overrun_count;
   logic [15:0]         framing_count;
   logic [15:0]         link_count;
@@ -110,6 +112,7 @@ module meq_top
     .config_rho      (reg_rho),
     .config_rb0      (reg_rb0),
     .config_rb1      (reg_rb1),
+    .config_fusion   (reg_fusion),
     .change_pending  (change_pending),
     .core_in_reset   (core_in_reset),
     .core_configured (core_configured),
@@ -126,6 +129,7 @@ module meq_top
     .reg_rho         (reg_rho),
     .reg_rb0         (reg_rb0),
     .reg_rb1         (reg_rb1),
+    .reg_fusion      (reg_fusion),
     .change_pending  (change_pending),
     .core_in_reset   (core_in_reset),
     .core_configured (core_configured),
@@ -139,6 +143,7 @@ module meq_top
     .config_rho      (config_rho),
     .config_rb0      (config_rb0),
     .config_rb1      (config_rb1),
+    .config_fusion   (config_fusion),
     .overrun_count   (overrun_count),
     .framing_count   (framing_count),
     .link_count      (link_count),
@@ -250,6 +255,7 @@ module meq_top
   ) u_normalizer (
     .clk           (clk),
     .reset_n       (reset_n),
+    .fusion_enable (config_fusion),
     .var_valid     (cl_var_valid),
     .var_subband   (cl_var_subband),
     .var_layer     (cl_var_layer),
