@@ -202,6 +202,11 @@ each may later be asserted alone without disturbing the other domain
 one core period (714 ps) without clock latency, and it has no hold or removal
 check, since the synchronizer covers the release.
 
+The core needs ``clk_reg`` only to receive its configuration and to answer
+register requests. ``clk_reg`` may therefore be stopped while no request is
+under way and ``STATUS[0]`` is low. After a reset of the core, its
+configuration arrives once ``clk_reg`` runs.
+
 4 Register port
 ===============
 
@@ -219,7 +224,7 @@ first eight, with ``IDENTITY`` at 0x4D455101.
    =======  ========  ====  ==========
    Address  Name      Type  Reset
    =======  ========  ====  ==========
-   0x00     IDENTITY  RO    0x4D455101
+   0x00     IDENTITY  RO    0x4D455102
    0x01     RHO       RW    0x00000100
    0x02     CARRIER   RW    0x01110111
    0x03     STATUS    RO    --

@@ -105,7 +105,8 @@ breach is stated with it.
 1. A vector is complete when its word 7 arrives. A vector completed less than
    128/L cycles (8 cycles at 16 lanes) after the previous completed vector is
    an overrun. It is dropped whole and counted in ``OVERRUN``; the vectors
-   after it keep their numbers.
+   after it keep their numbers. A vector beyond N0 + N1 is counted in
+   ``FRAMING`` alone, even when it is also an overrun.
 2. ``smp_sos`` on a word that is not word 0 ends the vector in progress. The
    partial vector is dropped and counted in ``FRAMING``, and the word starts a
    new symbol at word 0.
@@ -127,26 +128,29 @@ below cover the cases where the link breaks its contract.
 
 .. table:: Estimate link cases
 
-   ======================================  ===============================================
-   Case                                    Outcome
-   ======================================  ===============================================
-   est_first on beat 0 of a subband        The subband is received
-   est_first before beat 127 of a subband  The partial subband is discarded and counted in
-                                           ``LINK``; the beat starts a new subband
-   est_subband of 138 or more              All 128 beats are taken and dropped, and the
-                                           subband is counted in ``LINK``
-   beats without a first beat after reset  Taken and dropped until a beat with est_first
-   rst_n asserted                          est_ready is low
-   after rst_n is released                 est_ready stays low until the core holds a valid
-                                           configuration
-   ======================================  ===============================================
+   ===================================================================  ===============================================
+   Case                                                                 Outcome
+   ===================================================================  ===============================================
+   est_first on beat 0 of a subband                                     The subband is received
+   est_first on beats 1 to 127 of a subband                             The partial subband is discarded and counted in
+                                                                        ``LINK``; the beat starts a new subband
+   est_subband of 138 or more                                           All 128 beats are taken and dropped, and the
+                                                                        subband is counted in ``LINK``
+   beats without a first beat, after reset or after a complete subband  Taken and dropped until a beat with est_first,
+                                                                        not counted
+   rst_n asserted                                                       est_ready is low
+   after rst_n is released                                              est_ready stays low until the core holds a valid
+                                                                        configuration
+   ===================================================================  ===============================================
 
 ``est_ready`` falls when the partition that owns the next beat has no free
 staging slot, and for one cycle within the first four after the last beat
-of each subband, in which the partitions close it. Otherwise the design takes every beat at full rate,
-so a subband takes 129 cycles of the link. The regularization rho of a subband is the core's
-value in the cycle where its first beat is taken; later changes of ``RHO`` do
-not touch a subband that is already on its way.
+of each subband, in which the partitions close it. A cut can cost one such
+cycle as well, and a subband of an invalid index costs none. Otherwise the
+design takes every beat at full rate, so a subband takes 129 cycles of the
+link. The regularization rho of a subband is the core's value in the cycle
+where its first beat is taken; later changes of ``RHO`` do not touch a
+subband that is already on its way.
 
 2.4 Fused output
 ----------------
@@ -186,9 +190,9 @@ domain. The requester raises ``reg_req`` with ``reg_write``,
 ``reg_address`` and ``reg_write_data`` stable, and holds them until
 ``reg_ack`` rises. It then lowers ``reg_req``, and the design lowers
 ``reg_ack`` after it. ``reg_read_data`` holds the read value while
-``reg_ack`` is high and is 0 otherwise. Requests are served one at a time in
-the order given, so two requests on one register take effect in that order,
-and a read after a write returns the written value.
+``reg_ack`` is high and is 0 otherwise and for a write. Requests are served
+one at a time in the order given, so two requests on one register take
+effect in that order, and a read after a write returns the written value.
 
 3 Register map
 ==============
@@ -215,10 +219,11 @@ address reads 0.
    0x06     LINK      RO    0           [15:0] estimate subbands dropped, saturating
    0x07     COMMITS   RO    0           [15:0] subband commits, wrapping
    0x08     FUSION    RW    0x0000000F  [3:0] partition c takes part in the fusion when bit c
-                                        is set; [31:4] read 0
+                                        is set
    =======  ========  ====  ==========  ========================================================
 
-A write to ``CARRIER`` stores RB0 clamped to 1 to 273 and RB1 clamped to 0 to
+Bits outside the fields read 0, and writes to them are not stored. A write
+to ``CARRIER`` stores RB0 clamped to 1 to 273 and RB1 clamped to 0 to
 273, and reads return the stored values. The counters at 0x04 to 0x07 live in
 the core and are cleared by ``rst_n``; they read 0 while the core is in reset.
 
@@ -233,7 +238,9 @@ not yet use (Section 3.1).
 
 Every write to ``RHO``, ``CARRIER`` or ``FUSION`` sends the whole
 configuration (RHO, CARRIER and FUSION) to the core through a handshake
-synchronizer, and ``STATUS[0]`` is high until the core has it. Writes that
+synchronizer, and ``STATUS[0]`` is high until the core has it. A write
+reaches the core only after ``reg_ack`` has risen, so a subband whose first
+beat is taken before the acknowledge uses the earlier value. Writes that
 come faster than the crossing are merged, and the core ends with the last
 values written. The core uses a new rho for every subband whose first beat
 is taken after the configuration arrives. A new carrier configuration takes
@@ -273,8 +280,9 @@ table gives what the other domain sees.
    ===================  ================================================  ================================================
 
 A request that is waiting for a core counter when ``rst_n`` is asserted
-completes with 0. No port takes a transfer while the logic behind it is in
-reset.
+completes with 0, or with the count captured before the reset if the core
+had already answered it. No port takes a transfer while the logic behind it
+is in reset.
 
 ``rst_n`` clears the core's copy of the enable with the rest of its
 configuration, and at release the register domain sends the stored

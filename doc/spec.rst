@@ -213,7 +213,8 @@ rounded once, after its last term, so their order is free.
 
 The formats assume estimates scaled so that an entry has an rms of 1/8, as
 for a Rayleigh channel of variance 1/B with B = 64, and symbols of unit
-energy. Values outside the formats saturate.
+energy. Values outside the formats saturate, except that conj is exact and
+is not saturated.
 
 3.2 Reciprocal
 --------------
