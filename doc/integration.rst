@@ -235,7 +235,7 @@ first eight, with ``IDENTITY`` at 0x4D455101.
    0x08     FUSION    RW    0x0000000F
    =======  ========  ====  ==========
 
-Write data bits 25 to 31 are never stored, since no field lies above bit 24.
+Bits outside the fields read 0, and writes to them are not stored.
 
 4.1 Partition enable
 --------------------
