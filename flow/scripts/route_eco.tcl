@@ -229,10 +229,47 @@ puts "route_eco.tcl: [llength $ends] endpoints below $hold_margin ps of hold"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+
+# Master and location of every cell, to find what a repair changed
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
 }
+
+# Nets of the cells that are new, moved or resized since the snapshot lose
+# their wires and are routed again, and the wires are extracted.
+proc route_changed {cells_before label} {
+    set touched [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "route_eco.tcl: $label, [dict size $touched] nets routed again"
+    global_route -end_incremental
+    set_max_transition 70 [current_design]
+    detailed_route {*}$::all_args
+    eco_parasitics
+}
+
+set cells_before [cell_snapshot]
 
 # Loads over 62 ps of slew at the flow's extraction: sign-off's extraction
 # read up to 6 ps more than the flow's on the same wires.
@@ -299,32 +336,7 @@ if {[llength $ends] || $slew_violators} {
         }
     }
     detailed_placement
-
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name] &&
-            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "route_eco.tcl: $inserted buffers, [dict size $touched] nets routed again"
-    global_route -end_incremental
-    set_max_transition 70 [current_design]
-    detailed_route {*}$::all_args
-    eco_parasitics
+    route_changed $cells_before "$inserted buffers"
     eco_figures "after buffers"
 }
 set_max_transition 70 [current_design]
@@ -359,3 +371,19 @@ foreach pin [hold_ends $hold_margin] {
 puts "route_eco.tcl: $steps flavour steps"
 eco_figures "after flavour steps"
 
+# =============================================================================
+# Setup repair of paths that the rerouted nets made too slow
+# =============================================================================
+
+# The slew repair above routes its nets again, and a new route can cost a
+# path more setup than it had (a filter write path of the partition lost
+# 28 ps this way). Such paths get one more incremental round of setup repair
+# on the extracted wires; with setup met, nothing changes.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    set cells_before [cell_snapshot]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    detailed_placement
+    route_changed $cells_before "setup repair"
+    eco_figures "after setup repair"
+}
