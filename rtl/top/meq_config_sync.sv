@@ -237,20 +237,19 @@ module meq_config_sync
   // Counter reads, core side
   // ===========================================================================
 
+  // The acknowledge and the held count stay out of the core reset. A reset
+  // after the answer then neither answers the waiting request again nor
+  // changes read_hold while the register side may take it. A request that
+  // meets the reset is answered with the counters, which the reset clears.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_ack  <= 1'b0;
-      read_hold <= '0;
-    end else begin
-      read_ack <= read_request_core;
-      if (read_request_core && !read_ack) begin
-        case (read_select)
-          2'd0:    read_hold <= overrun_count;
-          2'd1:    read_hold <= framing_count;
-          2'd2:    read_hold <= link_count;
-          default: read_hold <= commit_count;
-        endcase
-      end
+    read_ack <= read_request_core;
+    if (read_request_core && !read_ack) begin
+      case (read_select)
+        2'd0:    read_hold <= overrun_count;
+        2'd1:    read_hold <= framing_count;
+        2'd2:    read_hold <= link_count;
+        default: read_hold <= commit_count;
+      endcase
     end
   end
 

@@ -43,13 +43,21 @@ module meq_top
   output logic [TOP_SCAN_CHAINS-1:0]        scan_out
 );
 
-  // The weight macros are read FUSION_DELAY cycles after smp_start reaches
-  // the partitions, and a commit writes them as many cycles after cmt_valid.
-  // Reads and writes reach the macros two cycles after their request.
+  // A vector decided in cycle D reaches the partitions' pins in D + 2 and
+  // has the weight entry of layer u requested in R + u * LAYER_CYCLES, with
+  // R = D + READ_DELAY; the store decodes a request in the next cycle and
+  // accesses its macro in the one after. A commit decided in cycle C reaches
+  // the partitions in C + 2, in step with the starts, so the vectors that
+  // keep the old filter are those with R <= T = C + READ_DELAY. The weight
+  // write starts WRITE_LEAD cycles ahead of T and its first write reaches a
+  // macro in T. A new vector's read of layer 0 reaches its macro in T + 3 at
+  // the earliest, and at 16 lanes the last two layers of the vector before
+  // it can hold that macro in T + 1 and T + 2, hence the lead of two cycles.
   localparam int STRIP_STAGES = 2;
   localparam int FUSION_DELAY = LOCAL_LATENCY - 2;
   localparam int ACCESS_DELAY = 2;
   localparam int READ_DELAY   = STRIP_STAGES + FUSION_DELAY - ACCESS_DELAY;
+  localparam int WRITE_LEAD   = 2;
 
   // ===========================================================================
   // Resets
@@ -181,16 +189,17 @@ module meq_top
   // Sample distributor
   // ===========================================================================
 
-  logic                    start;
-  logic [SUBBAND_BITS-1:0] start_subband;
-  logic [SUBBAND_BITS-1:0] next_subband;
-  logic                    stream_idle;
   logic                    read_start;
   logic [SUBBAND_BITS-1:0] read_subband;
   logic                    read_sos;
+  logic                    soon_start;
+  logic [SUBBAND_BITS-1:0] soon_subband;
+  logic                    start_close;
+  logic [SUBBAND_BITS-1:0] collect_subband;
 
   meq_distributor #(
-    .READ_DELAY (READ_DELAY)
+    .READ_DELAY (READ_DELAY),
+    .LOOKAHEAD  (WRITE_LEAD)
   ) u_distributor (
     .clk             (clk),
     .reset_n         (reset_n),
@@ -205,13 +214,13 @@ module meq_top
     .cluster_data    (cl_smp_data),
     .cluster_start   (cl_smp_start),
     .cluster_subband (cl_smp_subband),
-    .start           (start),
-    .start_subband   (start_subband),
-    .next_subband    (next_subband),
-    .stream_idle     (stream_idle),
     .read_start      (read_start),
     .read_subband    (read_subband),
     .read_sos        (read_sos),
+    .soon_start      (soon_start),
+    .soon_subband    (soon_subband),
+    .start_close     (start_close),
+    .collect_subband (collect_subband),
     .overrun_count   (overrun_count),
     .framing_count   (framing_count)
   );
@@ -220,6 +229,8 @@ module meq_top
   // Estimate router
   // ===========================================================================
 
+  logic est_ready_held;
+
   meq_estimate_router u_estimate_router (
     .clk              (clk),
     .reset_n          (reset_n),
@@ -227,7 +238,7 @@ module meq_top
     .est_first        (est_first),
     .est_subband      (est_subband),
     .est_data         (est_data),
-    .est_ready        (est_ready),
+    .est_ready        (est_ready_held),
     .config_valid     (config_valid),
     .config_rho       (config_rho),
     .cluster_ready    (cl_est_ready),
@@ -251,26 +262,24 @@ module meq_top
   logic                                write_done;
 
   meq_normalizer #(
-    .WRITE_DELAY (READ_DELAY)
+    .WRITE_DELAY (READ_DELAY - WRITE_LEAD)
   ) u_normalizer (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .fusion_enable (config_fusion),
-    .var_valid     (cl_var_valid),
-    .var_subband   (cl_var_subband),
-    .var_layer     (cl_var_layer),
-    .var_data      (cl_var_data),
-    .start         (start),
-    .start_subband (start_subband),
-    .next_subband  (next_subband),
-    .stream_idle   (stream_idle),
-    .cmt_valid     (cl_cmt_valid),
-    .cmt_subband   (cl_cmt_subband),
-    .write_start   (write_start),
-    .write_subband (write_subband),
-    .write_data    (write_data),
-    .write_done    (write_done),
-    .commit_count  (commit_count)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .fusion_enable   (config_fusion),
+    .var_valid       (cl_var_valid),
+    .var_subband     (cl_var_subband),
+    .var_layer       (cl_var_layer),
+    .var_data        (cl_var_data),
+    .start_close     (start_close),
+    .collect_subband (collect_subband),
+    .cmt_valid       (cl_cmt_valid),
+    .cmt_subband     (cl_cmt_subband),
+    .write_start     (write_start),
+    .write_subband   (write_subband),
+    .write_data      (write_data),
+    .write_done      (write_done),
+    .commit_count    (commit_count)
   );
 
   logic                         store_request;
@@ -279,7 +288,9 @@ module meq_top
   logic [WEIGHT_ENTRY_BITS-1:0] store_entry;
   logic                         store_committed;
 
-  meq_weight_store u_weight_store (
+  meq_weight_store #(
+    .WRITE_LEAD (WRITE_LEAD)
+  ) u_weight_store (
     .clk            (clk),
     .reset_n        (reset_n),
     .read_request   (store_request),
@@ -287,6 +298,8 @@ module meq_top
     .read_layer     (store_layer),
     .read_entry     (store_entry),
     .read_committed (store_committed),
+    .soon_start     (soon_start),
+    .soon_subband   (soon_subband),
     .write_start    (write_start),
     .write_subband  (write_subband),
     .write_data     (write_data),
@@ -296,6 +309,8 @@ module meq_top
   // ===========================================================================
   // Fusion
   // ===========================================================================
+
+  logic out_valid_held;
 
   meq_fusion u_fusion (
     .clk             (clk),
@@ -311,11 +326,21 @@ module meq_top
     .loc_valid       (cl_loc_valid),
     .loc_layer       (cl_loc_layer),
     .loc_data        (cl_loc_data),
-    .out_valid       (out_valid),
+    .out_valid       (out_valid_held),
     .out_sos         (out_sos),
     .out_layer       (out_layer),
     .out_data        (out_data)
   );
+
+  // ===========================================================================
+  // Handshake outputs in reset
+  // ===========================================================================
+
+  // The pin registers clear only at the first edge in reset, so the reset
+  // pin itself holds both low from the moment it is asserted. Test mode
+  // takes the pin out, as it does from the reset trees.
+  assign est_ready = est_ready_held && (rst_n || test_mode);
+  assign out_valid = out_valid_held && (rst_n || test_mode);
 
   // ===========================================================================
   // Partitions
