@@ -79,9 +79,9 @@
       "+test=reset_alone",
       "+test=registers",
       "+test=framing",
-      "+test=fusion",
-      "+test=fusion_update",
-      "+test=workload_disabled"
+      "+test=fusion,fusion_update",
+      "+test=workload_disabled",
+      "+test=held_vector,single_subband,full_stream,reset_edge,counter_reset"
     ]
   },
   "spec": "doc/spec.rst",

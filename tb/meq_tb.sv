@@ -362,6 +362,10 @@ module meq_tb;
   int          link_stalls;
   bit          full_rate_required;
 
+  // Beat waiting in a row, bound 0 for none
+  int          stall_cycles;
+  int          stall_bound;
+
   // Beats of a partition's 32 that may see est_ready low, for the skid
   // buffer at the pins; later ones belong to a partition that has its slot.
   localparam int READY_SLACK = 4;
@@ -472,11 +476,16 @@ module meq_tb;
       have_kept     = 0;
       open_beats    = 0;
       link_synced   = 0;
+      stall_cycles  = 0;
     end else begin
       if (core_phase == CORE_NONE && cycle > none_until) core_phase = CORE_WAKING;
       if (core_phase == CORE_WAKING && est_ready) config_arrived();
 
       if (smp_valid) sample_word();
+
+      stall_cycles = est_valid && !est_ready ? stall_cycles + 1 : 0;
+      if (stall_bound > 0 && stall_cycles == stall_bound + 1)
+        fail($sformatf("est_ready low for more than %0d cycles with a beat waiting", stall_bound));
 
       if (est_valid && !est_ready) begin
         link_stalls++;
@@ -762,6 +771,41 @@ module meq_tb;
     repeat (symbols) queue_symbol(vectors);
   endtask
 
+  // Paced symbols while streaming is set. The queue is kept short, so that
+  // the stream stops at the end of a vector.
+  bit streaming;
+
+  task automatic stream_while(int vectors);
+    int v;
+    v = 0;
+    while (streaming) begin
+      queue_paced(v == 0);
+      v = (v + 1) % vectors;
+      while (streaming && stream_queue.size() > VECTOR_CYCLES) @(posedge clk);
+    end
+  endtask
+
+  // Polls COMMITS until it reads count or more, bound cycles at most after
+  // the edge origin. The last read is requested at that deadline, so that
+  // its crossing counts in the design's favour.
+  task automatic commits_within(int origin, int bound, int count, string what, string from,
+                                output bit met);
+    logic [31:0] value;
+    do reg_read_word(REG_COMMITS, value);
+    while (value[15:0] < 16'(count) && cycle < origin + bound - 300);
+    if (value[15:0] < 16'(count)) begin
+      wait_cycle(origin + bound);
+      reg_read_word(REG_COMMITS, value);
+    end
+    met = value[15:0] >= 16'(count);
+    if (met)
+      note($sformatf("%s: COMMITS %0d read %0d cycles after %s", what, value[15:0],
+                     cycle - origin, from));
+    else
+      fail($sformatf("%s: COMMITS %0d read %0d cycles after %s, expected %0d within %0d",
+                     what, value[15:0], cycle - origin, from, count, bound));
+  endtask
+
   // Probes subband 0 until the newest version shows; returns the first
   // word's edge of the first vector that shows it
   task automatic probe_until_new(int start, int period, output int seen,
@@ -790,6 +834,12 @@ module meq_tb;
 
   localparam int SMALL_RB0 = 8;
   localparam int SMALL_RB1 = 4;
+
+  // Commit and stall bounds in core cycles
+  localparam int COMMIT_BOUND  = 2000;
+  localparam int LATER_BOUND   = 10000;
+  localparam int STALL_BOUND   = 2000;
+  localparam int FULL_BOUND    = 50000;
 
   // Partition 2 out of the fusion in the sustained workload
   localparam logic [3:0] WORKLOAD_ENABLE = 4'hB;
@@ -1013,14 +1063,18 @@ module meq_tb;
     check_counters();
   endtask
 
-  localparam int HELD_RB0   = 4;
-  localparam int HELD_STALL = 1000;
-  bit held;
+  // Subband 0 alone on the carrier, and the copies of it sent at full rate
+  localparam int COPY_RB0    = 4;
+  localparam int COPIES      = 12;
+  localparam int COPY_STALLS = 1000;
+  localparam int COPY_BOUND  = 20000;
 
   task automatic run_link_rate();
     int start;
     int offered;
     int vectors;
+    int first_copy;
+    bit met;
     logic [31:0] count;
 
     set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
@@ -1041,7 +1095,7 @@ module meq_tb;
     repeat (3000) @(posedge clk);
     load(1, 25);
     start = last_beat_cycle;
-    wait_cycle(start + 2000);
+    wait_cycle(start + COMMIT_BOUND);
     reg_read_word(REG_COMMITS, count);
     if (count[15:0] != 16'(expect_commits))
       fail($sformatf("COMMITS %0d 2,000 cycles after a lone subband, expected %0d",
@@ -1069,51 +1123,59 @@ module meq_tb;
     stream_from(cycle + 10, 1, vectors);
     drain();
 
-    // Subband 0 alone on the carrier and streamed back to back, so that no
-    // copy of it can commit while the stream runs
-    set_config(HELD_RB0, 0, RHO_FIRST);
+    // Subband 0 streamed back to back from here on
+    set_config(COPY_RB0, 0, RHO_FIRST);
     vectors = symbol_vectors();
-    held = 1;
+    streaming = 1;
     fork
       begin
         wait_cycle(cycle + 10);
-        while (held) begin
-          queue_symbol(vectors);
-          while (held && stream_queue.size() > VECTOR_CYCLES) @(posedge clk);
-        end
+        stream_while(vectors);
       end
       begin
-        // Subbands outside the stream commit through the other buffer.
+        // One copy of subband 0, then subbands 69 to 71, one at a time
         load(0, 66);
+        commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
+                       "subband 0 while it streams", "its last beat", met);
+        if (met) require_newest(0);
         for (int k = 0; k < 3; k++) begin
           load(69 + k, 67 + k);
-          start = last_beat_cycle;
-          do reg_read_word(REG_COMMITS, count);
-          while (count[15:0] != 16'(expect_commits - 1) && cycle - start < 2000);
-          if (count[15:0] != 16'(expect_commits - 1))
-            fail($sformatf("COMMITS %0d 2,000 cycles after subband %0d, expected %0d %s",
-                           count[15:0], 69 + k, expect_commits - 1,
-                           "with subband 0 held back by the stream"));
+          commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
+                         $sformatf("subband %0d while subband 0 streams", 69 + k),
+                         "its last beat", met);
         end
 
-        // Copies of subband 0 fill both buffers and all five slots, and the
-        // link must stall rather than lose a beat.
+        // Copies of subband 0 come faster than the solver finishes them,
+        // so the staging slots and both commit buffers fill. The link must
+        // then stall rather than take a beat that is lost, and resume as
+        // the copies commit.
+        first_copy = newest(0) + 1;
         start = link_stalls;
         offered = cycle;
-        for (int k = 0; k < 8; k++) queue_subband(0, 70 + k);
-        while (cycle - offered < 20000 && link_stalls - start < HELD_STALL &&
-               (link_queue.size() > 0 || link_presenting))
+        for (int k = 0; k < COPIES; k++) queue_subband(0, 70 + k);
+        while (cycle - offered < COPY_BOUND && (link_queue.size() > 0 || link_presenting))
           @(posedge clk);
-        if (link_stalls - start < HELD_STALL)
-          fail($sformatf("est_ready low for only %0d cycles with nine copies of subband 0 %s",
-                         link_stalls - start, "held back by the stream"));
-        held = 0;
+        if (link_queue.size() > 0 || link_presenting)
+          fail($sformatf("%0d beats of the copies of subband 0 not taken after %0d cycles",
+                         link_queue.size() + 1, COPY_BOUND));
+        else
+          note($sformatf("%0d copies of subband 0 taken in %0d cycles, est_ready low on %0d",
+                         COPIES, cycle - offered, link_stalls - start));
+        if (link_stalls - start < COPY_STALLS)
+          fail($sformatf("est_ready low for only %0d cycles with %0d copies of subband 0 sent",
+                         link_stalls - start, COPIES));
+        wait_commits();
+        wait_cycle(cycle + 4 * VECTOR_CYCLES);
+        streaming = 0;
       end
     join
     stream_wait();
-    link_wait();
     drain();
-    wait_commits();
+
+    // Every copy shows, and the scoreboard lets no copy follow a later one.
+    for (int v = first_copy; v <= newest(0); v++)
+      if (first_serial[0][v] < 0)
+        fail($sformatf("copy %0d of subband 0 never showed", v - first_copy + 1));
     stream_from(cycle + 10, 1, vectors);
     drain();
     check_counters();
@@ -1804,11 +1866,326 @@ module meq_tb;
   endtask
 
   // ===========================================================================
+  // Commit bounds
+  // ===========================================================================
+
+  // Stream stopped inside vector 7
+  localparam int HELD_WHOLE    = 7;
+  localparam int HELD_WORDS    = 4;
+
+  task automatic held_update(int subband, int channel, int vectors);
+    int pool;
+    bit met;
+
+    wait_cycle(cycle + 10);
+    for (int v = 0; v < HELD_WHOLE; v++) queue_paced(v == 0);
+    pool = next_pool();
+    queue_words(pool, 0, HELD_WORDS - 1, 0);
+    stream_wait();
+    if (symbol_vector != HELD_WHOLE || vector_words != HELD_WORDS)
+      fail($sformatf("bench: stream stopped at vector %0d word %0d", symbol_vector, vector_words));
+    while (pending.size() > 0 || u_checker.in_vector) @(posedge clk);
+
+    load(subband, channel);
+    commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
+                   $sformatf("subband %0d with half a vector taken", subband), "its last beat", met);
+
+    // Half vector and later ones at the update
+    if (met) begin
+      require_newest(subband);
+      if (subband_of(symbol_vector, symbol_config) == subband) vector_min = newest(subband);
+    end
+    queue_words(pool, HELD_WORDS, VECTOR_WORDS - 1, 0);
+    queue_idle(VECTOR_CYCLES);
+    for (int v = HELD_WHOLE + 1; v < vectors; v++) queue_paced(0);
+    stream_wait();
+    drain();
+  endtask
+
+  task automatic run_held_vector();
+    int vectors;
+    set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
+    vectors = symbol_vectors();
+    load(0, 0);
+    load(1, 1);
+    load(69, 69);
+    wait_commits();
+
+    held_update(0, 100, vectors);
+    held_update(69, 102, vectors);
+    check_counters();
+  endtask
+
+  // Subband 0 in every vector
+  localparam int SINGLE_RB0   = 3;
+  localparam int SINGLE_START = 200;
+  int single_later [4] = '{0, 135, 136, 137};
+
+  task automatic run_single_subband();
+    int vectors;
+    int start;
+    bit met;
+
+    set_config(SINGLE_RB0, 0, RHO_FIRST);
+    vectors = symbol_vectors();
+    load(0, 0);
+    wait_commits();
+
+    streaming = 1;
+    stall_bound = STALL_BOUND;
+    start = cycle + 10;
+    fork
+      begin
+        wait_cycle(start - 1);
+        stream_while(vectors);
+      end
+      begin
+        wait_cycle(start + SINGLE_START);
+        load(0, 100);
+        commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
+                       "subband 0 while it streams", "its last beat", met);
+        if (met) require_newest(0);
+
+        foreach (single_later[k]) queue_subband(single_later[k], 101 + k);
+        link_wait();
+        commits_within(last_beat_cycle, LATER_BOUND, expect_commits,
+                       "subbands 0, 135, 136 and 137 while subband 0 streams", "the last beat", met);
+        if (met) require_newest(0);
+        wait_cycle(cycle + VECTOR_CYCLES * vectors);
+        streaming = 0;
+      end
+    join
+    stream_wait();
+    drain();
+    stall_bound = 0;
+
+    // Leftovers once the stream stops
+    wait_commits();
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+    if (switches[0] != newest(0))
+      fail($sformatf("subband 0 changed filters %0d times for %0d commits", switches[0],
+                     newest(0)));
+    check_counters();
+  endtask
+
+  // Update start within the symbol
+  localparam int FULL_LEAD_VECTORS = 64;
+  localparam int FULL_LEAD_CYCLES  = 200;
+
+  task automatic run_full_stream();
+    int vectors;
+    int start;
+    int first;
+    bit met;
+
+    reg_write_word(REG_CARRIER, carrier_word(CARRIER_MAX_RB, CARRIER_MAX_RB));
+    write_fusion(FUSION_RESET_VALUE);
+    reg_write_word(REG_RHO, {16'd0, RHO_FIRST});
+    wait_config();
+    vectors = symbol_vectors();
+
+    streaming = 1;
+    start = cycle + 10;
+    fork
+      begin
+        wait_cycle(start - 1);
+        stream_while(vectors);
+      end
+      begin
+        wait_cycle(start + FULL_LEAD_VECTORS * VECTOR_CYCLES + FULL_LEAD_CYCLES - 1);
+        for (int s = 0; s < SUBBANDS; s++) queue_subband(s, s);
+        for (int s = 0; s < SUBBANDS; s++) queue_subband(s, (s + 1) % SUBBANDS);
+        while (open_beats == 0) @(posedge clk);
+        first = first_beat_cycle;
+        commits_within(first, FULL_BOUND, SUBBANDS, "full update while the stream runs",
+                       "its first beat", met);
+        if (met) for (int s = 0; s < SUBBANDS; s++) required[s] = 1;
+        link_wait();
+        wait_commits();
+        streaming = 0;
+      end
+    join
+    stream_wait();
+    drain();
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Reset edges
+  // ===========================================================================
+
+  // Twelve phases of the period
+  localparam int EDGE_RESETS = 12;
+  localparam int EDGE_VECTORS = 32;
+
+  task automatic run_reset_edge();
+    int vectors;
+    int layers;
+
+    set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
+    vectors = symbol_vectors();
+    layers = 0;
+    for (int k = 0; k < EDGE_RESETS; k++) begin
+      wait_cycle(cycle + 10);
+      for (int v = 0; v < EDGE_VECTORS; v++) queue_paced(v == 0);
+      wait_cycle(cycle + 6 * VECTOR_CYCLES + k % 2);
+      queue_subband(k % 2 == 0 ? 0 : 69, 20 + k);
+      wait_cycle(cycle + 20 + 9 * k);
+      @(posedge clk);
+      #(period_ns * (2 * k + 1) / (2 * EDGE_RESETS));
+      if (!est_valid || open_beats == 0) fail("bench: no beat offered as rst_n falls");
+      if (u_checker.in_vector || pending.size() > 0) layers++;
+      stream_queue.delete();
+      core_reset_assert(1);
+      link_flush();
+      wait_cycle(cycle + 200);
+      core_reset_release();
+      core_wait_ready();
+    end
+    note($sformatf("%0d resets, %0d of them with a vector leaving", EDGE_RESETS, layers));
+    if (layers < EDGE_RESETS / 2) fail("bench: too few resets met a vector leaving");
+
+    load(0, 40);
+    load(69, 41);
+    wait_commits();
+    stream_from(cycle + 10, 1, vectors);
+    drain();
+    framing_known = 0;
+    link_known = 0;
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Counter read met by rst_n
+  // ===========================================================================
+
+  // rst_n falls at twelve points spread evenly over the window from reg_req
+  // to reg_ack of a COMMITS read, with 1 to 3 subbands committed since the
+  // last reset.
+  localparam int COUNTER_READS = 12;
+  int counter_subbands [3] = '{0, 1, 69};
+
+  task automatic run_counter_reset();
+    logic [31:0] value;
+    logic [31:0] count;
+    int          request_cycle;
+    int          window;
+    int          offset;
+    int          before_ack;
+    int          kept;
+
+    set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
+
+    // Window in core cycles, taken from a read without a reset
+    load(0, 0);
+    wait_commits();
+    fork
+      reg_read_word(REG_COMMITS, value);
+      begin
+        wait (reg_req === 1'b1);
+        request_cycle = cycle;
+        wait (reg_ack === 1'b1);
+        window = cycle - request_cycle;
+      end
+    join
+    note($sformatf("reg_ack rises %0d core cycles after reg_req", window));
+
+    before_ack = 0;
+    kept = 0;
+    for (int k = 0; k < COUNTER_READS; k++) begin
+      for (int j = 0; j <= k % 3; j++) queue_subband(counter_subbands[j], 10 + 3 * k + j);
+      link_wait();
+      wait_commits();
+      count = 32'(expect_commits);
+      offset = window * (2 * k + 1) / (2 * COUNTER_READS);
+
+      fork
+        reg_access(0, REG_COMMITS, '0, value);
+        begin
+          wait (reg_req === 1'b1);
+          wait_cycle(cycle + offset);
+          if (!reg_ack) before_ack++;
+          core_reset_assert();
+        end
+      join
+      if (value !== count && value !== 0)
+        fail($sformatf("read %0d: COMMITS 0x%08h read across rst_n, expected 0x%08h or 0", k,
+                       value, count));
+      if (value === count) kept++;
+
+      wait_cycle(cycle + 200);
+      core_reset_release();
+      core_wait_ready();
+      reg_expect(REG_COMMITS, 0, $sformatf("COMMITS after read %0d met rst_n", k));
+    end
+    note($sformatf("rst_n fell before reg_ack in %0d of %0d reads, and %0d returned the count",
+                   before_ack, COUNTER_READS, kept));
+    if (before_ack < COUNTER_READS / 2) fail("bench: the resets missed the window of the read");
+    check_counters();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
-  string  test;
-  int limit;
+  string test;
+  string tests [$];
+  int    limit;
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  function automatic int test_limit(string name);
+    return name == "full_update" || name == "full_stream" ? 250000 : 120000;
+  endfunction
+
+  // Tallies and figures of one test
+  function automatic void clear_tallies();
+    latency_max    = 0;
+    figure_window  = 0;
+    figure_vectors = 0;
+    single_layers  = 0;
+    foreach (enable_vectors[e]) enable_vectors[e] = 0;
+  endfunction
+
+  // Both resets between two tests of a run, so that every test starts from
+  // the state after power-on
+  task automatic restart();
+    reg_reset_assert();
+    core_reset_assert();
+    power_on();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":          run_workload();
+      "full_update":       run_full_update();
+      "streaming_update":  run_streaming_update();
+      "link_rate":         run_link_rate();
+      "reset_mid":         run_reset_mid();
+      "overrun":           run_overrun();
+      "reset_alone":       run_reset_alone();
+      "registers":         run_registers();
+      "framing":           run_framing();
+      "fusion":            run_fusion();
+      "fusion_update":     run_fusion_update();
+      "workload_disabled": run_workload(WORKLOAD_ENABLE);
+      "held_vector":       run_held_vector();
+      "single_subband":    run_single_subband();
+      "full_stream":       run_full_stream();
+      "reset_edge":        run_reset_edge();
+      "counter_reset":     run_counter_reset();
+      default:             fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     smp_valid   = 0;
@@ -1821,9 +2198,13 @@ module meq_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     run_name = test;
+    split_tests(test);
 
     // Watchdog, in core cycles
-    if (!$value$plusargs("limit=%d", limit)) limit = test == "full_update" ? 250000 : 120000;
+    if (!$value$plusargs("limit=%d", limit)) begin
+      limit = 0;
+      foreach (tests[k]) limit += test_limit(tests[k]);
+    end
     fork
       begin
         wait_cycle(limit);
@@ -1837,26 +2218,21 @@ module meq_tb;
     join_none
 
     load_cases();
-    power_on();
+    foreach (tests[k]) begin
+      int first_cycle;
+      int first_errors;
+      if (k == 0) power_on();
+      else restart();
+      clear_tallies();
+      first_cycle  = cycle;
+      first_errors = errors;
 
-    case (test)
-      "workload":         run_workload();
-      "full_update":      run_full_update();
-      "streaming_update": run_streaming_update();
-      "link_rate":        run_link_rate();
-      "reset_mid":        run_reset_mid();
-      "overrun":          run_overrun();
-      "reset_alone":      run_reset_alone();
-      "registers":        run_registers();
-      "framing":          run_framing();
-      "fusion":           run_fusion();
-      "fusion_update":    run_fusion_update();
-      "workload_disabled": run_workload(WORKLOAD_ENABLE);
-      default:            fail($sformatf("unknown test %s", test));
-    endcase
+      run_test(tests[k]);
+      drain();
+      note($sformatf("%s: %0d cycles, latency at most %0d, %0d errors", tests[k],
+                     cycle - first_cycle, latency_max, errors - first_errors));
+    end
 
-    drain();
-    note($sformatf("%s: %0d cycles, latency at most %0d", test, cycle, latency_max));
     if (errors == 0) begin
       $display("%s: every check passed", test);
       $display("BENCH PASS");

@@ -39,8 +39,8 @@ module meq_tb_checker
   // Core reset
   // ===========================================================================
 
-  // Edges since rst_n fell. The first edge still samples the outputs of the
-  // cycle before the reset, so the checks start at the second.
+  // Edges since rst_n fell. The reset is asserted between edges and clears
+  // the pin registers at once, so the checks start at the first edge.
   int reset_edges;
   int release_edges;
 
@@ -137,6 +137,7 @@ module meq_tb_checker
       fail(text);
     end else begin
       if (first_serial[s][found] < 0) first_serial[s][found] = current.serial;
+      if (found > shown[s]) switches[s]++;
       shown[s] = found;
 
       // The vector fixes the enable of its version and shows that every
@@ -152,8 +153,9 @@ module meq_tb_checker
   endtask
 
   task automatic check_output();
-    if (reset_edges >= 2) begin
-      if (out_valid) fail("out_valid high while rst_n is asserted");
+    if (reset_edges >= 1) begin
+      if (out_valid)
+        fail($sformatf("out_valid high on edge %0d after rst_n was asserted", reset_edges));
     end else begin
 
       // layer of a vector in progress
@@ -209,7 +211,7 @@ module meq_tb_checker
       end
     end
 
-    // A vector cut by the reset is dropped after the last legal sample.
+    // A vector cut by the reset is dropped.
     if (reset_edges == 1) begin
       pending.delete();
       in_vector = 0;
@@ -226,7 +228,8 @@ module meq_tb_checker
   logic [BEAT_BITS-1:0]    held_data;
 
   task automatic check_link();
-    if (reset_edges >= 2 && est_ready) fail("est_ready high while rst_n is asserted");
+    if (reset_edges >= 1 && est_ready)
+      fail($sformatf("est_ready high on edge %0d after rst_n was asserted", reset_edges));
 
     // The core leaves reset through a synchronizer, so est_ready is still
     // low on the first two edges after rst_n rises.

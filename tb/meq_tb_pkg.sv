@@ -158,6 +158,9 @@ package meq_tb_pkg;
   int                  shown         [SUBBANDS];
   int required [SUBBANDS];
 
+  // Changes of the version shown by successive vectors of a subband
+  int                  switches      [SUBBANDS];
+
   // Updates in the order of their last beats, until a COMMITS read shows
   // that their weights are computed
   typedef struct {
@@ -179,6 +182,7 @@ package meq_tb_pkg;
       version_count[s] = 1;
       shown[s]    = 0;
       required[s] = 0;
+      switches[s] = 0;
     end
     open_updates.delete();
   endfunction
