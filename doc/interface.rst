@@ -367,11 +367,13 @@ layer in the same cycle. The rules below hold at the partition's pins.
                         subbands were completed
    Commits              cmt_valid is given only for a subband that the partition has
                         reported and not yet committed; the partition commits the oldest
-                        such copy of that subband. The filter store and valid bit are updated
-                        within 8 cycles, using no macro that the array reads in those cycles
-   Commit placement     The top gives cmt_valid with smp_start of a vector only if neither
-                        that vector nor the next one can be of the subband, or when no
-                        vector is on its way (Section 2.5 of the design specification)
+                        such copy of that subband. Vectors whose smp_start comes in the
+                        cycle of cmt_valid or earlier use the old filter, later ones the
+                        new; the valid bit is set a cycle after cmt_valid is taken
+   Commit placement     cmt_valid comes at least 2 x 128/L cycles after the last, and not
+                        one or two cycles before an smp_start of the same subband that
+                        follows the previous smp_start by exactly 128/L cycles (design
+                        specification, Section 4)
    ===================  ====================================================================
 
 A partition holds at most two solved subbands that are not committed. With
@@ -391,8 +393,8 @@ resource inside the partition.
    ==================================  =================================================================
    Array read and commit write on one  The commit writes only macros that the array does not read in
    filter macro                        that cycle; every vector reads all old or all new words
-   Commit of subband s while vectors   Not given by the top: a commit is placed where neither the
-   of s are being filtered             current nor the next vector is of s
+   Commit of subband s while vectors   Each word is written after the vectors started up to the
+   of s are being filtered             commit have read it and before later vectors read it
    Two solved copies of one subband    Committed oldest first, one commit each
    Estimate write, Gram read and       The staging macro serves one access a cycle: estimate writes
    solver read on the staging macro    first, then the Gram section, then the solver; none is lost

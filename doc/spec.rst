@@ -128,10 +128,10 @@ shorter than the 96 beats between two first beats of one partition.
 
 A solved subband waits in one of two commit buffers, each the 2,688-bit image
 of its 21 filter-store words, until the top commits it. Arranging the image
-by layer in registers lets a commit copy 21 words in one vector time; the
+by layer in registers lets a commit copy 21 words within two vector times; the
 staging macro could deliver only 2,048 bits in 8 cycles, in antenna order.
-Two buffers let a solved subband commit while another is blocked by the
-sample stream (Section 4).
+Two buffers let the solver finish the next subband while one waits for its
+weights and its commit (Section 4).
 
 2.5 Filter store
 ----------------
@@ -169,11 +169,14 @@ vector.
 2.7 Commits in the partition
 ----------------------------
 
-A commit at the pins in cycle C writes the 21 words in the 8 cycles after
-its input register, on three write lanes (one for each word index modulo 3),
-each avoiding the macro that the array reads in that cycle. The buffer is
-released by cycle C + 10. Commits come at least 8 cycles apart. A commit of a
-subband that no buffer holds is ignored.
+A commit at the pins is taken by the input register in cycle C. The valid
+bit of its subband is set at C + 1, and the 21 words are written from C + 1
+on three write lanes (one for each word index modulo 3), each word after the
+old vector of the subband has read it and each lane avoiding the macro that
+the array reads in that cycle (Section 4). The copy ends by C + 16 at 8 lanes
+and C + 11 at 16 lanes, and the buffer is released a cycle later. Commits
+come at least 2 x 128/L cycles apart. A commit of a subband that no buffer
+holds is ignored.
 
 3 Number formats and arithmetic
 ===============================
@@ -347,41 +350,47 @@ valid bit is clear at the top leaves with z = 0 and variance 0xFFFF.
 
 The filter of a subband is replaced in place, since the store has no room for
 a second copy. A replacement is atomic across the four partitions and the
-weight store, by the rules below.
+weight store: every vector is filtered and fused either wholly with the old
+filters and weights of its subband or wholly with the new ones. A vector that
+the top starts in the cycle of the commit or earlier is old, and a vector
+started later is new. The rules are listed below.
 
 1. Each partition reports the eight variances of a solved subband once its
    image is in a commit buffer. Reports come in the order in which subbands
    were completed, the same at every partition.
 2. When all four partitions have reported subband s, the normalizer computes
    its eight weight entries and holds them in one of two pending entries.
-3. The top commits s when it is allowed: at the smp_start of a vector if
-   neither that vector nor the next one in the configured order can be of s,
-   or in a cycle in which no vector is on its way (no word of a vector has
-   arrived and no vector is in the array or the fusion tree). Any solved
-   subband that is allowed commits, in any order, so a subband that the stream
-   blocks does not hold up the others.
-4. On a commit the partitions copy the 21 words of s from their commit buffer
-   within 8 cycles, writing only macros that the array does not read in that
-   cycle, and set the valid bit of s.
-5. The top writes the eight weight entries of s and sets its own valid bit
-   FUSION_DELAY cycles after the commit, the cycles from a vector's start at
-   the partitions to its fusion read. The weight update so follows the last
-   earlier vector through the fusion tree and still precedes the next vector
-   of s.
+3. The top commits a pending subband in any cycle, independent of the sample
+   stream, with two exceptions. Commits come at least 2 x 128/L cycles apart
+   (32 cycles at 8 lanes, 16 at 16 lanes), and two copies of one subband
+   commit oldest first. A commit of s also waits while the vector being
+   collected is of s and could start within two cycles exactly one vector
+   time after the vector before it, which holds it for at most two cycles.
+4. On a commit the partitions copy the 21 words of s from their commit
+   buffer. Each word is written after every old vector of s has read it and
+   before any new vector reads it, into a macro that the array does not read
+   in that cycle. The valid bit of s is set in the first cycle of the copy.
+5. The top writes the four weight words of s in the same order against the
+   fusion reads, and changes its own valid bit of s between the last old and
+   the first new vector.
 
-FUSION_DELAY is 8 cycles (LOCAL_LATENCY - 2), from smp_start at the
-partitions' pins to the weight read of layer 0. The top's four weight words
-are written within 4 cycles from that offset, and its valid bit is set with
-the last. The top places at most one commit in a vector time, idle commits
-included. No vector is on its way when no word of a vector has been taken or
-sits in the pin register, and no vector was started in the last 26 cycles.
+A word of filter layers u0 to u1 may be written from one cycle after the last
+old vector has read layer u1 until the cycle before the first new vector reads
+layer u0. That window is at least 128/L - (u1 - u0) x 16/L - 1 cycles long:
+13 cycles at 8 lanes and 6 at 16 lanes. Each of the three write lanes writes
+its pending word of the lowest layer that the array does not block, which
+meets every window at 8 lanes. At 16 lanes it meets every window except in
+one case: a new vector of s that starts one or two cycles after the commit,
+exactly one vector time after a vector of a subband t with s - t equal to 2
+or 3 modulo 4, whose last layers still read the macros of words 0 to 2 of s.
+The wait of rule 3 removes that case, at both lane counts. The
+copy ends at most 16 cycles after the commit reaches the partitions at 8
+lanes and 11 at 16 lanes, so it is over before the next commit can come.
 
-The next vector of the configured order is known from the vector count, and
-at the end of a symbol it is vector 0 of the next. A commit blocked by the
-stream waits at most one run of s plus one vector time. With no samples
-flowing, rule 3 lets every subband commit, including the one that the next
-vector will use, and the copy of 8 cycles ends before a new vector's first
-word can reach the array.
+The weight store holds the two entries of layers 2k and 2k + 1 in word k of
+the subband. Word k is written after every old vector has read both layers
+and before any new vector reads layer 2k, and the valid bit that a vector
+sees is taken once, with its layer 0, for all eight layers.
 
 5 Top meq_top
 =============

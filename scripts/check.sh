@@ -53,6 +53,13 @@ step script_tests python3 -m pytest -q tests/scripts/test_checks.py
 step signoff_function_top signoff_step "$OUT/signoff_function_top" signoff/meq_top.toml \
   --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci-function-top"
 
+# The top-level bench at 16 lanes, and the unit bench of the configuration
+# crossing, which watches read_hold inside the design
+step bench_lanes16 scripts/bench_lanes.sh held_vector,single_subband,full_stream,reset_edge,counter_reset \
+  full_update streaming_update link_rate
+
+step unit_config_sync scripts/unit_config_sync.sh
+
 step signoff_function_cluster signoff_step "$OUT/signoff_function_cluster" signoff/meq_cluster.toml \
   --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci-function-cluster"
 
