@@ -39,3 +39,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 023,meq_cluster,signoff,all,16.7,0,9.6,0,0,25468,201400,release 1.1: make signoff --release as one command from an empty build folder at 67b068a; SIGNOFF PASS (28 checks; lock N/A); layout of run 022 (DEF of every stage equal)
 023,meq_top_eco,eco,func,6.6,0,1.4,0,0,8750,67559,release 1.1 ECO on the routed top: 184 cells added, 46 removed, 0 moved or resized, 474 nets rerouted; flat setup SS +6.6 ps and hold FF +1.4 ps; skew across the hierarchy 117.0 ps SS / 113.5 ps FF; proved equal to the patched RTL
 023,meq_top_eco,signoff,all,4.3,0,0.3,0,0,8750,67559,release 1.1: SIGNOFF PASS (30 checks; lock N/A) with [frozen] against the rebuilt release top; own checks pass; port comparison of the ECO top within 3.5 ps; partition scan outputs open as listed
+024,meq_cluster,final,func,6.5,0,10.1,0,0,25870,204999,release 1.2: commit copy ordered against the reads; routed setup-repair round after the slew repair's reroute (-21.4 to +6.5 ps)
+024,meq_top,final,func,5.0,0,2.1,0,0,8869,68431,release 1.2: commits in any cycle; rst_n gating of est_ready and out_valid with test_mode; flat setup SS +5.0 ps and hold FF +2.1 ps; skew across the hierarchy 126.5 ps SS (missed) / 117.8 ps FF
