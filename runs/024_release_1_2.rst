@@ -116,7 +116,10 @@ electrical, parasitics, slack, corners, gatesim, drc, power, rtl, ir and
 routing. At the top every check that had ended passed but ``lock``: size,
 structure, placement, design, grid, equiv, parasitics, bench, electrical,
 slack, corners, crossings, macros, coverage, gatesim, exceptions,
-constrained, clocks, power, sdc, rtl, routing, lvs and mutants. Lines of the logs::
+constrained, clocks, power, sdc, rtl, routing, lvs, mutants, ir and goals,
+26 in all; it also failed ``levels``, because it ended before the
+partition's own run had judged the partition's GDS, and it wrote the top's
+figures to ``runs/signoff.csv``. Lines of the logs::
 
    FAIL  lock         1 of 2 items passed, 0 s
            fail files: 15 of 55 locked files are missing or changed: rtl/cluster/meq_cluster.sv, ...
@@ -127,6 +130,9 @@ constrained, clocks, power, sdc, rtl, routing, lvs and mutants. Lines of the log
    PASS  slack        60 of 60 items passed, 400 s        (top)
    PASS  clocks       24 of 24 items passed, 1454 s       (top)
    PASS  lvs          7 of 7 items passed, 1839 s         (top)
+   FAIL  levels       0 of 1 items passed, 0 s            (top)
+           fail meq_cluster: no run of its own has judged this GDS
+   SIGNOFF FAIL meq_top (not signed off): 26 passed; failed: lock, levels; not run: drc
 
 .. table:: Sign-off timing, func, worst of all paths
 
@@ -137,7 +143,7 @@ constrained, clocks, power, sdc, rtl, routing, lvs and mutants. Lines of the log
    Hold, SS                         +24.5 ps            +12.1 ps
    Setup, FF                        +177.4 ps           +104.6 ps
    Hold, FF                         +9.3 ps             +1.2 ps
-   Static drop                      0.34% (2.37 mV)     --
+   Static drop                      0.34% (2.37 mV)     1.19% (8.34 mV)
    ===============================  ==================  ==================
 
 The partition's mutant draw left six survivors within the bars, one of them
