@@ -26,7 +26,7 @@ reset_sim_sources = $(shell $(PYTHON) -c 'import json, os, sys; \
     print(" ".join(os.path.join(sys.argv[2], name) for name in design["files"]))' $(1) $(ROOT))
 
 .PHONY: reset-sim
-reset-sim:
+reset-sim: source
 	rm -rf $(RESET_SIM_DIR)
 	mkdir -p $(RESET_SIM_DIR)
 	cd $(ROOT) && start=$$SECONDS; \
