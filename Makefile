@@ -26,10 +26,17 @@ MODES      := func shift capture
 # Sources
 # =============================================================================
 
-RTL_COMMON        := $(ROOT)/rtl/common/meq_pkg.sv \
-                     $(filter-out %/meq_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/common/*.sv)))
-RTL_meq_cluster   ?= $(RTL_COMMON) $(sort $(wildcard $(ROOT)/rtl/cluster/*.sv))
-RTL_meq_top       ?= $(RTL_COMMON) $(sort $(wildcard $(ROOT)/rtl/top/*.sv)) $(ROOT)/rtl/cluster/meq_cluster.sv
+# rtl/ and tb/ stand as frozen for release 1.0, and patches/ holds the
+# release's changes to them. Every build and check reads the patched copy.
+SOURCE_DIR        := $(BUILD)/source
+SOURCE_PATCHES    := $(ROOT)/patches/rtl.patch $(ROOT)/patches/bench.patch
+SOURCE_INPUTS      = $(shell cd $(ROOT) && git ls-files rtl tb 2>/dev/null || find rtl tb -type f)
+source_files       = $(patsubst $(ROOT)/%,$(SOURCE_DIR)/%,$(sort $(wildcard $(ROOT)/$(1))))
+
+RTL_COMMON        := $(SOURCE_DIR)/rtl/common/meq_pkg.sv \
+                     $(filter-out %/meq_pkg.sv,$(call source_files,rtl/common/*.sv))
+RTL_meq_cluster   ?= $(RTL_COMMON) $(call source_files,rtl/cluster/*.sv)
+RTL_meq_top       ?= $(RTL_COMMON) $(call source_files,rtl/top/*.sv) $(SOURCE_DIR)/rtl/cluster/meq_cluster.sv
 BLACKBOX_meq_top  := meq_cluster
 SDC_FILES          = $(wildcard $(ROOT)/constraints/$(1)_*.sdc) $(ROOT)/constraints/meq_environment.sdc
 # Synthesis and the layout stages read the functional constraints alone; the
@@ -86,6 +93,19 @@ VIEW_LEFS_meq_top     = $(SYNTH_LEFS) $(LEVELS_DIR)/meq_cluster/abstract/meq_clu
 FORCE:
 
 # =============================================================================
+# Release sources
+# =============================================================================
+
+.PHONY: source
+source: $(SOURCE_DIR)/source.done
+
+$(BUILD)/stamps/source.stamp: FORCE
+	@$(STAMP) $@ $(SOURCE_PATCHES) $(addprefix $(ROOT)/,$(SOURCE_INPUTS)) $(ROOT)/scripts/source.sh
+
+$(SOURCE_DIR)/source.done: $(BUILD)/stamps/source.stamp
+	$(ROOT)/scripts/source.sh $(SOURCE_DIR)
+
+# =============================================================================
 # Grade
 # =============================================================================
 
@@ -125,7 +145,7 @@ route-$(1):     $$(RESULTS_$(1))/5_route.odb
 final-$(1):     $$(L_$(1))/reports/final.done
 
 # Synthesis
-$$(STAMPS_$(1))/synth.stamp: FORCE $(GRADE_DIR)/grade.sdc
+$$(STAMPS_$(1))/synth.stamp: FORCE $(GRADE_DIR)/grade.sdc $(SOURCE_DIR)/source.done
 	@$(STAMP) $$@ $$(RTL_$(1)) $$(call FLOW_SDC_FILES,$(1)) $(GRADE_DIR)/grade.sdc \
 	    $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
 	    --value "$$(SYNTH_DONT_USE) $$(SYNTH_LEAK_PRICE) $$(BLACKBOX_$(1))"

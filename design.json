@@ -1,36 +1,36 @@
 {
   "top": "meq_top",
   "files": [
-    "rtl/common/meq_pkg.sv",
-    "rtl/common/meq_clock_gate.sv",
-    "rtl/common/meq_reciprocal.sv",
-    "rtl/common/meq_reset_sync.sv",
-    "rtl/common/meq_sram_256x128.sv",
-    "rtl/common/meq_sram_64x256.sv",
-    "rtl/common/meq_sync.sv",
-    "rtl/cluster/meq_channel_update.sv",
-    "rtl/cluster/meq_cluster.sv",
-    "rtl/cluster/meq_commit_buffer.sv",
-    "rtl/cluster/meq_commit_control.sv",
-    "rtl/cluster/meq_estimate_stage.sv",
-    "rtl/cluster/meq_factor.sv",
-    "rtl/cluster/meq_filter_stage.sv",
-    "rtl/cluster/meq_filter_store.sv",
-    "rtl/cluster/meq_gram.sv",
-    "rtl/cluster/meq_inverse.sv",
-    "rtl/cluster/meq_mac_array.sv",
-    "rtl/cluster/meq_output_stage.sv",
-    "rtl/cluster/meq_sample_buffer.sv",
-    "rtl/cluster/meq_solver.sv",
-    "rtl/cluster/meq_solver_mac.sv",
-    "rtl/top/meq_config_sync.sv",
-    "rtl/top/meq_distributor.sv",
-    "rtl/top/meq_estimate_router.sv",
-    "rtl/top/meq_fusion.sv",
-    "rtl/top/meq_normalizer.sv",
-    "rtl/top/meq_register_port.sv",
-    "rtl/top/meq_top.sv",
-    "rtl/top/meq_weight_store.sv"
+    "build/source/rtl/common/meq_pkg.sv",
+    "build/source/rtl/common/meq_clock_gate.sv",
+    "build/source/rtl/common/meq_reciprocal.sv",
+    "build/source/rtl/common/meq_reset_sync.sv",
+    "build/source/rtl/common/meq_sram_256x128.sv",
+    "build/source/rtl/common/meq_sram_64x256.sv",
+    "build/source/rtl/common/meq_sync.sv",
+    "build/source/rtl/cluster/meq_channel_update.sv",
+    "build/source/rtl/cluster/meq_cluster.sv",
+    "build/source/rtl/cluster/meq_commit_buffer.sv",
+    "build/source/rtl/cluster/meq_commit_control.sv",
+    "build/source/rtl/cluster/meq_estimate_stage.sv",
+    "build/source/rtl/cluster/meq_factor.sv",
+    "build/source/rtl/cluster/meq_filter_stage.sv",
+    "build/source/rtl/cluster/meq_filter_store.sv",
+    "build/source/rtl/cluster/meq_gram.sv",
+    "build/source/rtl/cluster/meq_inverse.sv",
+    "build/source/rtl/cluster/meq_mac_array.sv",
+    "build/source/rtl/cluster/meq_output_stage.sv",
+    "build/source/rtl/cluster/meq_sample_buffer.sv",
+    "build/source/rtl/cluster/meq_solver.sv",
+    "build/source/rtl/cluster/meq_solver_mac.sv",
+    "build/source/rtl/top/meq_config_sync.sv",
+    "build/source/rtl/top/meq_distributor.sv",
+    "build/source/rtl/top/meq_estimate_router.sv",
+    "build/source/rtl/top/meq_fusion.sv",
+    "build/source/rtl/top/meq_normalizer.sv",
+    "build/source/rtl/top/meq_register_port.sv",
+    "build/source/rtl/top/meq_top.sv",
+    "build/source/rtl/top/meq_weight_store.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,9 +60,9 @@
   "bench": {
     "top": "meq_tb",
     "files": [
-      "tb/meq_tb_pkg.sv",
-      "tb/meq_tb_checker.sv",
-      "tb/meq_tb.sv"
+      "build/source/tb/meq_tb_pkg.sv",
+      "build/source/tb/meq_tb_checker.sv",
+      "build/source/tb/meq_tb.sv"
     ],
     "inc": [],
     "data": [

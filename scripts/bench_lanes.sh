@@ -20,9 +20,12 @@ PERIOD_NS=$(python3 -c 'import json; print(json.load(open("design.json"))["clock
 # RTL copy at 16 lanes
 # =============================================================================
 
+SOURCE=build/source
+make --no-print-directory -s source > /dev/null || { echo "bench_lanes: no release sources" >&2; exit 2; }
+
 rm -rf "$OUT"
 mkdir -p "$OUT"
-cp -r rtl "$OUT/rtl"
+cp -r "$SOURCE/rtl" "$OUT/rtl"
 sed -i -E "s/^(\s*localparam int LANES\s*=\s*)[0-9]+;/\1$LANES;/" "$OUT/rtl/common/meq_pkg.sv"
 if ! grep -qE "^\s*localparam int LANES\s*=\s*$LANES;" "$OUT/rtl/common/meq_pkg.sv"; then
   echo "bench_lanes: LANES not found in the package copy" >&2
@@ -30,11 +33,12 @@ if ! grep -qE "^\s*localparam int LANES\s*=\s*$LANES;" "$OUT/rtl/common/meq_pkg.
 fi
 
 # Design files from design.json, taken from the copy
-python3 - "$OUT" > "$OUT/files.f" <<'EOF'
+python3 - "$OUT" "$SOURCE" > "$OUT/files.f" <<'EOF'
 import json, sys
 design = json.load(open("design.json"))
+rtl = sys.argv[2] + "/rtl/"
 for name in design["files"]:
-    print(f"{sys.argv[1]}/{name}" if name.startswith("rtl/") else name)
+    print(f"{sys.argv[1]}/rtl/{name[len(rtl):]}" if name.startswith(rtl) else name)
 for name in design["bench"]["files"]:
     print(name)
 EOF
@@ -47,7 +51,7 @@ EOF
 start=$SECONDS
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -j "$THREADS" --top-module meq_tb --Mdir "$OUT/obj" \
-    tb/meq_clock_gate_cell.sv "$OUT"/rtl/models/*.sv -f "$OUT/files.f" \
+    "$SOURCE/tb/meq_clock_gate_cell.sv" "$OUT"/rtl/models/*.sv -f "$OUT/files.f" \
     > "$OUT/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$OUT/obj/Vmeq_tb" ]; then

@@ -46,6 +46,8 @@ signoff_step() {
 # Model and function
 # =============================================================================
 
+step source make --no-print-directory source
+
 step model_tests python3 -m pytest -q model/test_meq_model.py
 
 step script_tests python3 -m pytest -q tests/scripts/test_checks.py

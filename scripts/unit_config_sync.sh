@@ -7,7 +7,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Another copy of the module may be given, which the bench then checks.
-SOURCE=${1:-rtl/top/meq_config_sync.sv}
+RELEASE=build/source
+make --no-print-directory -s source > /dev/null || { echo "unit_config_sync: no release sources" >&2; exit 2; }
+SOURCE=${1:-$RELEASE/rtl/top/meq_config_sync.sv}
 THREADS=${THREADS:-4}
 OUT=${UNIT_CONFIG_SYNC_DIR:-build/unit_config_sync}
 
@@ -25,7 +27,7 @@ mkdir -p "$OUT"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -j "$THREADS" --top-module meq_config_sync_tb --Mdir "$OUT/obj" \
-    rtl/common/meq_pkg.sv rtl/common/meq_sync.sv "$SOURCE" tb/unit/meq_config_sync_tb.sv \
+    "$RELEASE/rtl/common/meq_pkg.sv" "$RELEASE/rtl/common/meq_sync.sv" "$SOURCE" tb/unit/meq_config_sync_tb.sv \
     > "$OUT/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$OUT/obj/Vmeq_config_sync_tb" ]; then
@@ -42,7 +44,7 @@ fi
 status=$?
 grep -E ' ERROR ' "$OUT/sim.log" | head -12
 last=$(grep -v -E '^- ' "$OUT/sim.log" | grep -v '^[[:space:]]*$' | tail -1)
-grep -E '^load |reads met by rst_n' "$OUT/sim.log"
+grep -E '^load |reads met by rst_n|back-to-back reads' "$OUT/sim.log"
 if [ $status -eq 0 ] && [ "$last" = "PASS" ]; then
   echo "unit_config_sync: PASS ($SOURCE)"
   exit 0

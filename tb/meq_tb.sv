@@ -117,11 +117,9 @@ module meq_tb;
     logic [15:0] rho;
     int          rb0;
     int          rb1;
-    logic [3:0]  fusion;
   } config_t;
 
-  localparam config_t CONFIG_RESET = '{rho: RHO_RESET, rb0: int'(RB_RESET), rb1: int'(RB_RESET),
-                                       fusion: FUSION_RESET_VALUE};
+  localparam config_t CONFIG_RESET = '{rho: RHO_RESET, rb0: int'(RB_RESET), rb1: int'(RB_RESET)};
 
   // NONE: surely without a configuration; WAKING: released, may have it;
   // VALID: holds core_config, or next_config once moving has settled
@@ -134,19 +132,6 @@ module meq_tb;
   bit          moving;
   int          none_until;
   int          old_until;
-
-  // Enable values the core may hold from now on, one bit each
-  logic [ENABLES-1:0] core_enables;
-  int                 core_resets;
-
-  // Updates are widened and settled by processes of their own, because the
-  // register tasks that start them are expanded at every call.
-  event enables_grew;
-  event commits_read;
-  int   commits_count;
-
-  always @(enables_grew) widen_choices(core_enables);
-  always @(commits_read) updates_settled(commits_count);
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : value > high ? high : value;
@@ -175,16 +160,6 @@ module meq_tb;
     if (!moving) old_until = cycle;
     moving = 1;
     next_config = reg_config;
-    core_enables[reg_config.fusion] = 1;
-    -> enables_grew;
-  endfunction
-
-  function automatic void config_arrived();
-    core_phase   = CORE_VALID;
-    core_config  = reg_config;
-    moving       = 0;
-    core_enables = '0;
-    core_enables[reg_config.fusion] = 1;
   endfunction
 
   // ===========================================================================
@@ -362,10 +337,6 @@ module meq_tb;
   int          link_stalls;
   bit          full_rate_required;
 
-  // Beat waiting in a row, bound 0 for none
-  int          stall_cycles;
-  int          stall_bound;
-
   // Beats of a partition's 32 that may see est_ready low, for the skid
   // buffer at the pins; later ones belong to a partition that has its slot.
   localparam int READY_SLACK = 4;
@@ -456,9 +427,7 @@ module meq_tb;
         expect_link++;
       end else begin
         if (open_mixed) fail("bench: subband assembled from beats of different subbands");
-        if (core_enables == '0) fail("bench: subband taken while the core has no enable");
-        add_version(open_subband, combo_of(open_channel, open_rho), core_enables,
-                    expect_commits + 1);
+        add_version(open_subband, combo_of(open_channel, open_rho));
         expect_commits++;
       end
       last_beat_cycle = cycle;
@@ -476,16 +445,15 @@ module meq_tb;
       have_kept     = 0;
       open_beats    = 0;
       link_synced   = 0;
-      stall_cycles  = 0;
     end else begin
       if (core_phase == CORE_NONE && cycle > none_until) core_phase = CORE_WAKING;
-      if (core_phase == CORE_WAKING && est_ready) config_arrived();
+      if (core_phase == CORE_WAKING && est_ready) begin
+        core_phase  = CORE_VALID;
+        core_config = reg_config;
+        moving      = 0;
+      end
 
       if (smp_valid) sample_word();
-
-      stall_cycles = est_valid && !est_ready ? stall_cycles + 1 : 0;
-      if (stall_bound > 0 && stall_cycles == stall_bound + 1)
-        fail($sformatf("est_ready low for more than %0d cycles with a beat waiting", stall_bound));
 
       if (est_valid && !est_ready) begin
         link_stalls++;
@@ -525,25 +493,19 @@ module meq_tb;
                             input logic [31:0] data, output logic [31:0] read_data,
                             input bit at_once = 0);
     int edges;
-    int resets;
-    bit counted;
     while (reg_busy) @(posedge clk_reg);
     reg_busy = 1;
     if (!at_once) @(negedge clk_reg);
 
     // The core may see a write from the moment it is requested.
-    if (write && rst_reg_n &&
-        (address == REG_RHO || address == REG_CARRIER || address == FUSION_ADDRESS)) begin
+    if (write && rst_reg_n && (address == REG_RHO || address == REG_CARRIER)) begin
       if (address == REG_RHO) reg_config.rho = data[15:0];
       if (address == REG_CARRIER) begin
         reg_config.rb0 = clamp(int'(data[8:0]), 1, CARRIER_MAX_RB);
         reg_config.rb1 = clamp(int'(data[24:16]), 0, CARRIER_MAX_RB);
       end
-      if (address == FUSION_ADDRESS) reg_config.fusion = data[3:0];
       config_written();
     end
-    resets = core_resets;
-    counted = !write && address == REG_COMMITS && core_phase == CORE_VALID;
     reg_req        = 1;
     reg_write      = write;
     reg_address    = address;
@@ -556,10 +518,6 @@ module meq_tb;
     end while (!reg_ack && edges < 400);
     if (!reg_ack) fail($sformatf("no reg_ack for address 0x%02h", address));
     read_data = reg_read_data;
-    if (counted && reg_ack && resets == core_resets && core_phase == CORE_VALID) begin
-      commits_count = int'(read_data[15:0]);
-      -> commits_read;
-    end
 
     @(negedge clk_reg);
     reg_req        = 0;
@@ -603,18 +561,6 @@ module meq_tb;
     wait_config();
   endtask
 
-  // Bits 31 to 4 of FUSION are written at random, as they must be ignored.
-  task automatic write_fusion(logic [3:0] enable, bit at_once = 0);
-    logic [31:0] ignored;
-    reg_access(1, FUSION_ADDRESS, {28'($urandom), enable}, ignored, at_once);
-  endtask
-
-  task automatic set_fusion(logic [3:0] enable);
-    write_fusion(enable);
-    reg_expect(FUSION_ADDRESS, 32'(enable), "FUSION after a write");
-    wait_config();
-  endtask
-
   // Polls STATUS until the core holds the configuration written last
   task automatic wait_config();
     logic [31:0] status;
@@ -627,7 +573,9 @@ module meq_tb;
     if (status[2:0] !== 3'b100)
       fail($sformatf("STATUS 0x%08h: the configuration did not reach the core", status));
     if (status[31:3] !== '0) fail($sformatf("STATUS 0x%08h: bits above 2 set", status));
-    config_arrived();
+    core_phase  = CORE_VALID;
+    core_config = reg_config;
+    moving      = 0;
   endtask
 
   // Waits until every subband received has been committed, by COMMITS
@@ -671,8 +619,6 @@ module meq_tb;
     core_phase = CORE_NONE;
     none_until = 32'h7fff_ffff;
     moving = 0;
-    core_enables = '0;
-    core_resets++;
     @(posedge clk);
     @(negedge clk);
     clear_versions();
@@ -723,26 +669,21 @@ module meq_tb;
     core_phase = CORE_NONE;
     none_until = 32'h7fff_ffff;
     reg_config = CONFIG_RESET;
-    core_enables = '0;
     clear_versions();
     clear_counters();
     repeat (4) @(posedge clk_reg);
 
-    // A request in the first cycle after rst_reg_n ends is served. The core
-    // is released by a process of its own without a join, since Verilator
-    // may split this process between a fork and its join, which then does
-    // not compile.
+    // A request in the first cycle after rst_reg_n ends is served.
     @(negedge clk_reg);
     rst_reg_n = 1;
     fork
+      reg_access(0, REG_IDENTITY, '0, identity, 1);
       begin
         repeat (3) @(posedge clk_reg);
         core_reset_release();
       end
-    join_none
-    reg_access(0, REG_IDENTITY, '0, identity, 1);
-    wait (rst_n);
-    if (identity !== IDENTITY_EXPECTED)
+    join
+    if (identity !== IDENTITY_VALUE)
       fail($sformatf("IDENTITY 0x%08h in the first cycle after reset", identity));
     wait_config();
   endtask
@@ -769,41 +710,6 @@ module meq_tb;
       fail("bench: stream start already passed");
     wait_cycle(start - 1);
     repeat (symbols) queue_symbol(vectors);
-  endtask
-
-  // Paced symbols while streaming is set. The queue is kept short, so that
-  // the stream stops at the end of a vector.
-  bit streaming;
-
-  task automatic stream_while(int vectors);
-    int v;
-    v = 0;
-    while (streaming) begin
-      queue_paced(v == 0);
-      v = (v + 1) % vectors;
-      while (streaming && stream_queue.size() > VECTOR_CYCLES) @(posedge clk);
-    end
-  endtask
-
-  // Polls COMMITS until it reads count or more, bound cycles at most after
-  // the edge origin. The last read is requested at that deadline, so that
-  // its crossing counts in the design's favour.
-  task automatic commits_within(int origin, int bound, int count, string what, string from,
-                                output bit met);
-    logic [31:0] value;
-    do reg_read_word(REG_COMMITS, value);
-    while (value[15:0] < 16'(count) && cycle < origin + bound - 300);
-    if (value[15:0] < 16'(count)) begin
-      wait_cycle(origin + bound);
-      reg_read_word(REG_COMMITS, value);
-    end
-    met = value[15:0] >= 16'(count);
-    if (met)
-      note($sformatf("%s: COMMITS %0d read %0d cycles after %s", what, value[15:0],
-                     cycle - origin, from));
-    else
-      fail($sformatf("%s: COMMITS %0d read %0d cycles after %s, expected %0d within %0d",
-                     what, value[15:0], cycle - origin, from, count, bound));
   endtask
 
   // Probes subband 0 until the newest version shows; returns the first
@@ -835,19 +741,9 @@ module meq_tb;
   localparam int SMALL_RB0 = 8;
   localparam int SMALL_RB1 = 4;
 
-  // Commit and stall bounds in core cycles
-  localparam int COMMIT_BOUND  = 2000;
-  localparam int LATER_BOUND   = 10000;
-  localparam int STALL_BOUND   = 2000;
-  localparam int FULL_BOUND    = 50000;
-
-  // Partition 2 out of the fusion in the sustained workload
-  localparam logic [3:0] WORKLOAD_ENABLE = 4'hB;
-
-  task automatic run_workload(logic [3:0] enable = FUSION_RESET_VALUE);
+  task automatic run_workload();
     int vectors;
     set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
-    if (enable != FUSION_RESET_VALUE) set_fusion(enable);
     load(0, 0);
     load(1, 1);
     load(69, 69);
@@ -876,8 +772,6 @@ module meq_tb;
              figure_vectors > 1 ? real'(figure_last - figure_first) / (figure_vectors - 1) : 0.0);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (figure_vectors < 10 * vectors) fail($sformatf("only %0d vectors out", figure_vectors));
-    if (enable_vectors[enable] < 10 * vectors)
-      fail($sformatf("only %0d vectors out at FUSION 0x%0h", enable_vectors[enable], enable));
   endtask
 
   task automatic run_full_update();
@@ -1063,18 +957,14 @@ module meq_tb;
     check_counters();
   endtask
 
-  // Subband 0 alone on the carrier, and the copies of it sent at full rate
-  localparam int COPY_RB0    = 4;
-  localparam int COPIES      = 12;
-  localparam int COPY_STALLS = 1000;
-  localparam int COPY_BOUND  = 20000;
+  localparam int HELD_RB0   = 4;
+  localparam int HELD_STALL = 1000;
+  bit held;
 
   task automatic run_link_rate();
     int start;
     int offered;
     int vectors;
-    int first_copy;
-    bit met;
     logic [31:0] count;
 
     set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
@@ -1095,7 +985,7 @@ module meq_tb;
     repeat (3000) @(posedge clk);
     load(1, 25);
     start = last_beat_cycle;
-    wait_cycle(start + COMMIT_BOUND);
+    wait_cycle(start + 2000);
     reg_read_word(REG_COMMITS, count);
     if (count[15:0] != 16'(expect_commits))
       fail($sformatf("COMMITS %0d 2,000 cycles after a lone subband, expected %0d",
@@ -1123,59 +1013,51 @@ module meq_tb;
     stream_from(cycle + 10, 1, vectors);
     drain();
 
-    // Subband 0 streamed back to back from here on
-    set_config(COPY_RB0, 0, RHO_FIRST);
+    // Subband 0 alone on the carrier and streamed back to back, so that no
+    // copy of it can commit while the stream runs
+    set_config(HELD_RB0, 0, RHO_FIRST);
     vectors = symbol_vectors();
-    streaming = 1;
+    held = 1;
     fork
       begin
         wait_cycle(cycle + 10);
-        stream_while(vectors);
+        while (held) begin
+          queue_symbol(vectors);
+          while (held && stream_queue.size() > VECTOR_CYCLES) @(posedge clk);
+        end
       end
       begin
-        // One copy of subband 0, then subbands 69 to 71, one at a time
+        // Subbands outside the stream commit through the other buffer.
         load(0, 66);
-        commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
-                       "subband 0 while it streams", "its last beat", met);
-        if (met) require_newest(0);
         for (int k = 0; k < 3; k++) begin
           load(69 + k, 67 + k);
-          commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
-                         $sformatf("subband %0d while subband 0 streams", 69 + k),
-                         "its last beat", met);
+          start = last_beat_cycle;
+          do reg_read_word(REG_COMMITS, count);
+          while (count[15:0] != 16'(expect_commits - 1) && cycle - start < 2000);
+          if (count[15:0] != 16'(expect_commits - 1))
+            fail($sformatf("COMMITS %0d 2,000 cycles after subband %0d, expected %0d %s",
+                           count[15:0], 69 + k, expect_commits - 1,
+                           "with subband 0 held back by the stream"));
         end
 
-        // Copies of subband 0 come faster than the solver finishes them,
-        // so the staging slots and both commit buffers fill. The link must
-        // then stall rather than take a beat that is lost, and resume as
-        // the copies commit.
-        first_copy = newest(0) + 1;
+        // Copies of subband 0 fill both buffers and all five slots, and the
+        // link must stall rather than lose a beat.
         start = link_stalls;
         offered = cycle;
-        for (int k = 0; k < COPIES; k++) queue_subband(0, 70 + k);
-        while (cycle - offered < COPY_BOUND && (link_queue.size() > 0 || link_presenting))
+        for (int k = 0; k < 8; k++) queue_subband(0, 70 + k);
+        while (cycle - offered < 20000 && link_stalls - start < HELD_STALL &&
+               (link_queue.size() > 0 || link_presenting))
           @(posedge clk);
-        if (link_queue.size() > 0 || link_presenting)
-          fail($sformatf("%0d beats of the copies of subband 0 not taken after %0d cycles",
-                         link_queue.size() + 1, COPY_BOUND));
-        else
-          note($sformatf("%0d copies of subband 0 taken in %0d cycles, est_ready low on %0d",
-                         COPIES, cycle - offered, link_stalls - start));
-        if (link_stalls - start < COPY_STALLS)
-          fail($sformatf("est_ready low for only %0d cycles with %0d copies of subband 0 sent",
-                         link_stalls - start, COPIES));
-        wait_commits();
-        wait_cycle(cycle + 4 * VECTOR_CYCLES);
-        streaming = 0;
+        if (link_stalls - start < HELD_STALL)
+          fail($sformatf("est_ready low for only %0d cycles with nine copies of subband 0 %s",
+                         link_stalls - start, "held back by the stream"));
+        held = 0;
       end
     join
     stream_wait();
+    link_wait();
     drain();
-
-    // Every copy shows, and the scoreboard lets no copy follow a later one.
-    for (int v = first_copy; v <= newest(0); v++)
-      if (first_serial[0][v] < 0)
-        fail($sformatf("copy %0d of subband 0 never showed", v - first_copy + 1));
+    wait_commits();
     stream_from(cycle + 10, 1, vectors);
     drain();
     check_counters();
@@ -1330,27 +1212,13 @@ module meq_tb;
   localparam int READ_RESET_STEPS  = 25;
   localparam int READ_RESET_STRIDE = 7;
 
-  // FUSION keeps partition 3 out of the fusion through both resets. In the
-  // last part the host writes it again in the first register cycle after
-  // rst_reg_n, and each try places the reset WINDOW_STEP cycles later
-  // against the last beat of one update, so that the weights of some update
-  // start while the reset values hold the core.
-  localparam logic [3:0] RESET_ENABLE = 4'h7;
-  localparam int WINDOW_TRIES = 10;
-  localparam int WINDOW_FIRST = 440;
-  localparam int WINDOW_STEP  = 60;
-
   task automatic run_reset_alone();
     int start;
     int vectors;
-    int all_four;
-    int three;
-    int tried [WINDOW_TRIES][2];
     logic [31:0] value;
     logic [31:0] last_old;
 
     set_config(SMALL_RB0, SMALL_RB1, RHO_SECOND);
-    set_fusion(RESET_ENABLE);
     vectors = symbol_vectors();
     load(0, 50);
     load(1, 51);
@@ -1403,7 +1271,6 @@ module meq_tb;
     link_wait();
     wait_config();
     reg_expect(REG_CARRIER, 32'h0111_0111, "CARRIER after rst_reg_n");
-    reg_expect(FUSION_ADDRESS, 32'(FUSION_RESET_VALUE), "FUSION after rst_reg_n");
     wait_commits();
     stream_wait();
     drain();
@@ -1416,7 +1283,6 @@ module meq_tb;
 
     // rst_n alone, with a read waiting on a core counter as it falls
     set_config(SMALL_RB0, SMALL_RB1, RHO_SECOND);
-    set_fusion(RESET_ENABLE);
     reg_read_word(REG_COMMITS, last_old);
     start = cycle + 20;
     stream_from(start, 3, vectors);
@@ -1438,7 +1304,6 @@ module meq_tb;
     reg_expect(REG_OVERRUN, 0, "OVERRUN in core reset");
     reg_expect(REG_RHO, {16'd0, RHO_SECOND}, "RHO in core reset");
     reg_expect(REG_CARRIER, carrier_word(SMALL_RB0, SMALL_RB1), "CARRIER in core reset");
-    reg_expect(FUSION_ADDRESS, 32'(RESET_ENABLE), "FUSION in core reset");
 
     // A flag, a first beat and a register read in the first cycle out
     wait_cycle(cycle + 20);
@@ -1482,64 +1347,6 @@ module meq_tb;
       core_wait_ready();
       reg_expect(REG_COMMITS, 0, $sformatf("COMMITS after a read met rst_n at step %0d", step));
     end
-
-    // rst_reg_n while a partition is out, FUSION written in the first cycle
-    set_config(SMALL_RB0, SMALL_RB1, RHO_SECOND);
-    set_fusion(RESET_ENABLE);
-    load(0, 60);
-    load(1, 61);
-    load(69, 62);
-    wait_commits();
-    for (int t = 0; t < WINDOW_TRIES; t++) begin
-      tried[t][0] = t % 3 == 0 ? 0 : t % 3 == 1 ? 1 : 69;
-      start = cycle + 20;
-      fork
-        stream_from(start, 1, vectors);
-        begin
-          wait_cycle(start + 10);
-          load(tried[t][0], 63 + t);
-          tried[t][1] = newest(tried[t][0]);
-          wait_cycle(last_beat_cycle + WINDOW_FIRST + WINDOW_STEP * t);
-          reg_reset_assert();
-          repeat (4) @(posedge clk_reg);
-          reg_reset_release();
-          write_fusion(RESET_ENABLE, 1);
-          reg_write_word(REG_CARRIER, carrier_word(SMALL_RB0, SMALL_RB1));
-          reg_write_word(REG_RHO, {16'd0, RHO_SECOND});
-          wait_config();
-          reg_expect(FUSION_ADDRESS, 32'(RESET_ENABLE), "FUSION written in the first cycle");
-          wait_commits();
-        end
-      join
-      stream_wait();
-      drain();
-    end
-    stream_from(cycle + 10, 1, vectors);
-    drain();
-
-    // The window must have been met, and missed on either side.
-    all_four = 0;
-    three = 0;
-    for (int t = 0; t < WINDOW_TRIES; t++) begin
-      logic [ENABLES-1:0] mask;
-      mask = choices[tried[t][0]][tried[t][1]];
-      if (first_serial[tried[t][0]][tried[t][1]] < 0)
-        fail($sformatf("subband %0d never showed the update of try %0d", tried[t][0], t));
-      else if (mask == (ENABLES'(1) << FUSION_RESET_VALUE)) all_four++;
-      else if (mask == (ENABLES'(1) << RESET_ENABLE)) three++;
-    end
-    note($sformatf("after rst_reg_n %0d of %0d updates used 0xF and %0d used 0x%0h", all_four,
-                   WINDOW_TRIES, three, RESET_ENABLE));
-    if (all_four == 0 || three == 0)
-      fail("bench: the tries did not span the window of the reset values");
-
-    // A read of FUSION in the first cycle after rst_reg_n
-    reg_reset_assert();
-    repeat (4) @(posedge clk_reg);
-    reg_reset_release();
-    reg_access(0, FUSION_ADDRESS, '0, value, 1);
-    if (value !== 32'(FUSION_RESET_VALUE))
-      fail($sformatf("FUSION 0x%08h in the first cycle after rst_reg_n", value));
   endtask
 
   task automatic run_registers();
@@ -1549,7 +1356,7 @@ module meq_tb;
     int cases [8][3];
 
     // Reset values
-    reg_expect(REG_IDENTITY, IDENTITY_EXPECTED, "IDENTITY");
+    reg_expect(REG_IDENTITY, IDENTITY_VALUE, "IDENTITY");
     reg_expect(REG_RHO, {16'd0, RHO_RESET}, "RHO reset value");
     reg_expect(REG_CARRIER, 32'h0111_0111, "CARRIER reset value");
     reg_expect(REG_STATUS, 32'h4, "STATUS");
@@ -1557,8 +1364,7 @@ module meq_tb;
     reg_expect(REG_EXCESS, 0, "FRAMING reset value");
     reg_expect(REG_LINK, 0, "LINK reset value");
     reg_expect(REG_COMMITS, 0, "COMMITS reset value");
-    reg_expect(FUSION_ADDRESS, 32'(FUSION_RESET_VALUE), "FUSION reset value");
-    for (int a = 9; a < 64; a += 5) reg_expect(6'(a), 0, "unmapped address");
+    for (int a = 8; a < 64; a += 5) reg_expect(6'(a), 0, "unmapped address");
 
     // Read after write and clamping
     reg_write_word(REG_RHO, 32'hFFFF_1234);
@@ -1574,13 +1380,6 @@ module meq_tb;
       reg_expect(REG_CARRIER, cases[i][2], $sformatf("CARRIER %0d %0d", cases[i][0],
                                                      cases[i][1]));
     end
-    for (int e = 0; e < ENABLES; e++) begin
-      write_fusion(4'(e));
-      reg_expect(FUSION_ADDRESS, e, $sformatf("FUSION after writing 0x%0h", e));
-    end
-    reg_expect(REG_RHO, 32'h0000_FFFF, "RHO after FUSION writes");
-    reg_expect(REG_CARRIER, 32'h0001_0111, "CARRIER after FUSION writes");
-    reg_write_word(FUSION_ADDRESS, 32'h5);
 
     // Read-only and unmapped addresses keep their values.
     reg_write_word(REG_IDENTITY, 32'h0);
@@ -1591,8 +1390,7 @@ module meq_tb;
     reg_write_word(REG_COMMITS, 32'hFFFF);
     reg_write_word(6'h09, 32'hFFFF_FFFF);
     reg_write_word(6'h3F, 32'hFFFF_FFFF);
-    reg_expect(REG_IDENTITY, IDENTITY_EXPECTED, "IDENTITY after a write");
-    reg_expect(FUSION_ADDRESS, 32'h5, "FUSION after writes elsewhere");
+    reg_expect(REG_IDENTITY, IDENTITY_VALUE, "IDENTITY after a write");
     reg_expect(REG_OVERRUN, 0, "OVERRUN after a write");
     reg_expect(REG_EXCESS, 0, "FRAMING after a write");
     reg_expect(REG_LINK, 0, "LINK after a write");
@@ -1602,11 +1400,9 @@ module meq_tb;
 
     // Writes faster than the crossing merge into the last values.
     reg_write_word(REG_RHO, {16'd0, RHO_THIRD});
-    reg_write_word(FUSION_ADDRESS, 32'h3);
     reg_write_word(REG_CARRIER, carrier_word(4, 8));
     reg_write_word(REG_RHO, {16'd0, RHO_SECOND});
     reg_write_word(REG_CARRIER, carrier_word(SMALL_RB0, SMALL_RB1));
-    reg_write_word(FUSION_ADDRESS, 32'(FUSION_RESET_VALUE));
     wait_config();
     vectors = symbol_vectors();
     load(0, 90);
@@ -1706,486 +1502,11 @@ module meq_tb;
   endtask
 
   // ===========================================================================
-  // Partition enable
-  // ===========================================================================
-
-  // Carriers of 4 and 4 resource blocks hold subbands 0 and 69. Each enable
-  // is set, then both subbands are loaded again while a symbol streams, and
-  // that symbol still shows the enable before. The channels of each step are
-  // those of the enable pairs of generate.py.
-  localparam int ENABLE_RB = 4;
-  localparam int ENABLE_STEPS = 16;
-
-  logic [3:0] enable_order [ENABLE_STEPS] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'h5, 4'h6,
-                                              4'h9, 4'hA, 4'hC, 4'h7, 4'hB, 4'hD, 4'hE, 4'hF};
-  int enable_channels [ENABLE_STEPS][2] = '{'{22, 23}, '{147, 24}, '{146, 25}, '{26, 146},
-                                            '{146, 27}, '{28, 29}, '{30, 31}, '{32, 33},
-                                            '{34, 35}, '{36, 37}, '{38, 39}, '{40, 41},
-                                            '{42, 43}, '{44, 45}, '{145, 47}, '{48, 49}};
-
-  task automatic run_fusion();
-    int vectors;
-    int lone;
-
-    set_config(ENABLE_RB, ENABLE_RB, RHO_SECOND);
-    vectors = symbol_vectors();
-    load(0, 20);
-    load(69, 21);
-    wait_commits();
-
-    foreach (enable_order[i]) begin
-      set_fusion(enable_order[i]);
-      fork
-        stream_from(cycle + 10, 1, vectors);
-        begin
-          queue_subband(0, enable_channels[i][0]);
-          queue_subband(69, enable_channels[i][1]);
-          link_wait();
-          wait_commits();
-        end
-      join
-      drain();
-    end
-    stream_from(cycle + 10, 1, vectors);
-    drain();
-
-    // Every enable reached the outputs on a whole symbol, so FUSION 0 gave
-    // I and Q of 0 and variance 0xFFFF, and each lone partition its own.
-    for (int e = 0; e < ENABLES; e++)
-      if (enable_vectors[e] < vectors)
-        fail($sformatf("only %0d vectors out at FUSION 0x%0h", enable_vectors[e], e));
-    lone = enable_vectors[1] + enable_vectors[2] + enable_vectors[4] + enable_vectors[8];
-    if (single_layers != LAYERS * lone)
-      fail($sformatf("%0d layers compared with a lone partition, expected %0d", single_layers,
-                     LAYERS * lone));
-    check_counters();
-  endtask
-
-  // A full update at full link rate while samples stream, with FUSION
-  // changed when half of it is committed. Carriers of 24 and 24 resource
-  // blocks show subbands 0 to 5 and 69 to 74, whose updates are placed every
-  // other one around the change.
-  localparam int UPDATE_RB        = 24;
-  localparam int UPDATE_SHOWN     = 12;
-  localparam int UPDATE_FIRST     = 56;
-  localparam int UPDATE_SWITCH    = 66;
-  localparam logic [3:0] UPDATE_ENABLE = 4'hD;
-
-  function automatic int update_channel(int s);
-    return 110 + (s < CARRIER_SUBBANDS ? s : s - CARRIER_SUBBANDS + 6) % UPDATE_SHOWN;
-  endfunction
-
-  task automatic run_fusion_update();
-    int shown_subbands [UPDATE_SHOWN];
-    int order [$];
-    int others [$];
-    int base;
-    int start;
-    int vectors;
-    int old_last;
-    int new_first;
-    int open;
-    logic [31:0] count;
-
-    set_config(UPDATE_RB, UPDATE_RB, RHO_FIRST);
-    vectors = symbol_vectors();
-    foreach (shown_subbands[i])
-      shown_subbands[i] = i < UPDATE_SHOWN / 2 ? i : CARRIER_SUBBANDS + i - UPDATE_SHOWN / 2;
-    foreach (shown_subbands[i]) queue_subband(shown_subbands[i], shown_subbands[i]);
-    link_wait();
-    wait_commits();
-    base = expect_commits;
-
-    // Link order of the update
-    for (int s = 0; s < SUBBANDS; s++)
-      if (!(s < UPDATE_SHOWN / 2 || (s >= CARRIER_SUBBANDS && s < CARRIER_SUBBANDS + UPDATE_SHOWN / 2)))
-        others.push_back(s);
-    for (int k = 0; k < SUBBANDS; k++)
-      if (k >= UPDATE_FIRST && k < UPDATE_FIRST + 2 * UPDATE_SHOWN && (k - UPDATE_FIRST) % 2 == 0)
-        order.push_back(shown_subbands[(k - UPDATE_FIRST) / 2]);
-      else
-        order.push_back(others.pop_front());
-
-    wait_cycle(cycle + 10);
-    start = cycle + 2;
-    foreach (order[k]) queue_subband(order[k], update_channel(order[k]));
-    fork
-      stream_from(start + 10, 6, vectors);
-      begin
-        do reg_read_word(REG_COMMITS, count);
-        while (count[15:0] < 16'(base + UPDATE_SWITCH) && cycle - start < 50000);
-        if (count[15:0] > 16'(base + UPDATE_SWITCH + 4))
-          fail($sformatf("bench: FUSION written after %0d commits of the update",
-                         count[15:0] - base));
-        write_fusion(UPDATE_ENABLE);
-        open = open_updates.size();
-        wait_config();
-        note($sformatf("FUSION 0x%0h reached the core %0d cycles into the update, %0d updates %s",
-                       UPDATE_ENABLE, cycle - start, open, "open to either enable"));
-        wait_cycle(start + 50000 - 400);
-        reg_read_word(REG_COMMITS, count);
-        if (count[15:0] != 16'(base + SUBBANDS))
-          fail($sformatf("COMMITS %0d by cycle %0d of the update, expected %0d", count[15:0],
-                         cycle - start, base + SUBBANDS));
-        wait_cycle(start + 50000);
-        foreach (shown_subbands[i]) required[shown_subbands[i]] = 2;
-      end
-    join
-    stream_wait();
-    drain();
-    stream_from(cycle + 10, 1, vectors);
-    drain();
-
-    // In link order the shown updates use 0xF up to one point and the new
-    // enable after it, and the point lies among them.
-    old_last = -1;
-    new_first = -1;
-    for (int i = 0; i < UPDATE_SHOWN; i++) begin
-      int s;
-      logic [ENABLES-1:0] mask;
-      s = shown_subbands[i];
-      mask = choices[s][2];
-      if (shown[s] != 2 || first_serial[s][2] < 0)
-        fail($sformatf("subband %0d never showed its update", s));
-      else if (mask == (ENABLES'(1) << FUSION_RESET_VALUE)) begin
-        old_last = i;
-        if (new_first >= 0)
-          fail($sformatf("subband %0d uses 0xF after an earlier update used 0x%0h", s,
-                         UPDATE_ENABLE));
-      end else if (mask == (ENABLES'(1) << UPDATE_ENABLE)) begin
-        if (new_first < 0) new_first = i;
-      end else begin
-        fail($sformatf("subband %0d: its update agrees with FUSION %s", s, enable_list(mask)));
-      end
-    end
-    note($sformatf("shown updates at 0xF up to number %0d, at 0x%0h from number %0d", old_last,
-                   UPDATE_ENABLE, new_first));
-    if (old_last < 0 || new_first < 0)
-      fail("bench: the change of FUSION did not fall among the shown updates");
-    check_counters();
-  endtask
-
-  // ===========================================================================
-  // Commit bounds
-  // ===========================================================================
-
-  // Stream stopped inside vector 7
-  localparam int HELD_WHOLE    = 7;
-  localparam int HELD_WORDS    = 4;
-
-  task automatic held_update(int subband, int channel, int vectors);
-    int pool;
-    bit met;
-
-    wait_cycle(cycle + 10);
-    for (int v = 0; v < HELD_WHOLE; v++) queue_paced(v == 0);
-    pool = next_pool();
-    queue_words(pool, 0, HELD_WORDS - 1, 0);
-    stream_wait();
-    if (symbol_vector != HELD_WHOLE || vector_words != HELD_WORDS)
-      fail($sformatf("bench: stream stopped at vector %0d word %0d", symbol_vector, vector_words));
-    while (pending.size() > 0 || u_checker.in_vector) @(posedge clk);
-
-    load(subband, channel);
-    commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
-                   $sformatf("subband %0d with half a vector taken", subband), "its last beat", met);
-
-    // Half vector and later ones at the update
-    if (met) begin
-      require_newest(subband);
-      if (subband_of(symbol_vector, symbol_config) == subband) vector_min = newest(subband);
-    end
-    queue_words(pool, HELD_WORDS, VECTOR_WORDS - 1, 0);
-    queue_idle(VECTOR_CYCLES);
-    for (int v = HELD_WHOLE + 1; v < vectors; v++) queue_paced(0);
-    stream_wait();
-    drain();
-  endtask
-
-  task automatic run_held_vector();
-    int vectors;
-    set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
-    vectors = symbol_vectors();
-    load(0, 0);
-    load(1, 1);
-    load(69, 69);
-    wait_commits();
-
-    held_update(0, 100, vectors);
-    held_update(69, 102, vectors);
-    check_counters();
-  endtask
-
-  // Subband 0 in every vector
-  localparam int SINGLE_RB0   = 3;
-  localparam int SINGLE_START = 200;
-  int single_later [4] = '{0, 135, 136, 137};
-
-  task automatic run_single_subband();
-    int vectors;
-    int start;
-    bit met;
-
-    set_config(SINGLE_RB0, 0, RHO_FIRST);
-    vectors = symbol_vectors();
-    load(0, 0);
-    wait_commits();
-
-    streaming = 1;
-    stall_bound = STALL_BOUND;
-    start = cycle + 10;
-    fork
-      begin
-        wait_cycle(start - 1);
-        stream_while(vectors);
-      end
-      begin
-        wait_cycle(start + SINGLE_START);
-        load(0, 100);
-        commits_within(last_beat_cycle, COMMIT_BOUND, expect_commits,
-                       "subband 0 while it streams", "its last beat", met);
-        if (met) require_newest(0);
-
-        foreach (single_later[k]) queue_subband(single_later[k], 101 + k);
-        link_wait();
-        commits_within(last_beat_cycle, LATER_BOUND, expect_commits,
-                       "subbands 0, 135, 136 and 137 while subband 0 streams", "the last beat", met);
-        if (met) require_newest(0);
-        wait_cycle(cycle + VECTOR_CYCLES * vectors);
-        streaming = 0;
-      end
-    join
-    stream_wait();
-    drain();
-    stall_bound = 0;
-
-    // Leftovers once the stream stops
-    wait_commits();
-    stream_from(cycle + 10, 1, vectors);
-    drain();
-    if (switches[0] != newest(0))
-      fail($sformatf("subband 0 changed filters %0d times for %0d commits", switches[0],
-                     newest(0)));
-    check_counters();
-  endtask
-
-  // Update start within the symbol
-  localparam int FULL_LEAD_VECTORS = 64;
-  localparam int FULL_LEAD_CYCLES  = 200;
-
-  task automatic run_full_stream();
-    int vectors;
-    int start;
-    int first;
-    bit met;
-
-    reg_write_word(REG_CARRIER, carrier_word(CARRIER_MAX_RB, CARRIER_MAX_RB));
-    write_fusion(FUSION_RESET_VALUE);
-    reg_write_word(REG_RHO, {16'd0, RHO_FIRST});
-    wait_config();
-    vectors = symbol_vectors();
-
-    streaming = 1;
-    start = cycle + 10;
-    fork
-      begin
-        wait_cycle(start - 1);
-        stream_while(vectors);
-      end
-      begin
-        wait_cycle(start + FULL_LEAD_VECTORS * VECTOR_CYCLES + FULL_LEAD_CYCLES - 1);
-        for (int s = 0; s < SUBBANDS; s++) queue_subband(s, s);
-        for (int s = 0; s < SUBBANDS; s++) queue_subband(s, (s + 1) % SUBBANDS);
-        while (open_beats == 0) @(posedge clk);
-        first = first_beat_cycle;
-        commits_within(first, FULL_BOUND, SUBBANDS, "full update while the stream runs",
-                       "its first beat", met);
-        if (met) for (int s = 0; s < SUBBANDS; s++) required[s] = 1;
-        link_wait();
-        wait_commits();
-        streaming = 0;
-      end
-    join
-    stream_wait();
-    drain();
-    check_counters();
-  endtask
-
-  // ===========================================================================
-  // Reset edges
-  // ===========================================================================
-
-  // Twelve phases of the period
-  localparam int EDGE_RESETS = 12;
-  localparam int EDGE_VECTORS = 32;
-
-  task automatic run_reset_edge();
-    int vectors;
-    int layers;
-
-    set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
-    vectors = symbol_vectors();
-    layers = 0;
-    for (int k = 0; k < EDGE_RESETS; k++) begin
-      wait_cycle(cycle + 10);
-      for (int v = 0; v < EDGE_VECTORS; v++) queue_paced(v == 0);
-      wait_cycle(cycle + 6 * VECTOR_CYCLES + k % 2);
-      queue_subband(k % 2 == 0 ? 0 : 69, 20 + k);
-      wait_cycle(cycle + 20 + 9 * k);
-      @(posedge clk);
-      #(period_ns * (2 * k + 1) / (2 * EDGE_RESETS));
-      if (!est_valid || open_beats == 0) fail("bench: no beat offered as rst_n falls");
-      if (u_checker.in_vector || pending.size() > 0) layers++;
-      stream_queue.delete();
-      core_reset_assert(1);
-      link_flush();
-      wait_cycle(cycle + 200);
-      core_reset_release();
-      core_wait_ready();
-    end
-    note($sformatf("%0d resets, %0d of them with a vector leaving", EDGE_RESETS, layers));
-    if (layers < EDGE_RESETS / 2) fail("bench: too few resets met a vector leaving");
-
-    load(0, 40);
-    load(69, 41);
-    wait_commits();
-    stream_from(cycle + 10, 1, vectors);
-    drain();
-    framing_known = 0;
-    link_known = 0;
-    check_counters();
-  endtask
-
-  // ===========================================================================
-  // Counter read met by rst_n
-  // ===========================================================================
-
-  // rst_n falls at twelve points spread evenly over the window from reg_req
-  // to reg_ack of a COMMITS read, with 1 to 3 subbands committed since the
-  // last reset.
-  localparam int COUNTER_READS = 12;
-  int counter_subbands [3] = '{0, 1, 69};
-
-  task automatic run_counter_reset();
-    logic [31:0] value;
-    logic [31:0] count;
-    int          request_cycle;
-    int          window;
-    int          offset;
-    int          before_ack;
-    int          kept;
-
-    set_config(SMALL_RB0, SMALL_RB1, RHO_FIRST);
-
-    // Window in core cycles, taken from a read without a reset
-    load(0, 0);
-    wait_commits();
-    fork
-      reg_read_word(REG_COMMITS, value);
-      begin
-        wait (reg_req === 1'b1);
-        request_cycle = cycle;
-        wait (reg_ack === 1'b1);
-        window = cycle - request_cycle;
-      end
-    join
-    note($sformatf("reg_ack rises %0d core cycles after reg_req", window));
-
-    before_ack = 0;
-    kept = 0;
-    for (int k = 0; k < COUNTER_READS; k++) begin
-      for (int j = 0; j <= k % 3; j++) queue_subband(counter_subbands[j], 10 + 3 * k + j);
-      link_wait();
-      wait_commits();
-      count = 32'(expect_commits);
-      offset = window * (2 * k + 1) / (2 * COUNTER_READS);
-
-      fork
-        reg_access(0, REG_COMMITS, '0, value);
-        begin
-          wait (reg_req === 1'b1);
-          wait_cycle(cycle + offset);
-          if (!reg_ack) before_ack++;
-          core_reset_assert();
-        end
-      join
-      if (value !== count && value !== 0)
-        fail($sformatf("read %0d: COMMITS 0x%08h read across rst_n, expected 0x%08h or 0", k,
-                       value, count));
-      if (value === count) kept++;
-
-      wait_cycle(cycle + 200);
-      core_reset_release();
-      core_wait_ready();
-      reg_expect(REG_COMMITS, 0, $sformatf("COMMITS after read %0d met rst_n", k));
-    end
-    note($sformatf("rst_n fell before reg_ack in %0d of %0d reads, and %0d returned the count",
-                   before_ack, COUNTER_READS, kept));
-    if (before_ack < COUNTER_READS / 2) fail("bench: the resets missed the window of the read");
-    check_counters();
-  endtask
-
-  // ===========================================================================
   // Main
   // ===========================================================================
 
-  string test;
-  string tests [$];
-  int    limit;
-
-  function automatic void split_tests(string list);
-    int first;
-    first = 0;
-    for (int i = 0; i <= list.len(); i++)
-      if (i == list.len() || list[i] == ",") begin
-        tests.push_back(list.substr(first, i - 1));
-        first = i + 1;
-      end
-  endfunction
-
-  function automatic int test_limit(string name);
-    return name == "full_update" || name == "full_stream" ? 250000 : 120000;
-  endfunction
-
-  // Tallies and figures of one test
-  function automatic void clear_tallies();
-    latency_max    = 0;
-    figure_window  = 0;
-    figure_vectors = 0;
-    single_layers  = 0;
-    foreach (enable_vectors[e]) enable_vectors[e] = 0;
-  endfunction
-
-  // Both resets between two tests of a run, so that every test starts from
-  // the state after power-on
-  task automatic restart();
-    reg_reset_assert();
-    core_reset_assert();
-    power_on();
-  endtask
-
-  task automatic run_test(string name);
-    case (name)
-      "workload":          run_workload();
-      "full_update":       run_full_update();
-      "streaming_update":  run_streaming_update();
-      "link_rate":         run_link_rate();
-      "reset_mid":         run_reset_mid();
-      "overrun":           run_overrun();
-      "reset_alone":       run_reset_alone();
-      "registers":         run_registers();
-      "framing":           run_framing();
-      "fusion":            run_fusion();
-      "fusion_update":     run_fusion_update();
-      "workload_disabled": run_workload(WORKLOAD_ENABLE);
-      "held_vector":       run_held_vector();
-      "single_subband":    run_single_subband();
-      "full_stream":       run_full_stream();
-      "reset_edge":        run_reset_edge();
-      "counter_reset":     run_counter_reset();
-      default:             fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+  string  test;
+  int limit;
 
   initial begin
     smp_valid   = 0;
@@ -2198,13 +1519,9 @@ module meq_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     run_name = test;
-    split_tests(test);
 
     // Watchdog, in core cycles
-    if (!$value$plusargs("limit=%d", limit)) begin
-      limit = 0;
-      foreach (tests[k]) limit += test_limit(tests[k]);
-    end
+    if (!$value$plusargs("limit=%d", limit)) limit = test == "full_update" ? 250000 : 120000;
     fork
       begin
         wait_cycle(limit);
@@ -2218,21 +1535,23 @@ module meq_tb;
     join_none
 
     load_cases();
-    foreach (tests[k]) begin
-      int first_cycle;
-      int first_errors;
-      if (k == 0) power_on();
-      else restart();
-      clear_tallies();
-      first_cycle  = cycle;
-      first_errors = errors;
+    power_on();
 
-      run_test(tests[k]);
-      drain();
-      note($sformatf("%s: %0d cycles, latency at most %0d, %0d errors", tests[k],
-                     cycle - first_cycle, latency_max, errors - first_errors));
-    end
+    case (test)
+      "workload":         run_workload();
+      "full_update":      run_full_update();
+      "streaming_update": run_streaming_update();
+      "link_rate":        run_link_rate();
+      "reset_mid":        run_reset_mid();
+      "overrun":          run_overrun();
+      "reset_alone":      run_reset_alone();
+      "registers":        run_registers();
+      "framing":          run_framing();
+      default:            fail($sformatf("unknown test %s", test));
+    endcase
 
+    drain();
+    note($sformatf("%s: %0d cycles, latency at most %0d", test, cycle, latency_max));
     if (errors == 0) begin
       $display("%s: every check passed", test);
       $display("BENCH PASS");

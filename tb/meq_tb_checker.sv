@@ -39,8 +39,8 @@ module meq_tb_checker
   // Core reset
   // ===========================================================================
 
-  // Edges since rst_n fell. The reset is asserted between edges and clears
-  // the pin registers at once, so the checks start at the first edge.
+  // Edges since rst_n fell. The first edge still samples the outputs of the
+  // cycle before the reset, so the checks start at the second.
   int reset_edges;
   int release_edges;
 
@@ -58,47 +58,17 @@ module meq_tb_checker
     return $sformatf("vector %0d (subband %0d, pool %0d)", v.serial, v.subband, v.pool);
   endfunction
 
-  // Enables of version k of subband s that all eight layers agree with
-  function automatic logic [ENABLES-1:0] agreeing(int s, int k, int pool);
-    logic [ENABLES-1:0] mask;
-    mask = '0;
-    for (int e = 0; e < ENABLES; e++)
-      if (choices[s][k][e]) begin
-        mask[e] = 1;
-        for (int u = 0; u < LAYERS; u++)
-          if (words[u] !== expected_word(versions[s][k], e, pool, u)) mask[e] = 0;
-      end
-    return mask;
+  function automatic bit agrees(int combo, int pool);
+    for (int u = 0; u < LAYERS; u++)
+      if (words[u] !== expected_word(combo, pool, u)) return 0;
+    return 1;
   endfunction
-
-  function automatic int first_choice(logic [ENABLES-1:0] mask);
-    for (int e = ENABLES - 1; e >= 0; e--)
-      if (mask[e]) return e;
-    return 0;
-  endfunction
-
-  // A lone partition has a weight of exactly 2048, so the output is its own
-  // local estimate, and its own variance below SINGLE_EXACT_BELOW.
-  task automatic check_single(int combo, int enable);
-    logic [OUTPUT_BITS-1:0] own;
-    for (int u = 0; u < LAYERS; u++) begin
-      own = single_word(combo, enable, current.pool, u);
-      if (words[u][31:0] !== own[31:0])
-        fail($sformatf("%s: layer %0d I and Q 0x%08h, partition %0d alone gives 0x%08h",
-                       describe(current), u, words[u][31:0], $clog2(enable), own[31:0]));
-      if (own[47:32] < SINGLE_EXACT_BELOW && words[u][47:32] !== own[47:32])
-        fail($sformatf("%s: layer %0d variance 0x%04h, partition %0d alone has 0x%04h",
-                       describe(current), u, words[u][47:32], $clog2(enable), own[47:32]));
-      single_layers++;
-    end
-  endtask
 
   task automatic judge();
     int s;
     int low;
     int found;
     int latency;
-    logic [ENABLES-1:0] mask;
 
     s = current.subband;
     latency = cycle - current.last_word;
@@ -109,53 +79,33 @@ module meq_tb_checker
 
     low = shown[s] > current.min_version ? shown[s] : current.min_version;
     found = -1;
-    mask = '0;
-    for (int k = low; k <= newest(s); k++) begin
-      mask = agreeing(s, k, current.pool);
-      if (mask != '0) begin
+    for (int k = low; k <= newest(s); k++)
+      if (agrees(versions[s][k], current.pool)) begin
         found = k;
         break;
       end
-    end
 
     if (found < 0) begin
       string text;
       text = $sformatf("%s: no version %0d to %0d of the subband matches", describe(current),
                        low, newest(s));
       for (int k = 0; k < low; k++)
-        if (agreeing(s, k, current.pool) != '0)
+        if (agrees(versions[s][k], current.pool))
           text = {text, $sformatf(", but older version %0d does", k)};
-      for (int k = low; k <= newest(s); k++)
-        text = {text, $sformatf(", version %0d at FUSION %s", k, enable_list(choices[s][k]))};
       for (int u = 0; u < LAYERS; u++)
-        text = {text, $sformatf("\n    layer %0d got %012h oldest %012h newest %012h", u, words[u],
-                                expected_word(versions[s][low], first_choice(choices[s][low]),
-                                              current.pool, u),
-                                expected_word(versions[s][newest(s)],
-                                              first_choice(choices[s][newest(s)]),
-                                              current.pool, u))};
+        text = {text, $sformatf("\n    layer %0d got %012h oldest %012h newest %012h", u,
+                                words[u], expected_word(versions[s][low], current.pool, u),
+                                expected_word(versions[s][newest(s)], current.pool, u))};
       fail(text);
     end else begin
       if (first_serial[s][found] < 0) first_serial[s][found] = current.serial;
-      if (found > shown[s]) switches[s]++;
       shown[s] = found;
-
-      // The vector fixes the enable of its version and shows that every
-      // earlier update has its weights.
-      choices[s][found] = mask;
-      if (found > 0) updates_settled(update_serial[s][found]);
-      if (versions[s][found] >= 0 && $countones(mask) == 1) begin
-        enable_vectors[first_choice(mask)]++;
-        if ($countones(first_choice(mask)) == 1)
-          check_single(versions[s][found], first_choice(mask));
-      end
     end
   endtask
 
   task automatic check_output();
-    if (reset_edges >= 1) begin
-      if (out_valid)
-        fail($sformatf("out_valid high on edge %0d after rst_n was asserted", reset_edges));
+    if (reset_edges >= 2) begin
+      if (out_valid) fail("out_valid high while rst_n is asserted");
     end else begin
 
       // layer of a vector in progress
@@ -211,7 +161,7 @@ module meq_tb_checker
       end
     end
 
-    // A vector cut by the reset is dropped.
+    // A vector cut by the reset is dropped after the last legal sample.
     if (reset_edges == 1) begin
       pending.delete();
       in_vector = 0;
@@ -228,8 +178,7 @@ module meq_tb_checker
   logic [BEAT_BITS-1:0]    held_data;
 
   task automatic check_link();
-    if (reset_edges >= 1 && est_ready)
-      fail($sformatf("est_ready high on edge %0d after rst_n was asserted", reset_edges));
+    if (reset_edges >= 2 && est_ready) fail("est_ready high while rst_n is asserted");
 
     // The core leaves reset through a synchronizer, so est_ready is still
     // low on the first two edges after rst_n rises.

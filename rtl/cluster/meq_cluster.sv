@@ -214,26 +214,23 @@ module meq_cluster
   // ===========================================================================
 
   meq_commit_control u_commit (
-    .clk               (clk),
-    .reset_n           (reset_n),
-    .cmt_valid         (cmt_valid_q),
-    .cmt_subband       (cmt_subband_q),
-    .vector_start      (smp_start_q),
-    .lookup_subband    (smp_subband_q),
-    .lookup_valid      (start_valid),
-    .issue_next_active (issue_next.active),
-    .issue_next_layer  (issue_next.layer),
-    .issue_next_half   (issue_next.half),
-    .buffer_full       (buffer_full),
-    .buffer_subband    (buffer_subband),
-    .buffer_oldest     (buffer_oldest),
-    .buffer_image      (buffer_image),
-    .buffer_release    (buffer_release),
-    .read_mask         (read_mask_q),
-    .write_valid       (write_valid),
-    .write_slot        (write_slot),
-    .write_address     (write_address),
-    .write_data        (write_data)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .cmt_valid      (cmt_valid_q),
+    .cmt_subband    (cmt_subband_q),
+    .lookup_subband (smp_subband_q),
+    .lookup_valid   (start_valid),
+    .buffer_full    (buffer_full),
+    .buffer_subband (buffer_subband),
+    .buffer_oldest  (buffer_oldest),
+    .buffer_image   (buffer_image),
+    .buffer_release (buffer_release),
+    .read_mask      (read_mask_q),
+    .read_mask_next (lookahead_mask),
+    .write_valid    (write_valid),
+    .write_slot     (write_slot),
+    .write_address  (write_address),
+    .write_data     (write_data)
   );
 
   // ===========================================================================
@@ -321,9 +318,10 @@ module meq_cluster
     end
   end
 
-  // The window of the following layer, and whether the next cycle steps to
-  // it, are registered a cycle early, so that the read mask starts almost at
-  // registers.
+  // The commit schedule looks one cycle ahead. It takes every layer as read,
+  // valid or not, which keeps the valid-bit lookup off its path. The window
+  // of the following layer, and whether the next cycle steps to it, are
+  // registered a cycle early, so that this path starts almost at registers.
   assign lookahead_mask = smp_start_q ? start_window : (step_next_q ? step_window_q : '0);
 
   always_ff @(posedge clk) begin

@@ -13,14 +13,8 @@ module meq_commit_control
   input  logic [SUBBAND_BITS-1:0]                       cmt_subband,
 
   // Valid bit of a starting vector
-  input  logic                                          vector_start,
   input  logic [SUBBAND_BITS-1:0]                       lookup_subband,
   output logic                                          lookup_valid,
-
-  // Layer that the issue stage holds in the next cycle
-  input  logic                                          issue_next_active,
-  input  logic [2:0]                                    issue_next_layer,
-  input  logic                                          issue_next_half,
 
   // Commit buffers
   input  logic [COMMIT_BUFFERS-1:0]                     buffer_full,
@@ -29,8 +23,9 @@ module meq_commit_control
   input  logic [COMMIT_BUFFERS-1:0][FILTER_IMAGE_BITS-1:0] buffer_image,
   output logic [COMMIT_BUFFERS-1:0]                     buffer_release,
 
-  // Array reads in this cycle
+  // Array reads in this cycle and the next
   input  logic [FILTER_MACROS-1:0]                      read_mask,
+  input  logic [FILTER_MACROS-1:0]                      read_mask_next,
 
   // Writes to the filter store, data one cycle after the request
   output logic [2:0]                                    write_valid,
@@ -41,12 +36,6 @@ module meq_commit_control
 
   localparam int WORD_BITS   = 128;
   localparam int LANE_WORDS  = FILTER_WORDS / 3;
-  localparam int LAYER_BITS  = CLUSTER_ANTENNAS * 2 * COEFFICIENT_BITS;
-
-  // Last layer that reads word w; no layer reads the variances
-  function automatic int last_layer(int w);
-    return (w == FILTER_WORDS - 1) ? -1 : (WORD_BITS * w + WORD_BITS - 1) / LAYER_BITS;
-  endfunction
 
   logic [SUBBANDS-1:0]                          subband_valid_q;
   logic [255:0]                                 valid_table;
@@ -57,16 +46,9 @@ module meq_commit_control
   logic                                         start_buffer;
   logic [SUBBAND_BITS+2:0]                      start_base;
 
-  logic [SUBBAND_BITS-1:0]                      vector_subband_q;
-  logic [SUBBAND_BITS-1:0]                      issue_subband;
-  logic                                         old_next;
-  logic                                         old_q;
-  logic [3:0]                                   layers_issued;
-  logic [2:0][LANE_WORDS-1:0]                   eligible_next;
-  logic [2:0][LANE_WORDS-1:0]                   eligible_q;
-
   logic                                         copy_active_q;
   logic                                         copy_buffer_q;
+  logic [SUBBAND_BITS-1:0]                      copy_subband_q;
   logic [LANE_WORDS-1:0][3:0]                   word_slot_q;
   logic [LANE_WORDS-1:0][7:0]                   word_address_q;
   logic [2:0][LANE_WORDS-1:0]                   pending_q;
@@ -74,6 +56,7 @@ module meq_commit_control
 
   logic [1:0]                                   start_class;
   logic [2:0][3:0]                              lane_read;
+  logic [2:0][3:0]                              next_read;
   logic [2:0][LANE_WORDS-1:0]                   free;
   logic [2:0][LANE_WORDS-1:0]                   chosen;
   logic [2:0][LANE_WORDS-1:0]                   pending_left;
@@ -109,43 +92,6 @@ module meq_commit_control
   assign start_base = ({cmt_subband, 3'b000} - {3'b000, cmt_subband}) >> 2;
 
   // ===========================================================================
-  // Words that the old vector has read
-  // ===========================================================================
-
-  // A vector that starts with the commit or earlier reads the old filter. Only
-  // the one in the issue stage at the start of the copy can still read, and
-  // only if it is of the committed subband. A word of s becomes eligible in
-  // the cycle after that vector has issued the last layer that holds it. The
-  // mask is formed from the next cycle's issue state and registered, so that
-  // the schedule starts from registers.
-  assign issue_subband = vector_start ? lookup_subband : vector_subband_q;
-
-  assign old_next = issue_next_active
-                 && (copy_start ? (issue_subband == cmt_subband) : (old_q && !vector_start));
-
-  assign layers_issued = {1'b0, issue_next_layer} + {3'b000, issue_next_half};
-
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      for (int i = 0; i < LANE_WORDS; i++) begin
-        eligible_next[j][i] = !old_next || (last_layer(j + 3 * i) < int'(layers_issued));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      old_q <= 1'b0;
-    end else begin
-      old_q <= old_next;
-    end
-    eligible_q <= eligible_next;
-    if (vector_start) begin
-      vector_subband_q <= lookup_subband;
-    end
-  end
-
-  // ===========================================================================
   // Position of the words of each lane
   // ===========================================================================
 
@@ -154,11 +100,12 @@ module meq_commit_control
   // start of a copy, so that the schedule starts from registers.
   assign start_class = 2'(-cmt_subband);
 
-  // Macros of each lane that this cycle reads
+  // Macros of each lane that this cycle and the next read
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       for (int c = 0; c < 4; c++) begin
         lane_read[j][c] = read_mask[j + 3 * c];
+        next_read[j][c] = read_mask_next[j + 3 * c];
       end
     end
   end
@@ -167,31 +114,50 @@ module meq_commit_control
   // Schedule, one word a lane a cycle
   // ===========================================================================
 
-  // Each lane writes its eligible word of the lowest layer whose macro this
-  // cycle does not read. Word w of layers lo to hi is eligible from
-  // t0 + 2 + hi LAYER_CYCLES, t0 being the start of the old vector, and is due
-  // by t1 + lo LAYER_CYCLES for a new vector at t1 >= t0 + VECTOR_CYCLES. A
-  // lane's words follow the layers, so lowest first is earliest deadline
-  // first. At 8 lanes no two cycles in a row read, a lane holds at most u + 1
-  // words of layers 0 to u, and no word spans more than two layers, so every
-  // word finds a cycle without reads by its deadline. At 16 lanes a read blocks
-  // only the lane's macro of the layer being read, and an enumeration of the
-  // placements of old and new vectors shows every word written in time. The
-  // last word is written at most 16 cycles after the commit at 8 lanes and 11
-  // at 16 lanes.
-  //
-  // At 16 lanes a vector of s that starts one or two cycles after the commit,
-  // exactly a vector time behind a vector of a subband t with s - t of 2 or 3
-  // modulo 4, can read an old word 0, 1 or 2: the last layers of the vector
-  // of t read their macros in the cycles left for them. The top holds such a
-  // commit until that vector of s has started.
+  // Each read blocks one macro of every lane. A lane first writes the macros
+  // that still hold two words, and among those the one that the next cycle
+  // reads, so that no macro is left with words that a read keeps blocking.
+  // The next read is known late and blocks at most one macro of a lane, so
+  // the choice is made for each slot that it may block and for none, and the
+  // read then selects one of the five.
   always_comb begin
     for (int j = 0; j < 3; j++) begin
+      logic [LANE_WORDS-1:0]      double;
+      logic [4:0][LANE_WORDS-1:0] choice;
+
       for (int i = 0; i < LANE_WORDS; i++) begin
-        free[j][i] = pending_q[j][i] && eligible_q[j][i] && ((word_slot_q[i] & lane_read[j]) == '0);
+        free[j][i] = pending_q[j][i] && ((word_slot_q[i] & lane_read[j]) == '0);
+        double[i]  = ((i % 4) < 3) && pending_q[j][i % 4] && pending_q[j][(i % 4) + 4];
       end
 
-      chosen[j] = free[j] & (~free[j] + LANE_WORDS'(1));
+      for (int c = 0; c < 5; c++) begin
+        logic [LANE_WORDS-1:0]      blocked_next;
+        logic [3:0][LANE_WORDS-1:0] rank;
+        logic [LANE_WORDS-1:0]      pick;
+
+        for (int i = 0; i < LANE_WORDS; i++) begin
+          blocked_next[i] = (c < 4) && word_slot_q[i][c % 4];
+        end
+
+        rank[0] = free[j] &  double &  blocked_next;
+        rank[1] = free[j] &  double & ~blocked_next;
+        rank[2] = free[j] & ~double &  blocked_next;
+        rank[3] = free[j] & ~double & ~blocked_next;
+
+        pick = '0;
+        for (int r = 3; r >= 0; r--) begin
+          if (|rank[r]) begin
+            pick = rank[r];
+          end
+        end
+
+        choice[c] = pick & (~pick + LANE_WORDS'(1));
+      end
+
+      chosen[j] = (next_read[j] == '0) ? choice[4] : '0;
+      for (int c = 0; c < 4; c++) begin
+        chosen[j] |= next_read[j][c] ? choice[c] : '0;
+      end
 
       write_valid[j]   = |free[j];
       write_slot[j]    = '0;
@@ -205,7 +171,8 @@ module meq_commit_control
     end
   end
 
-  // A lane is done once it has no word left or writes its last one now.
+  // A lane is done once it has no word left or writes its last one now, which
+  // is known without the choice.
   always_comb begin
     copy_done = copy_active_q;
     for (int j = 0; j < 3; j++) begin
@@ -221,8 +188,6 @@ module meq_commit_control
   // Copy state and valid bits
   // ===========================================================================
 
-  // The valid bit is set with the start of the copy, so that a vector that
-  // starts with the commit sees the old bit and every later one the new bit.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       subband_valid_q <= '0;
@@ -233,18 +198,19 @@ module meq_commit_control
       release_q <= '0;
       pending_q <= pending_left;
       if (copy_done) begin
-        release_q[copy_buffer_q] <= 1'b1;
-        copy_active_q            <= 1'b0;
+        subband_valid_q[copy_subband_q] <= 1'b1;
+        release_q[copy_buffer_q]        <= 1'b1;
+        copy_active_q                   <= 1'b0;
       end
       if (copy_start) begin
-        subband_valid_q[cmt_subband] <= 1'b1;
-        copy_active_q                <= 1'b1;
-        pending_q                    <= '1;
+        copy_active_q <= 1'b1;
+        pending_q     <= '1;
       end
     end
 
     if (copy_start) begin
-      copy_buffer_q <= start_buffer;
+      copy_buffer_q  <= start_buffer;
+      copy_subband_q <= cmt_subband;
       for (int i = 0; i < LANE_WORDS; i++) begin
         logic [3:0] position;
         position          = {2'b00, start_class} + 4'(i);
@@ -284,32 +250,6 @@ module meq_commit_control
         end
       end
     end
-  end
-
-  // ===========================================================================
-  // Contract checks
-  // ===========================================================================
-
-  // Set by the first reset and read by the checks alone, which a simulation
-  // that starts its registers at random would otherwise trip before any
-  // reset. The checks take the flag's sampled value, so that they also skip
-  // the edge at which the reset acts, whose sampled state is still random.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  // A commit comes only for a reported subband, and not while an earlier copy
-  // still has words to write.
-  assert property (@(posedge clk) disable iff (!reset_n || !$sampled(reset_seen)) cmt_valid |-> (|buffer_match));
-  assert property (@(posedge clk) disable iff (!reset_n || !$sampled(reset_seen)) cmt_valid |-> (!copy_active_q || copy_done));
-
-  // A read takes three macros in a row, one of each lane.
-  for (genvar j = 0; j < 3; j++) begin : g_read_check
-    assert property (@(posedge clk) disable iff (!reset_n || !$sampled(reset_seen)) (lane_read[j] & (lane_read[j] - 4'd1)) == '0);
   end
 
 endmodule

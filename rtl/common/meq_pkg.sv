@@ -109,11 +109,9 @@ package meq_pkg;
   localparam logic [5:0] REG_EXCESS    = 6'h05;
   localparam logic [5:0] REG_LINK      = 6'h06;
   localparam logic [5:0] REG_COMMITS   = 6'h07;
-  localparam logic [5:0] REG_FUSION    = 6'h08;
 
-  localparam logic [31:0] IDENTITY_VALUE = 32'h4D45_5102;
+  localparam logic [31:0] IDENTITY_VALUE = 32'h4D45_5101;
   localparam logic [15:0] RHO_RESET      = 16'h0100;
   localparam logic [8:0]  RB_RESET       = 9'd273;
-  localparam logic [3:0]  FUSION_RESET   = 4'hF;
 
 endpackage

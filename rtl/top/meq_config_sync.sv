@@ -12,7 +12,6 @@ module meq_config_sync
   input  logic [RHO_BITS-1:0]  reg_rho,
   input  logic [RB_BITS-1:0]   reg_rb0,
   input  logic [RB_BITS-1:0]   reg_rb1,
-  input  logic [CLUSTERS-1:0]  reg_fusion,
   output logic                 change_pending,
   output logic                 core_in_reset,
   output logic                 core_configured,
@@ -28,7 +27,6 @@ module meq_config_sync
   output logic [RHO_BITS-1:0]  config_rho,
   output logic [RB_BITS-1:0]   config_rb0,
   output logic [RB_BITS-1:0]   config_rb1,
-  output logic [CLUSTERS-1:0]  config_fusion,
   input  logic [15:0]          overrun_count,
   input  logic [15:0]          framing_count,
   input  logic [15:0]          link_count,
@@ -86,7 +84,6 @@ module meq_config_sync
   logic [RHO_BITS-1:0] hold_rho;
   logic [RB_BITS-1:0]  hold_rb0;
   logic [RB_BITS-1:0]  hold_rb1;
-  logic [CLUSTERS-1:0] hold_fusion;
   logic                resend;
 
   assign resend         = core_active_seen && !configured_seen && (send_state == SEND_IDLE);
@@ -128,8 +125,7 @@ module meq_config_sync
     if ((send_state == SEND_IDLE) && pending) begin
       hold_rho <= reg_rho;
       hold_rb0 <= reg_rb0;
-      hold_rb1    <= reg_rb1;
-      hold_fusion <= reg_fusion;
+      hold_rb1 <= reg_rb1;
     end
   end
 
@@ -143,9 +139,8 @@ module meq_config_sync
       config_valid <= 1'b0;
       config_rho   <= '0;
       config_rb0   <= '0;
-      config_rb1    <= '0;
-      config_fusion <= '0;
-      core_active   <= 1'b0;
+      config_rb1   <= '0;
+      core_active  <= 1'b0;
     end else begin
       core_active <= 1'b1;
       send_ack    <= send_request_core;
@@ -153,8 +148,7 @@ module meq_config_sync
         config_valid <= 1'b1;
         config_rho   <= hold_rho;
         config_rb0   <= hold_rb0;
-        config_rb1    <= hold_rb1;
-        config_fusion <= hold_fusion;
+        config_rb1   <= hold_rb1;
       end
     end
   end
@@ -237,19 +231,20 @@ module meq_config_sync
   // Counter reads, core side
   // ===========================================================================
 
-  // The acknowledge and the held count stay out of the core reset. A reset
-  // after the answer then neither answers the waiting request again nor
-  // changes read_hold while the register side may take it. A request that
-  // meets the reset is answered with the counters, which the reset clears.
   always_ff @(posedge clk) begin
-    read_ack <= read_request_core;
-    if (read_request_core && !read_ack) begin
-      case (read_select)
-        2'd0:    read_hold <= overrun_count;
-        2'd1:    read_hold <= framing_count;
-        2'd2:    read_hold <= link_count;
-        default: read_hold <= commit_count;
-      endcase
+    if (!reset_n) begin
+      read_ack  <= 1'b0;
+      read_hold <= '0;
+    end else begin
+      read_ack <= read_request_core;
+      if (read_request_core && !read_ack) begin
+        case (read_select)
+          2'd0:    read_hold <= overrun_count;
+          2'd1:    read_hold <= framing_count;
+          2'd2:    read_hold <= link_count;
+          default: read_hold <= commit_count;
+        endcase
+      end
     end
   end
 

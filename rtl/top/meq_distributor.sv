@@ -6,9 +6,7 @@ module meq_distributor
   import meq_pkg::*;
 #(
   // Cycles from the start decision to the fusion read of layer 0
-  parameter int READ_DELAY = 9,
-  // Cycles by which soon_start looks ahead of read_start
-  parameter int LOOKAHEAD  = 2
+  parameter int READ_DELAY = 9
 )(
   input  logic                                   clk,
   input  logic                                   reset_n,
@@ -30,24 +28,25 @@ module meq_distributor
   output logic [CLUSTERS-1:0]                    cluster_start,
   output logic [CLUSTERS*SUBBAND_BITS-1:0]       cluster_subband,
 
-  // Vector being collected, in the decision cycle: it could start within two
-  // cycles exactly a vector time after the last one
-  output logic                                   start_close,
-  output logic [SUBBAND_BITS-1:0]                collect_subband,
+  // Commit placement, in the decision cycle
+  output logic                                   start,
+  output logic [SUBBAND_BITS-1:0]                start_subband,
+  output logic [SUBBAND_BITS-1:0]                next_subband,
+  output logic                                   stream_idle,
 
   // Fusion read of the started vectors
   output logic                                   read_start,
   output logic [SUBBAND_BITS-1:0]                read_subband,
   output logic                                   read_sos,
 
-  // A fusion read starts within the next LOOKAHEAD cycles
-  output logic                                   soon_start,
-  output logic [SUBBAND_BITS-1:0]                soon_subband,
-
   // Counters
   output logic [15:0]                            overrun_count,
   output logic [15:0]                            framing_count
 );
+
+  // A vector counts as in flight from its start until its last layer has
+  // left the output register.
+  localparam int QUIET_CYCLES = 2 + LOCAL_LATENCY + LAYERS * LAYER_CYCLES + 6;
 
   localparam int VECTOR_COUNT_MAX = (1 << SUBCARRIER_BITS) - 1;
 
@@ -77,13 +76,13 @@ module meq_distributor
   logic [SUBBAND_BITS-1:0]    subband;
   logic [5:0]                 subband_position;
   logic [4:0]                 since_complete;
+  logic [5:0]                 quiet;
 
   // ===========================================================================
   // Decision on the registered word
   // ===========================================================================
 
   logic                       word_take;
-  logic                       start;
   logic                       symbol_start;
   logic [2:0]                 position;
   logic                       in_range;
@@ -93,6 +92,7 @@ module meq_distributor
   logic                       overrun;
   logic                       excess;
   logic [SUBCARRIER_BITS-1:0] vector_following;
+  logic                       following_last;
   logic                       following_carrier1;
   logic [SUBBAND_BITS-1:0]    subband_following;
   logic [5:0]                 position_following;
@@ -111,6 +111,7 @@ module meq_distributor
 
   // Subband of the following vector in the configured order
   assign vector_following   = vector_count + SUBCARRIER_BITS'(1);
+  assign following_last     = vector_following >= total_vectors;
   assign following_carrier1 = vector_following == carrier0_vectors;
 
   always_comb begin
@@ -125,8 +126,14 @@ module meq_distributor
     end
   end
 
-  assign start_close     = (since_complete == 5'(VECTOR_CYCLES - 1)) || (since_complete == 5'(VECTOR_CYCLES - 2));
-  assign collect_subband = subband;
+  // The counters settle at least seven cycles before the next decision, so
+  // the following subband is taken from a register.
+  always_ff @(posedge clk) begin
+    next_subband <= following_last ? '0 : subband_following;
+  end
+
+  assign start_subband = subband;
+  assign stream_idle   = !word_take && (word_index == 3'd0) && (quiet == '0);
 
   // ===========================================================================
   // Counting
@@ -175,6 +182,16 @@ module meq_distributor
           vector_count <= vector_following;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quiet <= '0;
+    end else if (start) begin
+      quiet <= 6'(QUIET_CYCLES);
+    end else if (quiet != '0) begin
+      quiet <= quiet - 6'd1;
     end
   end
 
@@ -275,15 +292,5 @@ module meq_distributor
   assign read_start   = delay_start[READ_DELAY-1];
   assign read_subband = delay_subband[READ_DELAY-1];
   assign read_sos     = delay_sos[READ_DELAY-1];
-
-  // Starts are a vector time apart, so at most one lies in the lookahead.
-  always_comb begin
-    soon_start   = 1'b0;
-    soon_subband = '0;
-    for (int d = READ_DELAY - 1 - LOOKAHEAD; d < READ_DELAY - 1; d++) begin
-      soon_start   = soon_start | delay_start[d];
-      soon_subband = soon_subband | (delay_start[d] ? delay_subband[d] : '0);
-    end
-  end
 
 endmodule

@@ -37,16 +37,6 @@ module meq_fusion
   localparam int STORE_LATENCY = 5;
   localparam int ROUND_SHIFT   = 11;
 
-  // Registers may start at random, so the in-design checks wait until a
-  // reset has acted. Nothing else reads the flag.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   // ===========================================================================
   // Layer sequence
   // ===========================================================================
@@ -135,15 +125,6 @@ module meq_fusion
       local_i[c]     <= loc_data[2*LOCAL_BITS*c +: LOCAL_BITS];
       local_q[c]     <= loc_data[2*LOCAL_BITS*c + LOCAL_BITS +: LOCAL_BITS];
     end
-  end
-
-  // The partitions are driven in step, so each layer arrives at all four
-  // together with its weight entry.
-  for (genvar c = 0; c < CLUSTERS; c++) begin : g_step
-    assert property (@(posedge clk) disable iff (!reset_n || !$sampled(reset_seen))
-      local_valid[c] == request_valid[STORE_LATENCY-1]);
-    assert property (@(posedge clk) disable iff (!reset_n || !$sampled(reset_seen))
-      local_valid[c] |-> (local_layer[c] == request_layer[STORE_LATENCY-1]));
   end
 
   // ===========================================================================

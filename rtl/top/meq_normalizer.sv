@@ -6,13 +6,10 @@ module meq_normalizer
   import meq_pkg::*;
 #(
   // Cycles from the commit decision to the weight write request
-  parameter int WRITE_DELAY = 6
+  parameter int WRITE_DELAY = 8
 )(
   input  logic                                clk,
   input  logic                                reset_n,
-
-  // Partitions that take part in the fusion
-  input  logic [CLUSTERS-1:0]                 fusion_enable,
 
   // Variance reports from the partitions
   input  logic [CLUSTERS-1:0]                 var_valid,
@@ -20,9 +17,11 @@ module meq_normalizer
   input  logic [CLUSTERS*3-1:0]               var_layer,
   input  logic [CLUSTERS*VARIANCE_BITS-1:0]   var_data,
 
-  // Vector being collected, in the decision cycle
-  input  logic                                start_close,
-  input  logic [SUBBAND_BITS-1:0]             collect_subband,
+  // Sample stream, in the decision cycle
+  input  logic                                start,
+  input  logic [SUBBAND_BITS-1:0]             start_subband,
+  input  logic [SUBBAND_BITS-1:0]             next_subband,
+  input  logic                                stream_idle,
 
   // Commits to the partitions
   output logic [CLUSTERS-1:0]                 cmt_valid,
@@ -41,31 +40,12 @@ module meq_normalizer
   localparam int SLOTS      = 2;
   localparam int WEIGHT_MAX = 1 << 11;
 
-  // A partition's copy can take a vector time and a few cycles, so commits
-  // are spaced by two vector times.
-  localparam int COMMIT_GAP = 2 * VECTOR_CYCLES - 1;
-  localparam int GAP_BITS   = $clog2(COMMIT_GAP + 1);
-
   typedef enum logic [1:0] {
     SLOT_EMPTY,
     SLOT_FILLING,
     SLOT_READY,
     SLOT_WRITING
   } slot_state_t;
-
-  // ===========================================================================
-  // Checks start with the first reset
-  // ===========================================================================
-
-  // Registers may start at random, so the in-design checks wait until a
-  // reset has acted. Nothing else reads the flag.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // ===========================================================================
   // Report queues, one per partition
@@ -124,10 +104,6 @@ module meq_normalizer
     end
 
     assign queue_head[c] = queue_full[c][queue_read];
-
-    // No report into a full queue
-    assert property (@(posedge clk) disable iff (!reset_n || !$sampled(reset_seen))
-      report_valid[c] |-> !queue_full[c][queue_write[c]]);
   end
 
   // ===========================================================================
@@ -147,9 +123,8 @@ module meq_normalizer
   // eight sums, and the variances again. The second pass over the variances
   // gives each I_c once more, in the order of the weights, so the 32 values
   // need not be stored.
-  logic                engine_busy;
-  logic                engine_slot;
-  logic [CLUSTERS-1:0] engine_enable;
+  logic       engine_busy;
+  logic       engine_slot;
   logic       engine_start;
   logic       fill_slot;
   logic       weight_last;
@@ -164,11 +139,6 @@ module meq_normalizer
                      && ((slot_state[0] == SLOT_EMPTY) || (slot_state[1] == SLOT_EMPTY));
   assign queue_pop    = feeding && refeed && (feed_count == 5'(ENTRIES - 1));
 
-  // The four heads name one subband
-  assert property (@(posedge clk) disable iff (!reset_n || !$sampled(reset_seen))
-    engine_start |-> ((queue_subband[1][queue_read] == queue_subband[0][queue_read])
-                   && (queue_subband[2][queue_read] == queue_subband[0][queue_read])
-                   && (queue_subband[3][queue_read] == queue_subband[0][queue_read])));
 
   // ===========================================================================
   // Reciprocal, shared by the variances and their sums
@@ -285,19 +255,9 @@ module meq_normalizer
     end
   end
 
-  // The enable is taken once per subband, so both passes over the
-  // variances see one value even when the register changes meanwhile.
-  always_ff @(posedge clk) begin
-    if (engine_start) begin
-      engine_enable <= fusion_enable;
-    end
-  end
-
   always_ff @(posedge clk) begin
     inverse_index <= result_entry;
-    if (!engine_enable[result_entry[1:0]]) begin
-      inverse_value <= '0;
-    end else if (recip_out_shift >= 5'd5) begin
+    if (recip_out_shift >= 5'd5) begin
       inverse_value <= 29'(recip_out_mantissa) << (recip_out_shift - 5'd5);
     end else begin
       inverse_value <= 29'(recip_out_mantissa) >> (5'd5 - recip_out_shift);
@@ -528,22 +488,21 @@ module meq_normalizer
   // Commit placement
   // ===========================================================================
 
-  // A commit may fall in any cycle. Two copies of one subband commit oldest
-  // first. A commit of the subband that the vector being collected belongs to
-  // waits while that vector could start within two cycles exactly a vector
-  // time after the one before it: at 16 lanes the last layers of the vector
-  // before can keep the macros of its first words busy for the whole of the
-  // time that the partitions' copy has for them.
-  logic [SLOTS-1:0]    allowed;
-  logic [GAP_BITS-1:0] commit_gap;
+  // A vector of s blocks s when it is being started or is the next one in
+  // the configured order. Two copies of one subband commit oldest first.
+  logic [SLOTS-1:0] allowed;
+  logic [4:0]       commit_gap;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_allowed
     logic twin_first;
+    logic clear_of_stream;
 
     assign twin_first = (slot_state[1-i] == SLOT_READY) && (older == 1'(1 - i))
                      && (slot_subband[1-i] == slot_subband[i]);
-    assign allowed[i] = (slot_state[i] == SLOT_READY) && !twin_first && (commit_gap == '0)
-                     && !(start_close && (slot_subband[i] == collect_subband));
+    assign clear_of_stream = start ? ((slot_subband[i] != start_subband) && (slot_subband[i] != next_subband))
+                                   : stream_idle;
+    assign allowed[i] = (slot_state[i] == SLOT_READY) && !twin_first && clear_of_stream
+                     && (commit_gap == '0);
   end
 
   assign commit      = allowed != '0;
@@ -554,10 +513,10 @@ module meq_normalizer
       commit_gap   <= '0;
       commit_count <= '0;
     end else if (commit) begin
-      commit_gap   <= GAP_BITS'(COMMIT_GAP);
+      commit_gap   <= 5'(VECTOR_CYCLES - 1);
       commit_count <= commit_count + 16'd1;
     end else if (commit_gap != '0) begin
-      commit_gap <= commit_gap - GAP_BITS'(1);
+      commit_gap <= commit_gap - 5'd1;
     end
   end
 
@@ -592,7 +551,7 @@ module meq_normalizer
   end
 
   // ===========================================================================
-  // Weight write, a little ahead of the fusion read frame
+  // Weight write after the array-to-fusion delay
   // ===========================================================================
 
   always_ff @(posedge clk) begin

@@ -23,7 +23,6 @@ module meq_register_port
   output logic [RHO_BITS-1:0]         config_rho,
   output logic [RB_BITS-1:0]          config_rb0,
   output logic [RB_BITS-1:0]          config_rb1,
-  output logic [CLUSTERS-1:0]         config_fusion,
   input  logic                        change_pending,
   input  logic                        core_in_reset,
   input  logic                        core_configured,
@@ -92,7 +91,6 @@ module meq_register_port
       REG_RHO:      read_value = 32'(config_rho);
       REG_CARRIER:  read_value = {7'd0, config_rb1, 7'd0, config_rb0};
       REG_STATUS:   read_value = {29'd0, core_configured, core_in_reset, change_pending};
-      REG_FUSION:   read_value = 32'(config_fusion);
       default:      read_value = '0;
     endcase
   end
@@ -101,9 +99,8 @@ module meq_register_port
     if (!reg_reset_n) begin
       config_rho  <= RHO_RESET;
       config_rb0  <= RB_RESET;
-      config_rb1    <= RB_RESET;
-      config_fusion <= FUSION_RESET;
-      config_send   <= 1'b0;
+      config_rb1  <= RB_RESET;
+      config_send <= 1'b0;
     end else begin
       config_send <= 1'b0;
       if (access && pin_write && (pin_address == REG_RHO)) begin
@@ -114,10 +111,6 @@ module meq_register_port
         config_rb0  <= clamp_rb(pin_data[RB_BITS-1:0], RB_BITS'(1));
         config_rb1  <= clamp_rb(pin_data[16 +: RB_BITS], RB_BITS'(0));
         config_send <= 1'b1;
-      end
-      if (access && pin_write && (pin_address == REG_FUSION)) begin
-        config_fusion <= pin_data[CLUSTERS-1:0];
-        config_send   <= 1'b1;
       end
     end
   end

@@ -43,21 +43,13 @@ module meq_top
   output logic [TOP_SCAN_CHAINS-1:0]        scan_out
 );
 
-  // A vector decided in cycle D reaches the partitions' pins in D + 2 and
-  // has the weight entry of layer u requested in R + u * LAYER_CYCLES, with
-  // R = D + READ_DELAY; the store decodes a request in the next cycle and
-  // accesses its macro in the one after. A commit decided in cycle C reaches
-  // the partitions in C + 2, in step with the starts, so the vectors that
-  // keep the old filter are those with R <= T = C + READ_DELAY. The weight
-  // write starts WRITE_LEAD cycles ahead of T and its first write reaches a
-  // macro in T. A new vector's read of layer 0 reaches its macro in T + 3 at
-  // the earliest, and at 16 lanes the last two layers of the vector before
-  // it can hold that macro in T + 1 and T + 2, hence the lead of two cycles.
+  // The weight macros are read FUSION_DELAY cycles after smp_start reaches
+  // the partitions, and a commit writes them as many cycles after cmt_valid.
+  // Reads and writes reach the macros two cycles after their request.
   localparam int STRIP_STAGES = 2;
   localparam int FUSION_DELAY = LOCAL_LATENCY - 2;
   localparam int ACCESS_DELAY = 2;
   localparam int READ_DELAY   = STRIP_STAGES + FUSION_DELAY - ACCESS_DELAY;
-  localparam int WRITE_LEAD   = 2;
 
   // ===========================================================================
   // Resets
@@ -86,7 +78,6 @@ module meq_top
   logic [RHO_BITS-1:0] reg_rho;
   logic [RB_BITS-1:0]  reg_rb0;
   logic [RB_BITS-1:0]  reg_rb1;
-  logic [CLUSTERS-1:0] reg_fusion;
   logic                change_pending;
   logic                core_in_reset;
   logic                core_configured;
@@ -99,7 +90,6 @@ module meq_top
   logic [RHO_BITS-1:0] config_rho;
   logic [RB_BITS-1:0]  config_rb0;
   logic [RB_BITS-1:0]  config_rb1;
-  logic [CLUSTERS-1:0] config_fusion;
   logic [15:0]         overrun_count;
   logic [15:0]         framing_count;
   logic [15:0]         link_count;
@@ -120,7 +110,6 @@ module meq_top
     .config_rho      (reg_rho),
     .config_rb0      (reg_rb0),
     .config_rb1      (reg_rb1),
-    .config_fusion   (reg_fusion),
     .change_pending  (change_pending),
     .core_in_reset   (core_in_reset),
     .core_configured (core_configured),
@@ -137,7 +126,6 @@ module meq_top
     .reg_rho         (reg_rho),
     .reg_rb0         (reg_rb0),
     .reg_rb1         (reg_rb1),
-    .reg_fusion      (reg_fusion),
     .change_pending  (change_pending),
     .core_in_reset   (core_in_reset),
     .core_configured (core_configured),
@@ -151,7 +139,6 @@ module meq_top
     .config_rho      (config_rho),
     .config_rb0      (config_rb0),
     .config_rb1      (config_rb1),
-    .config_fusion   (config_fusion),
     .overrun_count   (overrun_count),
     .framing_count   (framing_count),
     .link_count      (link_count),
@@ -189,17 +176,16 @@ module meq_top
   // Sample distributor
   // ===========================================================================
 
+  logic                    start;
+  logic [SUBBAND_BITS-1:0] start_subband;
+  logic [SUBBAND_BITS-1:0] next_subband;
+  logic                    stream_idle;
   logic                    read_start;
   logic [SUBBAND_BITS-1:0] read_subband;
   logic                    read_sos;
-  logic                    soon_start;
-  logic [SUBBAND_BITS-1:0] soon_subband;
-  logic                    start_close;
-  logic [SUBBAND_BITS-1:0] collect_subband;
 
   meq_distributor #(
-    .READ_DELAY (READ_DELAY),
-    .LOOKAHEAD  (WRITE_LEAD)
+    .READ_DELAY (READ_DELAY)
   ) u_distributor (
     .clk             (clk),
     .reset_n         (reset_n),
@@ -214,13 +200,13 @@ module meq_top
     .cluster_data    (cl_smp_data),
     .cluster_start   (cl_smp_start),
     .cluster_subband (cl_smp_subband),
+    .start           (start),
+    .start_subband   (start_subband),
+    .next_subband    (next_subband),
+    .stream_idle     (stream_idle),
     .read_start      (read_start),
     .read_subband    (read_subband),
     .read_sos        (read_sos),
-    .soon_start      (soon_start),
-    .soon_subband    (soon_subband),
-    .start_close     (start_close),
-    .collect_subband (collect_subband),
     .overrun_count   (overrun_count),
     .framing_count   (framing_count)
   );
@@ -229,8 +215,6 @@ module meq_top
   // Estimate router
   // ===========================================================================
 
-  logic est_ready_held;
-
   meq_estimate_router u_estimate_router (
     .clk              (clk),
     .reset_n          (reset_n),
@@ -238,7 +222,7 @@ module meq_top
     .est_first        (est_first),
     .est_subband      (est_subband),
     .est_data         (est_data),
-    .est_ready        (est_ready_held),
+    .est_ready        (est_ready),
     .config_valid     (config_valid),
     .config_rho       (config_rho),
     .cluster_ready    (cl_est_ready),
@@ -262,24 +246,25 @@ module meq_top
   logic                                write_done;
 
   meq_normalizer #(
-    .WRITE_DELAY (READ_DELAY - WRITE_LEAD)
+    .WRITE_DELAY (READ_DELAY)
   ) u_normalizer (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .fusion_enable   (config_fusion),
-    .var_valid       (cl_var_valid),
-    .var_subband     (cl_var_subband),
-    .var_layer       (cl_var_layer),
-    .var_data        (cl_var_data),
-    .start_close     (start_close),
-    .collect_subband (collect_subband),
-    .cmt_valid       (cl_cmt_valid),
-    .cmt_subband     (cl_cmt_subband),
-    .write_start     (write_start),
-    .write_subband   (write_subband),
-    .write_data      (write_data),
-    .write_done      (write_done),
-    .commit_count    (commit_count)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .var_valid     (cl_var_valid),
+    .var_subband   (cl_var_subband),
+    .var_layer     (cl_var_layer),
+    .var_data      (cl_var_data),
+    .start         (start),
+    .start_subband (start_subband),
+    .next_subband  (next_subband),
+    .stream_idle   (stream_idle),
+    .cmt_valid     (cl_cmt_valid),
+    .cmt_subband   (cl_cmt_subband),
+    .write_start   (write_start),
+    .write_subband (write_subband),
+    .write_data    (write_data),
+    .write_done    (write_done),
+    .commit_count  (commit_count)
   );
 
   logic                         store_request;
@@ -288,9 +273,7 @@ module meq_top
   logic [WEIGHT_ENTRY_BITS-1:0] store_entry;
   logic                         store_committed;
 
-  meq_weight_store #(
-    .WRITE_LEAD (WRITE_LEAD)
-  ) u_weight_store (
+  meq_weight_store u_weight_store (
     .clk            (clk),
     .reset_n        (reset_n),
     .read_request   (store_request),
@@ -298,8 +281,6 @@ module meq_top
     .read_layer     (store_layer),
     .read_entry     (store_entry),
     .read_committed (store_committed),
-    .soon_start     (soon_start),
-    .soon_subband   (soon_subband),
     .write_start    (write_start),
     .write_subband  (write_subband),
     .write_data     (write_data),
@@ -309,8 +290,6 @@ module meq_top
   // ===========================================================================
   // Fusion
   // ===========================================================================
-
-  logic out_valid_held;
 
   meq_fusion u_fusion (
     .clk             (clk),
@@ -326,21 +305,11 @@ module meq_top
     .loc_valid       (cl_loc_valid),
     .loc_layer       (cl_loc_layer),
     .loc_data        (cl_loc_data),
-    .out_valid       (out_valid_held),
+    .out_valid       (out_valid),
     .out_sos         (out_sos),
     .out_layer       (out_layer),
     .out_data        (out_data)
   );
-
-  // ===========================================================================
-  // Handshake outputs in reset
-  // ===========================================================================
-
-  // The pin registers clear only at the first edge in reset, so the reset
-  // pin itself holds both low from the moment it is asserted. Test mode
-  // takes the pin out, as it does from the reset trees.
-  assign est_ready = est_ready_held && (rst_n || test_mode);
-  assign out_valid = out_valid_held && (rst_n || test_mode);
 
   // ===========================================================================
   // Partitions

@@ -4,11 +4,7 @@
 
 module meq_weight_store
   import meq_pkg::*;
-#(
-  // Cycles from write_start to the read request of layer 0 of the last
-  // vector that keeps the old entries
-  parameter int WRITE_LEAD = 2
-)(
+(
   input  logic                              clk,
   input  logic                              reset_n,
 
@@ -18,10 +14,6 @@ module meq_weight_store
   input  logic [2:0]                        read_layer,
   output logic [WEIGHT_ENTRY_BITS-1:0]      read_entry,
   output logic                              read_committed,
-
-  // A read of layer 0 starts within the next WRITE_LEAD cycles
-  input  logic                              soon_start,
-  input  logic [SUBBAND_BITS-1:0]           soon_subband,
 
   // Commit write of a subband's eight entries, data held until done
   input  logic                              write_start,
@@ -55,8 +47,6 @@ module meq_weight_store
   // Read decode
   // ===========================================================================
 
-  // The valid bit is looked up with layer 0 and held for the vector's other
-  // layers, so a commit never splits a vector.
   logic [SUBBANDS-1:0] committed;
   logic                decode_read;
   logic [1:0]          decode_macro;
@@ -73,93 +63,23 @@ module meq_weight_store
   end
 
   always_ff @(posedge clk) begin
-    decode_macro   <= macro_of(word_of(read_subband, read_layer[2:1]));
-    decode_address <= address_of(word_of(read_subband, read_layer[2:1]));
-    decode_half    <= read_layer[0];
-    if (read_request && (read_layer == 3'd0)) begin
-      decode_committed <= (read_subband < SUBBAND_BITS'(SUBBANDS)) && committed[read_subband];
-    end
+    decode_macro     <= macro_of(word_of(read_subband, read_layer[2:1]));
+    decode_address   <= address_of(word_of(read_subband, read_layer[2:1]));
+    decode_half      <= read_layer[0];
+    decode_committed <= (read_subband < SUBBAND_BITS'(SUBBANDS)) && committed[read_subband];
   end
 
-  // ===========================================================================
-  // Vector in progress
-  // ===========================================================================
-
-  logic [SUBBAND_BITS-1:0] sequence_subband;
-  logic [2:0]              sequence_layer;
-  logic [SUBBAND_BITS-1:0] current_subband;
-  logic [2:0]              current_layer;
-
-  assign current_subband = read_request ? read_subband : sequence_subband;
-  assign current_layer   = read_request ? read_layer : sequence_layer;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sequence_layer <= 3'(LAYERS - 1);
-    end else begin
-      sequence_layer <= current_layer;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sequence_subband <= current_subband;
-  end
-
-  // ===========================================================================
   // Commit job
-  // ===========================================================================
-
-  // Word k may be written once every old vector of the subband, one whose
-  // layer 0 is requested at or before T = write_start + WRITE_LEAD, has
-  // requested layers 2k and 2k + 1. A write decided in cycle W reaches its
-  // macro in W + 1 and a read requested in Q reaches it in Q + 2, so a new
-  // vector that requests layer 2k in W still reads the new word.
   logic [SUBBAND_WORDS-1:0] job_pending;
   logic [SUBBAND_BITS-1:0]  job_subband;
   logic [1:0]               job_macro   [SUBBAND_WORDS];
   logic [7:0]               job_address [SUBBAND_WORDS];
-  logic [1:0]               settle;
 
-  // Words that an old vector has still to read, and an old vector of the
-  // subband whose first request is still to come
-  logic [SUBBAND_WORDS-1:0] owed;
-  logic                     owed_start;
-  logic [SUBBAND_WORDS-1:0] owed_current;
-  logic                     old_start;
-
-  for (genvar k = 0; k < SUBBAND_WORDS; k++) begin : g_owed
-    assign owed_current[k] = (current_subband == write_subband) && (current_layer < 3'(2 * k + 1));
-  end
-
-  assign old_start = owed_start && read_request && (read_layer == 3'd0) && (read_subband == job_subband);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      owed       <= '0;
-      owed_start <= 1'b0;
-    end else if (write_start) begin
-      owed       <= owed_current;
-      owed_start <= soon_start && (soon_subband == write_subband);
-    end else if (old_start) begin
-      owed       <= '1;
-      owed_start <= 1'b0;
-    end else if (read_request && (read_subband == job_subband)) begin
-      for (int k = 0; k < SUBBAND_WORDS; k++) begin
-        if (read_layer == 3'(2 * k + 1)) begin
-          owed[k] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Each macro takes the lowest pending word that it holds and that no old
-  // vector still reads, unless the fusion reads the macro in this cycle.
-  logic [SUBBAND_WORDS-1:0] eligible;
+  // Each macro takes the lowest pending word that it holds, unless the
+  // fusion reads it in this cycle.
   logic [SUBBAND_WORDS-1:0] issue;
   logic [WEIGHT_MACROS-1:0] macro_write;
   logic [1:0]               macro_word [WEIGHT_MACROS];
-
-  assign eligible = job_pending & ~owed & {SUBBAND_WORDS{!owed_start}};
 
   always_comb begin
     issue = '0;
@@ -167,7 +87,7 @@ module meq_weight_store
       macro_write[m] = 1'b0;
       macro_word[m]  = '0;
       for (int k = SUBBAND_WORDS - 1; k >= 0; k--) begin
-        if (eligible[k] && (job_macro[k] == 2'(m))) begin
+        if (job_pending[k] && (job_macro[k] == 2'(m))) begin
           macro_write[m] = !(decode_read && (decode_macro == 2'(m)));
           macro_word[m]  = 2'(k);
         end
@@ -182,7 +102,6 @@ module meq_weight_store
     if (!reset_n) begin
       job_pending <= '0;
       write_done  <= 1'b0;
-      settle      <= '0;
       committed   <= '0;
     end else begin
       write_done <= 1'b0;
@@ -190,19 +109,12 @@ module meq_weight_store
         job_pending <= '1;
       end else if (job_pending != '0) begin
         job_pending <= job_pending & ~issue;
-        write_done  <= (job_pending & ~issue) == '0;
-      end
-
-      // The valid bit changes between the request of layer 0 in T and T + 1
-      if (write_start) begin
-        settle <= 2'(WRITE_LEAD);
-      end else if (settle != '0) begin
-        settle <= settle - 2'd1;
-      end
-      if (settle == 2'd1) begin
-        for (int s = 0; s < SUBBANDS; s++) begin
-          if (job_subband == SUBBAND_BITS'(s)) begin
-            committed[s] <= 1'b1;
+        if ((job_pending & ~issue) == '0) begin
+          write_done <= 1'b1;
+          for (int s = 0; s < SUBBANDS; s++) begin
+            if (job_subband == SUBBAND_BITS'(s)) begin
+              committed[s] <= 1'b1;
+            end
           end
         end
       end

@@ -5,26 +5,10 @@
 module meq_cluster_tb;
   import meq_pkg::*;
 
-  localparam int CHANNELS     = 256;
-  localparam int VECTOR_BITS  = CLUSTER_WORDS * SAMPLE_WORD_BITS;
-
-  // Cycles from the first beat of an update to its image in a commit buffer,
-  // with a margin
-  localparam int SOLVE_CYCLES = 1600;
-
-  // Cycles from a commit at the pins to the release of its buffer, when the
-  // copy waits for the last layer of an old vector of the subband
-  localparam int COPY_CYCLES  = (LAYER_CYCLES == 1) ? 13 : 18;
-
-  // Phases: loads with the stream idle, the commit sweep around runs of one
-  // subband, idle commits, and the random stream
-  localparam int TRIAL_CYCLES = 400;
-  localparam int SWEEP_TRIALS = 3 * VECTOR_CYCLES + 1;
-  localparam int IDLE_TRIALS  = 4;
-  localparam int SWEEP_FROM   = 4000;
-  localparam int IDLE_FROM    = SWEEP_FROM + SWEEP_TRIALS * TRIAL_CYCLES;
-  localparam int STREAM_FROM  = IDLE_FROM + IDLE_TRIALS * TRIAL_CYCLES + SOLVE_CYCLES + 200;
-  localparam int CYCLES       = STREAM_FROM + 12000;
+  localparam int CYCLES      = 12000;
+  localparam int STREAM_FROM = 3000;
+  localparam int COPY_CYCLES = 9;
+  localparam int VECTOR_BITS = CLUSTER_WORDS * SAMPLE_WORD_BITS;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -87,20 +71,6 @@ module meq_cluster_tb;
   always #357 clk = !clk;
 
   // ===========================================================================
-  // Channels and solved images from meq_cluster_gen.py
-  // ===========================================================================
-
-  logic [RHO_BITS-1:0]           channel_rho   [CHANNELS];
-  logic [BEAT_BITS-1:0]          channel_beat  [CHANNELS * CLUSTER_BEATS];
-  logic [FILTER_IMAGE_BITS-1:0]  channel_image [CHANNELS];
-
-  initial begin
-    $readmemh("cluster_rho.hex", channel_rho);
-    $readmemh("cluster_beats.hex", channel_beat);
-    $readmemh("cluster_images.hex", channel_image);
-  end
-
-  // ===========================================================================
   // Schedule of every input, by cycle
   // ===========================================================================
 
@@ -110,11 +80,10 @@ module meq_cluster_tb;
   logic                          start_valid  [CYCLES];
   logic [SUBBAND_BITS-1:0]       start_band   [CYCLES];
   logic [VECTOR_BITS-1:0]        start_vector [CYCLES];
-  int                            start_trial  [CYCLES];
   logic                          beat_valid   [CYCLES];
   logic                          beat_first   [CYCLES];
   logic [SUBBAND_BITS-1:0]       beat_band    [CYCLES];
-  int                            beat_channel [CYCLES];
+  logic [BEAT_BITS-1:0]          beat_data    [CYCLES];
   logic                          complete     [CYCLES];
   logic                          commit_valid [CYCLES];
   logic [SUBBAND_BITS-1:0]       commit_band  [CYCLES];
@@ -125,15 +94,10 @@ module meq_cluster_tb;
   logic [FILTER_IMAGE_BITS-1:0]  committed    [SUBBANDS];
   logic                          filter_valid [SUBBANDS];
 
-  // Commit offset of each trial of the sweep, then the idle commits
-  int                            trial_offset [SWEEP_TRIALS + IDLE_TRIALS];
-  int                            trial_errors [SWEEP_TRIALS + IDLE_TRIALS];
-
   int unsigned seed = 1;
   int errors = 0;
   int checked = 0;
   int commits = 0;
-  int updates = 0;
 
   function automatic int unsigned draw(int unsigned range);
     seed = seed * 1103515245 + 12345;
@@ -146,35 +110,38 @@ module meq_cluster_tb;
     return 12'(value >>> scale);
   endfunction
 
-  // Commits come at least two vector times apart. At 16 lanes a vector of the
-  // subband may not start one or two cycles after its commit right behind a
-  // vector of another subband, since layers 6 and 7 of that vector can hold
-  // the macro of word 2 through both cycles that remain for it.
-  function automatic logic commit_allowed(int c, logic [SUBBAND_BITS-1:0] band);
-    for (int k = c - 2 * VECTOR_CYCLES + 1; k < c + 2 * VECTOR_CYCLES; k++) begin
-      if (k >= 0 && k < CYCLES && commit_valid[k]) return 1'b0;
+  // A vector of the committed subband may start from the commit's cycle plus
+  // COPY_CYCLES on.
+  function automatic logic start_allowed(int c, logic [SUBBAND_BITS-1:0] band);
+    for (int k = c - COPY_CYCLES + 1; k <= c + VECTOR_CYCLES - 1; k++) begin
+      if (k >= 0 && k < CYCLES && commit_valid[k] && commit_band[k] == band) return 1'b0;
     end
-    if (LAYER_CYCLES == 1) begin
-      for (int k = c + 1; k <= c + 2; k++) begin
-        if (k < CYCLES && start_valid[k] && start_band[k] == band && k >= VECTOR_CYCLES
-            && start_valid[k - VECTOR_CYCLES] && start_band[k - VECTOR_CYCLES] != band) return 1'b0;
-      end
+    return 1'b1;
+  endfunction
+
+  function automatic logic commit_allowed(int c, logic [SUBBAND_BITS-1:0] band);
+    for (int k = c - VECTOR_CYCLES + 1; k < c + COPY_CYCLES; k++) begin
+      if (k >= 0 && k < CYCLES && start_valid[k] && start_band[k] == band) return 1'b0;
+    end
+    for (int k = c - VECTOR_CYCLES + 1; k < c + VECTOR_CYCLES; k++) begin
+      if (k >= 0 && k < CYCLES && commit_valid[k]) return 1'b0;
     end
     return 1'b1;
   endfunction
 
   task automatic plan_update(int at, logic [SUBBAND_BITS-1:0] band, output int done);
-    int channel;
-    channel = updates % CHANNELS;
-    updates++;
+    logic [CLUSTER_BEATS*BEAT_BITS-1:0] image;
+    for (int b = 0; b < CLUSTER_BEATS * BEAT_BITS / 32; b++) begin
+      image[32*b +: 32] = 32'(draw(32'hFFFF_FFFF)) ^ (32'(draw(4)) << 30);
+    end
     for (int b = 0; b < CLUSTER_BEATS; b++) begin
-      beat_valid[at + b]   = 1'b1;
-      beat_first[at + b]   = (b == 0);
-      beat_band[at + b]    = band;
-      beat_channel[at + b] = channel;
+      beat_valid[at + b] = 1'b1;
+      beat_first[at + b] = (b == 0);
+      beat_band[at + b]  = band;
+      beat_data[at + b]  = image[BEAT_BITS * b +: BEAT_BITS];
     end
     complete[at + CLUSTER_BEATS] = 1'b1;
-    done = at + SOLVE_CYCLES;
+    done = at + CLUSTER_BEATS + 8;
   endtask
 
   task automatic plan_commit(int from, logic [SUBBAND_BITS-1:0] band, output int at);
@@ -184,104 +151,74 @@ module meq_cluster_tb;
     commit_band[at]  = band;
   endtask
 
-  // Words of a vector in the cycles before its start
-  task automatic plan_vector(int c, logic [SUBBAND_BITS-1:0] band, int trial);
-    logic [VECTOR_BITS-1:0] vector;
-    int scale;
-    int second;
-    int first;
-    scale = (draw(3) == 0) ? 0 : 4;
-    for (int a = 0; a < CLUSTER_ANTENNAS; a++) begin
-      vector[24*a +: 12]      = sample_value(scale);
-      vector[24*a + 12 +: 12] = sample_value(scale);
-    end
-    second = c - int'(draw(3));
-    first  = second - 1 - int'(draw(3));
-    word_valid[first]  = 1'b1;
-    word_index[first]  = 1'b0;
-    word_data[first]   = vector[0 +: SAMPLE_WORD_BITS];
-    word_valid[second] = 1'b1;
-    word_index[second] = 1'b1;
-    word_data[second]  = vector[SAMPLE_WORD_BITS +: SAMPLE_WORD_BITS];
-    start_valid[c]  = 1'b1;
-    start_band[c]   = band;
-    start_vector[c] = vector;
-    start_trial[c]  = trial;
-  endtask
-
   initial begin
     int c;
     int done;
     int at;
     logic [SUBBAND_BITS-1:0] band;
     logic [SUBBAND_BITS-1:0] bands [12];
-    logic [SUBBAND_BITS-1:0] sweep_bands [4];
 
     void'($value$plusargs("seed=%d", seed));
-    bands       = '{0, 1, 2, 3, 5, 6, 7, 68, 69, 70, 100, 137};
-    sweep_bands = '{20, 21, 22, 23};
+    bands = '{0, 1, 2, 3, 5, 6, 7, 68, 69, 70, 100, 137};
     for (int k = 0; k < CYCLES; k++) begin
       word_valid[k] = 0; start_valid[k] = 0; beat_valid[k] = 0; beat_first[k] = 0;
       complete[k] = 0; commit_valid[k] = 0;
       word_index[k] = 0; word_data[k] = '0; start_band[k] = '0; start_vector[k] = '0;
-      start_trial[k] = -1; beat_band[k] = '0; beat_channel[k] = 0; commit_band[k] = '0;
+      beat_band[k] = '0; beat_data[k] = '0; commit_band[k] = '0;
     end
 
     // Loads and commits with no samples flowing
+    c = 40;
     for (int i = 0; i < 9; i++) begin
-      plan_update(40 + i * TRIAL_CYCLES, bands[i], done);
+      plan_update(c, bands[i], done);
       plan_commit(done, bands[i], at);
-    end
-
-    // Runs of six vectors of one subband back to back, between vectors of
-    // other subbands, with the commit at each offset from the start of the
-    // third. The first commit of each subband replaces no filter.
-    for (int k = 0; k < SWEEP_TRIALS; k++) begin
-      int offset;
-      int run;
-      band   = sweep_bands[k % 4];
-      offset = k - VECTOR_CYCLES;
-      trial_offset[k] = offset;
-      plan_update(SWEEP_FROM + k * TRIAL_CYCLES, band, done);
-      commit_valid[done] = 1'b1;
-      commit_band[done]  = band;
-      run = done - 2 * VECTOR_CYCLES - offset;
-      plan_vector(run - VECTOR_CYCLES, bands[draw(9)], -1);
-      for (int v = 0; v < 6; v++) plan_vector(run + v * VECTOR_CYCLES, band, k);
-      plan_vector(run + 6 * VECTOR_CYCLES, bands[draw(9)], -1);
-    end
-
-    // Commits with no vector on its way, and a vector of the subband one
-    // cycle later
-    for (int k = 0; k < IDLE_TRIALS; k++) begin
-      band = sweep_bands[k];
-      trial_offset[SWEEP_TRIALS + k] = 1;
-      plan_update(IDLE_FROM + k * TRIAL_CYCLES, band, done);
-      commit_valid[done] = 1'b1;
-      commit_band[done]  = band;
-      plan_vector(done + 1, band, SWEEP_TRIALS + k);
-      plan_vector(done + 1 + VECTOR_CYCLES, band, SWEEP_TRIALS + k);
+      c = at + 12;
     end
 
     // Vectors back to back
     c = STREAM_FROM;
     while (c < CYCLES - 200) begin
+      logic [VECTOR_BITS-1:0] vector;
+      int scale;
+      int second;
+      int first;
       band = bands[draw(12)];
-      plan_vector(c, band, -1);
+      if (!start_allowed(c, band)) begin
+        c++;
+        continue;
+      end
+      scale = (draw(3) == 0) ? 0 : 4;
+      for (int a = 0; a < CLUSTER_ANTENNAS; a++) begin
+        vector[24*a +: 12]      = sample_value(scale);
+        vector[24*a + 12 +: 12] = sample_value(scale);
+      end
+      second = c - int'(draw(3));
+      first  = second - 1 - int'(draw(3));
+      if (first < c - VECTOR_CYCLES) first = c - VECTOR_CYCLES;
+      if (second <= first) second = first + 1;
+      word_valid[first]  = 1'b1;
+      word_index[first]  = 1'b0;
+      word_data[first]   = vector[0 +: SAMPLE_WORD_BITS];
+      word_valid[second] = 1'b1;
+      word_index[second] = 1'b1;
+      word_data[second]  = vector[SAMPLE_WORD_BITS +: SAMPLE_WORD_BITS];
+      start_valid[c]  = 1'b1;
+      start_band[c]   = band;
+      start_vector[c] = vector;
       c += VECTOR_CYCLES + ((draw(8) == 0) ? int'(draw(4)) : 0);
     end
 
     // Updates and commits during the stream, two copies of one subband among them
-    c = STREAM_FROM - SOLVE_CYCLES + 20;
-    while (c < CYCLES - SOLVE_CYCLES - 300) begin
+    c = STREAM_FROM + 20;
+    while (c < CYCLES - 300) begin
       logic [SUBBAND_BITS-1:0] second_band;
       band = bands[draw(12)];
       second_band = (draw(4) == 0) ? band : bands[draw(12)];
       plan_update(c, band, done);
-      plan_update(c + CLUSTER_BEATS + 8, second_band, done);
+      plan_update(done, second_band, done);
       plan_commit(done + int'(draw(8)), band, at);
-      plan_commit(at + int'(draw(2 * VECTOR_CYCLES)), second_band, at);
-      c += 2 * TRIAL_CYCLES;
+      plan_commit(at + VECTOR_CYCLES, second_band, at);
+      c = at + 10;
     end
   end
 
@@ -292,7 +229,6 @@ module meq_cluster_tb;
   logic [2*LOCAL_BITS-1:0] expect_data  [CYCLES + 100];
   logic [2:0]              expect_layer [CYCLES + 100];
   logic                    expect_valid [CYCLES + 100];
-  int                      expect_trial [CYCLES + 100];
   int                      release_due  [$];
 
   function automatic logic [LOCAL_BITS-1:0] saturate(longint sum);
@@ -326,21 +262,14 @@ module meq_cluster_tb;
       expect_valid[at] = 1'b1;
       expect_layer[at] = 3'(u);
       expect_data[at]  = filter_valid[band] ? {saturate(sum_imag), saturate(sum_real)} : '0;
-      expect_trial[at] = start_trial[c];
     end
   endtask
 
   logic [CLUSTER_BEATS*BEAT_BITS-1:0] assembly;
 
   initial begin
-    int trials_failed;
-
-    for (int k = 0; k < CYCLES + 100; k++) begin
-      expect_valid[k] = 1'b0;
-      expect_trial[k] = -1;
-    end
+    for (int k = 0; k < CYCLES + 100; k++) expect_valid[k] = 1'b0;
     for (int s = 0; s < SUBBANDS; s++) filter_valid[s] = 1'b0;
-    for (int k = 0; k < SWEEP_TRIALS + IDLE_TRIALS; k++) trial_errors[k] = 0;
     rst_n = 1'b0;
     smp_valid = 0; smp_word = 0; smp_data = '0; smp_start = 0; smp_subband = '0;
     est_valid = 0; est_first = 0; est_subband = '0; est_rho = '0; est_data = '0;
@@ -356,7 +285,6 @@ module meq_cluster_tb;
         if (errors < 10) $display("cycle %0d: loc %b %0d %h, expected %b %0d %h", c, loc_valid, loc_layer, loc_data,
                                   expect_valid[c], expect_layer[c], expect_data[c]);
         errors++;
-        if (expect_trial[c] >= 0) trial_errors[expect_trial[c]]++;
       end else if (expect_valid[c]) begin
         checked++;
       end
@@ -369,80 +297,59 @@ module meq_cluster_tb;
       end
 
       // Inputs of this cycle
-      smp_valid    = word_valid[c];
-      smp_word     = word_index[c];
-      smp_data     = word_data[c];
-      smp_start    = start_valid[c];
-      smp_subband  = start_band[c];
-      est_valid    = beat_valid[c];
-      est_first    = beat_first[c];
-      est_subband  = beat_band[c];
-      est_rho      = channel_rho[beat_channel[c]];
+      smp_valid   = word_valid[c];
+      smp_word    = word_index[c];
+      smp_data    = word_data[c];
+      smp_start   = start_valid[c];
+      smp_subband = start_band[c];
+      est_valid   = beat_valid[c];
+      est_first   = beat_first[c];
+      est_subband = beat_band[c];
+      est_data    = beat_data[c];
       est_complete = complete[c];
-      cmt_valid    = commit_valid[c];
-      cmt_subband  = commit_band[c];
+      cmt_valid   = commit_valid[c];
+      cmt_subband = commit_band[c];
 
       if (beat_valid[c]) begin
         int index;
         index = 0;
         for (int k = c; k > 0 && !beat_first[k]; k--) index++;
-        est_data = channel_beat[CLUSTER_BEATS * beat_channel[c] + index];
-      end else begin
-        est_data = '0;
+        assembly[BEAT_BITS * index +: BEAT_BITS] = beat_data[c];
       end
       if (complete[c]) begin
-        queue_image.push_back(channel_image[beat_channel[c - 1]]);
+        queue_image.push_back(assembly[FILTER_IMAGE_BITS-1:0]);
         queue_band.push_back(beat_band[c - 1]);
       end
-
-      // A vector that starts with the commit still sees the old filter.
-      if (start_valid[c]) expect_vector(c, start_band[c], start_vector[c]);
       if (commit_valid[c]) begin
         int found;
-        logic held;
         found = -1;
         for (int q = 0; q < queue_band.size(); q++) begin
           if (found < 0 && queue_band[q] == commit_band[c]) found = q;
         end
-        held = 1'b0;
-        for (int b = 0; b < COMMIT_BUFFERS; b++) begin
-          if (dut.u_update.buffer_full[b] && dut.u_update.buffer_subband[b] == commit_band[c]) held = 1'b1;
-        end
-        if (found < 0 || !held) begin
+        if (found < 0) begin
           $display("cycle %0d: testbench commits subband %0d that is not held", c, commit_band[c]);
           errors++;
-        end
-        if (found >= 0) begin
+        end else begin
           committed[commit_band[c]]    = queue_image[found];
           filter_valid[commit_band[c]] = 1'b1;
           queue_image.delete(found);
           queue_band.delete(found);
         end
         commits++;
-        release_due.push_back(c + COPY_CYCLES);
+        release_due.push_back(c + COPY_CYCLES + 1);
       end
+      if (start_valid[c]) expect_vector(c, start_band[c], start_vector[c]);
     end
 
     if (release_due.size() != 0) begin
       $display("%0d copies not finished", release_due.size());
       errors++;
     end
-
-    // Commit sweep, by offset from the start of a vector of the subband
-    trials_failed = 0;
-    for (int k = 0; k < SWEEP_TRIALS + IDLE_TRIALS; k++) begin
-      if (trial_errors[k] != 0) begin
-        $display("%s commit at offset %0d: %0d layers differ", k < SWEEP_TRIALS ? "sweep" : "idle",
-                 trial_offset[k], trial_errors[k]);
-        trials_failed++;
-      end
-    end
-    $display("lanes %0d: %0d layers checked, %0d commits, %0d of %0d commit trials differ",
-             LANES, checked, commits, trials_failed, SWEEP_TRIALS + IDLE_TRIALS);
-    $display("%0d passed, %0d failed", (errors == 0 && checked != 0) ? 1 : 0, (errors == 0 && checked != 0) ? 0 : 1);
+    $display("lanes %0d: %0d layers checked, %0d commits", LANES, checked, commits);
     if (errors != 0 || checked == 0) begin
       $error("%0d mismatches", errors);
     end
+    $display("%0d passed, %0d failed", (errors == 0 && checked != 0) ? 1 : 0, (errors == 0 && checked != 0) ? 0 : 1);
     $finish;
   end
 
