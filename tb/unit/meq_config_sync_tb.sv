@@ -8,6 +8,7 @@ module meq_config_sync_tb;
   import meq_pkg::*;
 
   localparam real CORE_PERIOD_NS = 0.714;
+  localparam real SLOW_PERIOD_NS = 30.0;
   localparam real REG_PERIOD_NS  = 20.0;
 
   // Register and core cycles a read may take, with or without a reset
@@ -23,7 +24,13 @@ module meq_config_sync_tb;
   logic rst_n     = 1'b0;
   logic rst_reg_n = 1'b0;
 
-  always #(CORE_PERIOD_NS / 2.0) clk = ~clk;
+  bit core_slow = 1'b0;
+
+  always begin
+    if (core_slow) #(SLOW_PERIOD_NS / 2.0);
+    else #(CORE_PERIOD_NS / 2.0);
+    clk = ~clk;
+  end
 
   initial begin
     #3.1;
@@ -143,6 +150,42 @@ module meq_config_sync_tb;
     at   = $realtime - CORE_PERIOD_NS / 2.0;
   endtask
 
+  // Until counter_done, or READ_LIMIT register cycles
+  task automatic wait_done(output bit done, output logic [15:0] value);
+    int edges;
+    edges = 0;
+    while (counter_done !== 1'b1 && edges < READ_LIMIT) begin
+      @(negedge clk_reg);
+      edges++;
+    end
+    done  = counter_done === 1'b1;
+    value = counter_value;
+  endtask
+
+  // A FRAMING read, then a COMMITS read requested on the register edge that
+  // samples the first counter_done. The request is held there, in
+  // READ_WAIT_RELEASE, until the first acknowledge is seen low.
+  task automatic read_pair(output bit first_done, output logic [15:0] first_value,
+                           output bit second_done, output logic [15:0] second_value,
+                           output logic ack_at_request);
+    @(negedge clk_reg);
+    counter_request = 1'b1;
+    counter_select  = 2'd1;
+    @(negedge clk_reg);
+    counter_request = 1'b0;
+    counter_select  = 2'($urandom);
+    wait_done(first_done, first_value);
+
+    counter_request = 1'b1;
+    counter_select  = 2'd3;
+    @(posedge clk_reg);
+    ack_at_request = dut.read_ack;
+    @(negedge clk_reg);
+    counter_request = 1'b0;
+    counter_select  = 2'($urandom);
+    wait_done(second_done, second_value);
+  endtask
+
   task automatic set_counters(logic [15:0] count);
     @(negedge clk);
     overrun_count = 16'h1111;
@@ -167,6 +210,13 @@ module meq_config_sync_tb;
   int          window;
   int          points;
   int          before_load;
+  bit          second_done;
+  logic [15:0] second_value;
+  logic        ack_at_request;
+  realtime     core_period;
+  int          pair_reads;
+  int          pair_wrong;
+  int          ack_high;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -253,6 +303,36 @@ module meq_config_sync_tb;
     $display("%0d reads met by rst_n, %0d of them before the load, %0d errors", points,
              before_load, errors);
     if (before_load < points / 2) fail("the resets missed the window of the read");
+
+    // Back-to-back reads
+    // The second pair slows the core, so read_ack is still high at the second request.
+    pair_reads = 0;
+    pair_wrong = 0;
+    ack_high   = 0;
+    for (int index = 0; index < 2; index++) begin
+      core_slow   = index == 1;
+      core_period = core_slow ? SLOW_PERIOD_NS : CORE_PERIOD_NS;
+      repeat (8) @(posedge clk_reg);
+      count = 16'(300 + index);
+      set_counters(count);
+      read_pair(done, value, second_done, second_value, ack_at_request);
+      pair_reads += 2;
+      if (ack_at_request === 1'b1) ack_high++;
+      if (!done || value !== 16'h2222) begin
+        pair_wrong++;
+        fail($sformatf("pair at %0.3f ns: FRAMING read done %0d, value %0h, expected 2222",
+                       core_period, done, value));
+      end
+      if (!second_done || second_value !== count) begin
+        pair_wrong++;
+        fail($sformatf("pair at %0.3f ns: COMMITS read done %0d, value %0h, expected %0h",
+                       core_period, second_done, second_value, count));
+      end
+    end
+
+    $display("%0d back-to-back reads, %0d requested with read_ack high, %0d wrong",
+             pair_reads, ack_high, pair_wrong);
+    if (ack_high == 0) fail("no back-to-back read met read_ack high");
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;
