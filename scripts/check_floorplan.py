@@ -27,6 +27,9 @@ PLACED_UTILIZATION_LIMIT = 0.80
 STRIP_TOLERANCE = 0.15
 MACRO_HALO = 4.0
 CHAIN_LIMIT = 2000
+# Placing a partition puts its pins on the routing tracks, which moves it by
+# up to 0.04 um from its planned corner.
+PARTITION_SNAP = 0.05
 GRADE = {
     r"-late\s+1\.10 -cell_delay": "late cell derate 1.10",
     r"-early\s+0\.95 -cell_delay": "early cell derate 0.95",
@@ -222,9 +225,9 @@ def check_level(level, folder, sizes):
         strip_height = strip[3] - strip[1]
         check.expect(abs(strip_height / targets["strip"] - 1) <= STRIP_TOLERANCE,
                      f"strip {strip_height:.1f} um, about {targets['strip']}")
-        corners = sorted((round(m[2], 1), round(m[3], 1)) for m in macros if m[1] == "meq_cluster")
-        expected = sorted((round(p["x"], 1), round(p["y"], 1)) for p in geometry["partitions"])
-        check.expect(corners == expected, "partitions at the four corners")
+        placed = [(m[2], m[3]) for m in macros if m[1] == "meq_cluster"]
+        missed = partition_misses(placed, geometry["partitions"])
+        check.expect(not missed, "partitions at the four corners" + (f" ({', '.join(missed)})" if missed else ""))
 
     for direction in ("scan_in", "scan_out"):
         indices = sorted(int(match.group(1)) for name in layout.pins
@@ -234,6 +237,21 @@ def check_level(level, folder, sizes):
     check_scan(check, layout, targets["chains"])
     check_settings(check, level)
     return check.failures
+
+
+def partition_misses(placed, planned):
+    """Planned partition corners without a placed partition within the snap."""
+    left = list(placed)
+    missed = []
+    for place in planned:
+        near = [corner for corner in left
+                if abs(corner[0] - place["x"]) <= PARTITION_SNAP and abs(corner[1] - place["y"]) <= PARTITION_SNAP]
+        if near:
+            left.remove(near[0])
+        else:
+            missed.append(f"{place['instance']} at {place['x']:.3f}, {place['y']:.3f}")
+    missed += [f"unplanned partition at {x:.3f}, {y:.3f}" for x, y in left]
+    return missed
 
 
 def check_scan(check, layout, chains):

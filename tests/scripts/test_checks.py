@@ -6,6 +6,7 @@
 folder: one that passes, one that misses a target (exit 1) and one with a
 missing or unreadable input (exit 2). No build is needed."""
 
+import importlib.util
 import json
 import subprocess
 import sys
@@ -188,6 +189,33 @@ def test_floorplan_missing_geometry(tmp_path):
     (folder / "floorplan" / "geometry.json").unlink()
     code, out = run("check_floorplan.py", folder, "--grade", grade(tmp_path))
     assert code == 2, out
+
+
+def floorplan_module():
+    spec = importlib.util.spec_from_file_location("check_floorplan", SCRIPTS / "check_floorplan.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+PARTITION_PLAN = [{"instance": "u_cluster_0", "x": 1.08, "y": 422.82}, {"instance": "u_cluster_1", "x": 224.336, "y": 422.82},
+                  {"instance": "u_cluster_2", "x": 1.08, "y": 1.08}, {"instance": "u_cluster_3", "x": 224.336, "y": 1.08}]
+
+
+def test_floorplan_partitions_on_tracks_pass():
+    placed = [(1.104, 422.82), (224.352, 422.82), (1.104, 1.08), (224.352, 1.08)]
+    assert floorplan_module().partition_misses(placed, PARTITION_PLAN) == []
+
+
+def test_floorplan_partition_moved_misses():
+    placed = [(1.104, 422.82), (225.352, 422.82), (1.104, 1.08), (224.352, 1.08)]
+    missed = floorplan_module().partition_misses(placed, PARTITION_PLAN)
+    assert missed == ["u_cluster_1 at 224.336, 422.820", "unplanned partition at 225.352, 422.820"]
+
+
+def test_floorplan_partition_missing_misses():
+    placed = [(1.104, 422.82), (1.104, 1.08), (224.352, 1.08)]
+    assert floorplan_module().partition_misses(placed, PARTITION_PLAN) == ["u_cluster_1 at 224.336, 422.820"]
 
 
 # =============================================================================
