@@ -42,3 +42,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 024,meq_cluster,final,func,6.5,0,10.1,0,0,25870,204999,release 1.2: commit copy ordered against the reads; routed setup-repair round after the slew repair's reroute (-21.4 to +6.5 ps)
 024,meq_top,final,func,5.0,0,2.1,0,0,8869,68431,release 1.2: commits in any cycle; rst_n gating of est_ready and out_valid with test_mode; flat setup SS +5.0 ps and hold FF +2.1 ps; skew across the hierarchy 126.5 ps SS (missed) / 117.8 ps FF
 024,meq_top,signoff,all,4.6,0,1.2,0,,8869,68431,release 1.2 in the build folder without drc: 26 checks passed; failed lock (15 locked files changed) and levels (run ended before the partition's own run); drop 1.19%; figures recorded
+024,meq_cluster,signoff,all,10.5,0,9.3,0,0,25870,204999,release 1.2 from the patched sources: whole run with --record; SIGNOFF PASS in 28 checks; drop 0.34%; latency 298.2 ps; skew 29.0 ps
+024,meq_top,signoff,all,4.6,0,1.2,0,0,8869,68431,release 1.2 from the patched sources: whole run with --record and drc; SIGNOFF PASS in 29 checks; drop 1.27% VSS / 1.04% VDD; power 711.3 mW with the partitions

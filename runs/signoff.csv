@@ -2,19 +2,19 @@ name,figure,value
 meq_cluster,bench_lanes,8
 meq_cluster,bench_latency_cycles,32
 meq_cluster,bench_vector_cycles,16
-meq_cluster,cell_area_um2,25468.4
-meq_cluster,core_area_um2,57091.9
-meq_cluster,die_area_um2,58137.8
-meq_cluster,excepted_endpoints,2242
+meq_cluster,cell_area_um2,25870.2
+meq_cluster,core_area_um2,57047.7
+meq_cluster,die_area_um2,58093.3
+meq_cluster,excepted_endpoints,2246
 meq_cluster,exceptions,11
-meq_cluster,hold_slack_ns,0.009614
+meq_cluster,hold_slack_ns,0.009328
 meq_cluster,max_delays_ns,0.714
 meq_cluster,period_ns,0.714
-meq_cluster,power_mw,161.812
-meq_cluster,setup_slack_ns,0.01674
-meq_cluster,synth_cells,111496
-meq_cluster,timed_endpoints,152029
-meq_cluster,wire_length_um,1.12915e+06
+meq_cluster,power_mw,162.352
+meq_cluster,setup_slack_ns,0.01052
+meq_cluster,synth_cells,110130
+meq_cluster,timed_endpoints,152158
+meq_cluster,wire_length_um,1.19998e+06
 meq_top,array_cycles_per_vector,128
 meq_top,bench_lanes,8
 meq_top,bench_latency_cycles,32
@@ -28,7 +28,7 @@ meq_top,hold_slack_ns,0.001242
 meq_top,latency_beyond_vector_time,16
 meq_top,max_delays_ns,10.714
 meq_top,period_ns,0.714
-meq_top,power_mw,61.8632
+meq_top,power_mw,711.272
 meq_top,setup_slack_ns,0.004626
 meq_top,synth_cells,35322
 meq_top,timed_endpoints,54779
