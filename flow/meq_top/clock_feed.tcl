@@ -6,7 +6,7 @@
 # procedures it uses. The feed's shape is chosen by the timer from a few
 # candidates, and the register delay ends on a trim buffer, so that the
 # partitions' columns arrive together and the top's registers come within a
-# few ps of the lead.
+# few ps of the lead on the partitions' latest registers.
 
 # =============================================================================
 # Keep-outs
@@ -206,11 +206,29 @@ proc partition_clocks_feed_balanced {port master span clearance} {
 # Register tree delay
 # =============================================================================
 
+# Latest register arrival of the partitions at one corner: the latest of their
+# clock pins on the feed, plus the longest clock tree path of the view (first
+# entry of its table).
+proc partition_clock_latest {corner view} {
+    set text [read [set file [open $view]]]
+    close $file
+    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)}
+    if {![regexp $pattern $text -> inner]} {
+        error "clock_feed.tcl: $view has no max_clock_tree_path"
+    }
+    set pins {}
+    foreach entry $::partition_clocks {
+        lappend pins [clock_pin_arrival [join $entry /] $corner]
+    }
+    return [expr {[tcl::mathfunc::max {*}$pins] + $inner}]
+}
+
 # Buffers between the port and the register tree's root delay the top's own
-# registers until they come lead ps ahead of the partitions' registers at the
-# slow corner: whole buffers of the given master until they reach the need,
-# the last of them, or the one before it, taking the master of the trim list
-# that lands nearest.
+# registers until their mean comes lead ps ahead of the partitions' latest
+# registers at the slow corner, since those bound the skew across the
+# hierarchy: whole buffers of the given master until they reach the need, the
+# last of them, or the one before it, taking the master of the trim list that
+# lands nearest.
 proc register_clock_delay_trimmed {port clock master trims views lead} {
     set block [ord::get_db_block]
     set source [[$block findBTerm $port] getNet]
@@ -231,9 +249,10 @@ proc register_clock_delay_trimmed {port clock master trims views lead} {
     set root_name "[[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]"
 
     estimate_parasitics -placement
-    lassign [partition_clock_offset $clock slow [dict get $views slow]] partitions registers offset
-    set needed [expr {$offset - $lead}]
-    puts [format "clock_feed.tcl: partitions' registers at %.1f ps, top's at %.1f ps (slow), %.1f ps to add" \
+    set partitions [partition_clock_latest slow [dict get $views slow]]
+    set registers [mean_clock_arrival $clock slow]
+    set needed [expr {$partitions - $registers - $lead}]
+    puts [format "clock_feed.tcl: partitions' latest registers at %.1f ps, top's mean at %.1f ps (slow), %.1f ps to add" \
               $partitions $registers $needed]
     set start [clock_pin_arrival $root_name slow]
     if {$needed <= 0} {
@@ -301,6 +320,8 @@ proc register_clock_delay_trimmed {port clock master trims views lead} {
     set added [register_delay_added $root_name $start]
     puts [format "clock_feed.tcl: %d delay buffers ahead of the register tree, the last %s: %.1f ps added of %.1f" \
               [expr {[llength $nets] - 1}] $name $added $needed]
+    puts [format "clock_feed.tcl: lead of the partitions' latest registers over the top's mean %.1f ps (slow)" \
+              [expr {[partition_clock_latest slow [dict get $views slow]] - [mean_clock_arrival $clock slow]}]]
 }
 
 # The register tree's roots onto a net

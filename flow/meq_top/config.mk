@@ -26,8 +26,9 @@ export PLACE_DENSITY     = 0.55
 # Partitions' clock pins on a feed of their own, ahead of the register tree,
 # built by the top's own hook after the tree (flow/meq_top/cts_post.tcl). The
 # feed's junction keeps 6 um from the weight macros, beyond their halo. The
-# register delay ends on the trim buffer that lands nearest the lead, which
-# sets the skew across the hierarchy (Section 8 of the specification).
+# register delay ends on the trim buffer that lands nearest the lead of the
+# partitions' latest registers over the top's mean, which sets the skew across
+# the hierarchy (Section 8 of the specification).
 export MEQ_TOP_SCRIPTS     = $(MEQ_ROOT)/flow/meq_top
 export POST_CTS_TCL        = $(MEQ_TOP_SCRIPTS)/cts_post.tcl
 export MEQ_PARTITION_CLOCK = clk
@@ -36,7 +37,7 @@ export MEQ_FEED_CLEARANCE  = 6
 export MEQ_DELAY_TRIMS     = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL \
                              BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_SL \
                              BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL
-MEQ_PARTITION_CLOCK_LEAD ?= 93
+MEQ_PARTITION_CLOCK_LEAD ?= 107
 export MEQ_PARTITION_CLOCK_LEAD
 
 # Registers on the top's ports within 30 ps of their mean arrival
