@@ -129,7 +129,8 @@ RESULTS_$(1) := $(call results,$(1))
 SETTINGS_$(1) := $(ROOT)/flow/common.mk $(ROOT)/flow/$(1)/config.mk $(ROOT)/tools/tools.mk
 FLOORPLAN_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/size.py $(ROOT)/flow/$(1)/pdn.tcl \
                 $(addprefix $(ROOT)/flow/scripts/,pins.tcl macros.tcl tapcell.tcl floorplan_post.tcl scan.tcl write_def.tcl)
-PLACE_HOOKS_$(1) := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,place_stitch.tcl scan.tcl resize_post.tcl)
+PLACE_HOOKS_$(1) := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,place_stitch.tcl scan.tcl resize_post.tcl) \
+                    $$(PLACE_HOOKS_EXTRA_$(1))
 CTS_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl clock.tcl) \
                     $$(CTS_HOOKS_EXTRA_$(1))
 GRT_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,grt_pre.tcl grt_post.tcl clock.tcl)
@@ -301,6 +302,8 @@ FLOORPLAN_EXTRA_meq_top := $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef \
 SIZE_ARGS_meq_top       := --cluster-lef $(LEVELS_DIR)/meq_cluster/abstract/meq_cluster.lef
 GDS_EXTRA_meq_top       := $(call results,meq_cluster)/6_1_merged.gds
 
+# The top's own hook after the placed resize, with its reset-gated output line
+PLACE_HOOKS_EXTRA_meq_top := $(ROOT)/flow/meq_top/resize_post.tcl
 # The top's own hook after the tree, with its partition feed and register delay
 CTS_HOOKS_EXTRA_meq_top := $(addprefix $(ROOT)/flow/meq_top/,cts_post.tcl clock_feed.tcl)
 # and its own hook after detailed routing

@@ -23,6 +23,14 @@ export GDS_ALLOW_EMPTY    = (meq_cluster|fakeram.*)
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 
+# out_valid leaves through a gate on rst_n placed far from its pin, so the
+# top's own hook after the placed resize gives it a line of repeaters.
+# The same hook puts SLVT scan flops behind the sample inputs, whose window
+# between setup at SS and hold at FF is the narrowest.
+export POST_RESIZE_TCL      = $(MEQ_TOP_SCRIPTS)/resize_post.tcl
+export MEQ_LINE_OUTPUTS     = out_valid
+export MEQ_SLVT_PIN_INPUTS  = smp_valid smp_sos smp_data*
+
 # Partitions' clock pins on a feed of their own, ahead of the register tree,
 # built by the top's own hook after the tree (flow/meq_top/cts_post.tcl). The
 # feed's junction keeps 6 um from the weight macros, beyond their halo. The
