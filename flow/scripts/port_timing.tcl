@@ -141,12 +141,28 @@ foreach {group clock direction patterns} $groups {
     }
 }
 
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
 # One path figure for a port: setup, hold or the late or early arrival.
+# An output's figure is its clock to output, so a path from another port (the
+# reset's gate on est_ready and out_valid, which its bound puts in a group of
+# its own ahead of the clock's) is left out.
 proc figure {port direction side period} {
     if {$direction eq "in"} {
         set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
     } else {
-        set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+        set paths {}
+        foreach path [find_timing_paths -to $port -path_delay $side -group_path_count 1] {
+            set start [get_full_name [$path startpoint]]
+            if {![llength [get_ports -quiet $start]] || $start in $::clock_ports} {
+                lappend paths $path
+            }
+        }
     }
     if {![llength $paths]} {
         return "-"
