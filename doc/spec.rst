@@ -573,15 +573,17 @@ repeaters that keep each piece of wire within 75 um or one more: first by the
 latest pin arrival at the slow corner, then by the narrowest spread. The
 west branch then has a buffer at the junction and one repeater, the east
 branch two repeaters and none at the junction. The top's registers are
-delayed until they come 93 ps (the lead) ahead of the partitions' mean
-register arrival at the slow corner. The delay is a chain of BUFx4 buffers
-whose last one, or the one before it, takes the size and flavour that lands
-nearest. The skew across the hierarchy is the lead, plus the partitions'
-spread above their mean, plus the top's spread below its own. Port budgets
-count from the mean arrival, and the timer removes no common clock path from
-an input delay, so the derates take about 0.13 of the top's latency from
-each side of the sample inputs' window. The lead shortens that latency and
-stays within the skew across the hierarchy. The
+delayed until their mean comes 107 ps (the lead) ahead of the partitions'
+latest register arrival at the slow corner, which is the latest clock pin on
+the feed plus the longest clock tree path of the partition's view. The delay
+is a chain of BUFx4 buffers whose last one, or the one before it, takes the
+size and flavour that lands nearest. The skew across the hierarchy is the
+lead plus the top's spread below its own mean, so it does not follow the
+partition's tree. Port budgets count from the mean arrival, and the timer
+removes no common clock path from an input delay, so the derates take about
+0.13 of the top's latency from each side of the sample inputs' window. The
+flops behind the sample inputs are SLVT scan flops, whose shorter setup and
+hold times widen that window by about 3 ps. The
 partitions' trees are built of SLVT buffers for the same reason, which took
 the top's latency from 477 ps to about 400 ps at the slow corner.
 clk_reg has its own small tree in the register block. Clock gates turn off
