@@ -15,8 +15,8 @@ detailed_placement
 # =============================================================================
 
 # The partitions are clocked early from their own feed, and the top's register
-# tree is delayed by the partitions' inner latency less the feed's and the
-# lead, at the slow corner.
+# tree is delayed until its mean comes the lead ahead of the partitions'
+# latest registers, at the slow corner.
 set ::clock_tree_built 1
 read_sdc $::env(MEQ_SDC)
 set port  $::env(MEQ_PARTITION_CLOCK)
