@@ -75,7 +75,7 @@ foreach port_name $::env(MEQ_LINE_OUTPUTS) {
         if {$step == $steps} {
             set x [expr {$to_x > $from_x ? $to_x - 3.0 : $to_x + 3.0}]
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $line_master] ${port_name}_line_$step]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $line_master] ${port_name}_repeater_$step]
         [$buffer findITerm A] connect $source
         if {$step == $steps} {
             set output $net
