@@ -19,20 +19,20 @@ meq_top,array_cycles_per_vector,128
 meq_top,bench_lanes,8
 meq_top,bench_latency_cycles,32
 meq_top,bench_vector_cycles,16
-meq_top,cell_area_um2,8869.03
+meq_top,cell_area_um2,8784.17
 meq_top,core_area_um2,302774
 meq_top,die_area_um2,305223
 meq_top,excepted_endpoints,2894
 meq_top,exceptions,19
-meq_top,hold_slack_ns,0.001242
+meq_top,hold_slack_ns,0.00185
 meq_top,latency_beyond_vector_time,16
 meq_top,max_delays_ns,10.714
 meq_top,period_ns,0.714
 meq_top,power_mw,711.272
-meq_top,setup_slack_ns,0.004626
+meq_top,setup_slack_ns,0.002477
 meq_top,synth_cells,35322
 meq_top,timed_endpoints,54779
-meq_top,wire_length_um,567188
+meq_top,wire_length_um,568269
 meq_top_eco,array_cycles_per_vector,128
 meq_top_eco,bench_lanes,8
 meq_top_eco,bench_latency_cycles,32
