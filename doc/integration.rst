@@ -33,46 +33,42 @@ Both outlines are rectangles. They are given below as width by height.
    ============  ====================  ==========  ==============  ===============  ==========
    Level         Die (um)              Area (um2)  Routing layers  Supply pins      Source
    ============  ====================  ==========  ==============  ===============  ==========
-   meq_top       437.1 x 699.3         305,700     M1 to M7        M9 straps        run 016
-   meq_cluster   211.5 x 274.9         58,138      M1 to M6        M6 straps        run 017
+   meq_top       436.8 x 698.8         305,223     M1 to M7        M9 straps        run 025
+   meq_cluster   211.4 x 274.9         58,093      M1 to M6        M6 straps        run 025
    ============  ====================  ==========  ==============  ===============  ==========
 
 The top places the partitions at its corners. The north pair stands at R0
 with its pins on its south edge, and the south pair is mirrored about the x
-axis (MX), so its pins face north. A channel of 11.92 um (run 016) separates
+axis (MX), so its pins face north. A channel of 11.89 um (run 025) separates
 the west and east columns, and a strip of about 133 um runs west to east
 between the rows with the top's logic and its three weight macros. The top
 routes signals on M1 to M7, and M8 and M9 carry its power mesh. Its abstract
 blocks M1 to M9 over the whole outline, so the chip routes no wire across
 the macro.
 
-The top of release 1.1 is made by an ECO on the routed top of release 1.0.1,
-which adds the partition enable to the top's own logic. It keeps the
-outline, the pins, the four partitions and the partition's views given in
-this datasheet.
-
 1.2 Pins of the top
 -------------------
 
 The top's 573 signal pins lie on three edges, counted from ``meq_top.lef``
-of the hand-off. The table gives each edge's groups, their layers and their
-span along the edge, measured from the die's lower left corner.
+of the hand-off. The table gives each edge's groups, their layers and the
+span of their pin centres along the edge, measured from the die's lower left
+corner.
 
 .. table:: Pin map of meq_top
 
    ======  ==================================================  =====  ==========  ================
    Edge    Pins                                                Count  Layers      Span (um)
    ======  ==================================================  =====  ==========  ================
-   West    Samples: smp_valid, smp_sos, smp_data[191:0]        194    M4, M6      y 276.1 to 348.1
-   West    clk, rst_n                                          2      M4, M6      y 348.4 to 349.6
-   West    Estimates: est_valid, est_first, est_subband[7:0],  107    M4, M6      y 351.0 to 423.0
+   West    Samples: smp_valid, smp_sos, smp_data[191:0]        194    M4, M6      y 276.1 to 347.8
+   West    clk, rst_n                                          2      M4          y 348.2 to 349.4
+   West    Estimates: est_valid, est_first, est_subband[7:0],  107    M4, M6      y 350.7 to 422.5
            est_data[95:0], est_ready
-   East    Fused output: out_valid, out_sos, out_layer[2:0],   53     M4, M6      y 277.3 to 422.0
+   East    Fused output: out_valid, out_sos, out_layer[2:0],   53     M4, M6      y 277.3 to 421.5
            out_data[47:0]
-   North   Register port: reg_req, reg_write,                  75     M3, M5, M7  x 212.6 to 220.6
+   North   Register port: reg_req, reg_write,                  75     M3, M5, M7  x 212.4 to 220.4
            reg_address[5:0], reg_write_data[31:0], reg_ack,
            reg_read_data[31:0], clk_reg, rst_reg_n
-   North   Test: scan_in[69:0], scan_out[69:0], scan_en,       142    M3, M5, M7  x 214.7 to 224.5
+   North   Test: scan_in[69:0], scan_out[69:0], scan_en,       142    M3, M5, M7  x 214.5 to 224.3
            test_mode
    South   none                                                0      --          --
    ======  ==================================================  =====  ==========  ================
@@ -84,22 +80,23 @@ between the partition columns.
 1.3 Pins of the partition
 -------------------------
 
-All 437 signal pins of ``meq_cluster`` lie on its south edge on M5, between
-x = 31.8 and 179.3 um, counted from ``meq_cluster.lef`` of the hand-off. The
-groups are listed below in order along the edge.
+All 437 signal pins of ``meq_cluster`` lie on its south edge on M5, with
+their centres between x = 31.8 and 179.2 um, counted from
+``meq_cluster.lef`` of the hand-off. The groups are listed below in order
+along the edge.
 
 .. table:: Pin map of meq_cluster
 
    ===========================================  =====  ================
    Pins                                         Count  Span (um)
    ===========================================  =====  ================
-   rst_n, test_mode, commits (cmt_*)            11     x 35.3 to 37.3
+   rst_n, test_mode, commits (cmt_*)            11     x 35.2 to 37.3
    Estimates (est_*)                            125    x 37.5 to 62.6
-   Samples (smp_*)                              203    x 62.8 to 103.6
-   clk                                          1      x 105.8
-   Local estimates (loc_*)                      36     x 108.2 to 139.7
-   Variances (var_*)                            28     x 140.6 to 164.9
-   Scan (scan_in, scan_out, scan_en)            33     x 31.8 to 179.3
+   Samples (smp_*)                              203    x 62.7 to 103.6
+   clk                                          1      x 105.7
+   Local estimates (loc_*)                      36     x 108.1 to 139.6
+   Variances (var_*)                            28     x 140.5 to 164.8
+   Scan (scan_in, scan_out, scan_en)            33     x 31.8 to 179.2
    ===========================================  =====  ================
 
 2 Clocks
@@ -108,15 +105,15 @@ groups are listed below in order along the edge.
 2.1 Clock entry
 ---------------
 
-``clk`` enters the top's west edge at y = 349.6 um. A line of SLVT
+``clk`` enters the top's west edge at y = 349.4 um. A line of SLVT
 repeaters carries it to the middle of each partition's pin edge, ahead of the
 top's own register tree, with its junction 6 um west of the weight macros'
 keep-out. The west branch has a buffer at the junction and one repeater, the
 east branch two repeaters, which brings the east partitions' registers
-within 6.1 ps of the west ones' at SS (run 021, flat). The top's registers
-are delayed until they come 93 ps (the lead) ahead of the partitions' mean
-register arrival at SS. ``clk_reg`` enters the north edge at x = 218.6 um
-and has its own small tree in the register block.
+within 8.9 ps of the west ones' at SS (run 025, flat). The top's registers
+are delayed until their mean comes 107 ps (the lead) ahead of the
+partitions' latest register arrival at SS. ``clk_reg`` enters the north edge
+at x = 218.4 um and has its own small tree in the register block.
 
 The insertion delay from the ``clk`` port is given below at both corners.
 Figures with derates are the mean of the early and late arrival at the
@@ -129,15 +126,15 @@ figures are the clock tree paths of ``meq_top_slow.lib`` and
    ========================================  ==============  ==============  ==================
    Figure                                    SS              FF              Source
    ========================================  ==============  ==============  ==================
-   Top's registers, mean, derated            380.7 ps        227.7 ps        run 021, flat
-   Top's registers, mean                     396.7 ps        --              run 021, tree step
-   Partitions' registers, mean, derated      468.1 ps        318.3 ps        run 021, flat
-   Partitions' registers, mean               488.0 ps        --              run 021, tree step
-   Partition's own tree from its clk pin     300.6 ps        --              run 018
-   Skew across the hierarchy                 114.4 ps        112.4 ps        run 021, flat
-   Skew within a partition                   26.6 ps         18.8 ps         run 021, flat
-   Top view, clock tree path, min to max     344 to 491 ps   206 to 343 ps   run 021 views
-   clk_reg registers, mean, derated          186.1 ps        115.9 ps        run 021, flat
+   Top's registers, mean, derated            379.0 ps        230.9 ps        run 025, flat
+   Top's registers, mean                     399.4 ps        --              run 025, tree step
+   Partitions' registers, mean, derated      464.6 ps        314.9 ps        run 025, flat
+   Partitions' latest registers              506.6 ps        --              run 025, tree step
+   Partition's own tree from its clk pin     298.2 ps        --              run 025 sign-off
+   Skew across the hierarchy                 117.5 ps        108.8 ps        run 025, flat
+   Skew within a partition                   29.5 ps         18.6 ps         run 025, flat
+   Top view, clock tree path, min to max     344 to 474 ps   209 to 328 ps   run 025 views
+   clk_reg registers, mean, derated          209.2 ps        131.1 ps        run 025, flat
    ========================================  ==============  ==============  ==================
 
 2.2 Port budgets
@@ -147,7 +144,7 @@ Every port budget counts from the mean clock arrival at the top's own
 registers, not from the edge at the ``clk`` port. The constraints name the
 register nearest that mean at each corner as the reference. The chip's
 logic that drives or takes these ports must therefore be clocked at that
-mean arrival, which is about 375 ps after the ``clk`` port at SS and 224 ps
+mean arrival, which is about 379 ps after the ``clk`` port at SS and 231 ps
 at FF with the grade's derates. The budgets of the functional mode are
 given below.
 
@@ -168,8 +165,9 @@ In the shift and capture modes both clocks run at 10 ns and every port,
 resets and scan included, has half the period outside. The sample inputs
 have the narrowest window, because the timer removes no common clock path
 from an input delay, so the derates take about 0.13 of the top's latency
-from each side of the window (design specification, Section 8). Their window
-is the design's thinnest margin (Section 8). The chip times the macro's view
+from each side of the window (design specification, Section 8). Their
+registers are SLVT scan flops for their shorter setup and hold times, and
+their window is the design's thinnest margin (Section 8). The chip times the macro's view
 under the grade's derates (Section 7).
 
 3 Resets
@@ -198,9 +196,16 @@ must be held for several ``clk_reg`` cycles, so that the register domain sees
 it and sends the configuration again. The testbench holds it for at least
 200 ``clk`` cycles. The resets may then be released in either order, and
 each may later be asserted alone without disturbing the other domain
-(interface specification, Section 4). The path from each reset pin to its synchronizer is bounded to
-one core period (714 ps) without clock latency, and it has no hold or removal
-check, since the synchronizer covers the release.
+(interface specification, Section 4). The path from each reset pin to its
+synchronizer is bounded to one core period (714 ps) without clock latency,
+and it has no hold or removal check, since the synchronizer covers the
+release.
+
+``rst_n`` also gates ``est_ready`` and ``out_valid`` at their pins, so both
+are low while ``rst_n`` is low and ``test_mode`` is 0, with no clock edge
+needed. The path from ``rst_n`` to either pin is bounded to the core period
+less the output budget (429 ps), and the top's view carries it as a
+combinational arc.
 
 The core needs ``clk_reg`` only to receive its configuration and to answer
 register requests. ``clk_reg`` may therefore be stopped while no request is
@@ -215,8 +220,8 @@ The register port is a four-phase request and acknowledge port in the
 ``reg_write``, ``reg_address`` and ``reg_write_data`` stable and holds them
 until ``reg_ack`` rises. It then lowers ``reg_req``, and the design lowers
 ``reg_ack`` after it. ``reg_read_data`` is valid while ``reg_ack`` is high.
-The registers of release 1.1 are listed below; their fields are given in
-the interface specification, Section 3. Releases 1.0 and 1.0.1 have the
+The registers of releases 1.1 and 1.2 are listed below; their fields are
+given in the interface specification, Section 3. Releases 1.0 and 1.0.1 have the
 first eight, with ``IDENTITY`` at 0x4D455101.
 
 .. table:: Registers
@@ -268,11 +273,11 @@ below.
    ========  =======  ======================================  ==========================  ==========
    Chains    Clock    Registers                               Flops a chain               Source
    ========  =======  ======================================  ==========================  ==========
-   0 to 63   clk      Chain 16c + i is chain i of             1,520 or 1,521 (24,323 in   stitch step
-                      partition c                             16 chains)
-   64 to 67  clk      The top's own                           1,599                       run 006
-   68        clk      The top's own                           1,597                       run 006
-   69        clk_reg  The register block                      167                         run 006
+   0 to 63   clk      Chain 16c + i is chain i of             1,522, and 1,515 in chain   run 025
+                      partition c                             15 (24,345 in 16 chains)
+   64 to 67  clk      The top's own                           1,601                       run 025
+   68        clk      The top's own                           1,597                       run 025
+   69        clk_reg  The register block                      175                         run 025
    ========  =======  ======================================  ==========================  ==========
 
 The test controls are listed below. Both are static in the functional mode,
@@ -289,20 +294,11 @@ where they and ``scan_in`` must be held at 0.
    ==========  ==========================================================
 
 Both test clocks run at 10 ns. A shift through all 70 chains end to end is
-simulated on the placed netlists by ``make scan-sim``.
-
-Release 1.1 adds 16 flops that are in no chain: ``FUSION`` in the register
-block, its held copy (both on ``clk_reg``), its core copy and the
-normalizer's engine enable (both on ``clk``). They were added by the ECO as
-plain flops on leaves of the top's own register tree. Stitching them would
-have swapped them to scan flops and cut two frozen chains, changing the
-chain lengths above, which a tester's patterns depend on, and rerouting
-scan nets of the frozen layout. Their outputs are still observed by test,
-since they feed the read data and the inverse variances, which are scanned.
-Faults on their own data inputs are not controlled by a shift and are left
-to the functional tests. The chains and their lengths are those of release
-1.0.1, and ``make eco-scan-sim`` shifts all 70 through the ECO's routed
-netlist.
+simulated on the placed netlists by ``make scan-sim``. Every flop is in a
+chain except the synchronizer stages and the reset synchronizers' flops,
+whose asynchronous clear no scan flop has (16 flops at the top and 2 in
+each partition). The chain lengths differ from those of releases 1.0 to 1.1, so
+a tester's patterns must be generated again for release 1.2.
 
 6 Power
 =======
@@ -326,13 +322,13 @@ macro is counted at the design specification's figure (6 mW for each
    ===============================  ===========  =================  ==========================
    Part                             Power        Current on a rail  Source
    ===============================  ===========  =================  ==========================
-   One partition                    161.8 mW     231 mA (est.)      run 017, partition
-   Four partitions                  647.2 mW     925 mA (est.)      run 017, partition
+   One partition                    162.4 mW     232 mA (est.)      run 025, partition
+   Four partitions                  649.4 mW     928 mA (est.)      run 025, partition
    The top's own logic and macros   61.8 mW      88 mA (est.)       difference
-   Whole macro                      0.709 W      1.013 A (est.)     run 017, top sign-off log
+   Whole macro                      0.711 W      1.016 A (est.)     run 025, top sign-off
    ===============================  ===========  =================  ==========================
 
-Of a partition's 161.8 mW, 127.0 mW is drawn by its 13 SRAM macros.
+Of a partition's 162.4 mW, 127.0 mW is drawn by its 13 SRAM macros.
 
 6.3 Connection
 --------------
@@ -350,10 +346,10 @@ whenever the top's grid changes.
 6.4 Grid
 --------
 
-The top's grid is listed below (run 018). Its derivation is in the design
-specification, Section 9.
+The top's grid is listed below. It has not changed since run 018, and its
+derivation is in the design specification, Section 9.
 
-.. table:: Power grid of the top, run 018
+.. table:: Power grid of the top
 
    ======  ==========================  ==========  ==========  ==========================
    Layer   Use                         Width (um)  Pitch (um)  Note
@@ -386,9 +382,9 @@ of these. The budget and the measured drop are compared below.
    ===============================  =================  =================================  ==========
    Portion                          Budget             Measured                           Source
    ===============================  =================  =================================  ==========
-   Inside a partition               0.5% (3.5 mV)      0.37% (2.56 mV) (est.)             run 021
-   Bumps to partition pins and      2.5% (17.5 mV)     1.14% (7.97 mV) VDD,               run 021
-   top cells                                           1.38% (9.69 mV) VSS, worst in
+   Inside a partition               0.5% (3.5 mV)      0.34% (2.37 mV) (est.)             run 025
+   Bumps to partition pins and      2.5% (17.5 mV)     1.10% (7.70 mV) VDD,               run 025
+   top cells                                           1.05% (7.36 mV) VSS, worst in
                                                        the strip (est.)
    Hierarchy, worst partition pin   3% (21 mV)         8.9 mV (1.3%) bound (est.)         design
                                                                                           spec. 9.3
@@ -463,7 +459,7 @@ reports are ``reports/meq_cluster_port_comparison.txt`` and
 ``reports/meq_top_port_comparison.txt``.
 
 The worst difference of each port group, view less layout, is given below
-for both levels (run 022).
+for both levels (run 025).
 
 .. table:: Views against layouts, worst port of each group
 
@@ -473,38 +469,38 @@ for both levels (run 022).
    meq_cluster  Samples in           Setup constraint          -0.1        -0.1
                 Samples in           Hold constraint           +0.1        +0.1
                 Estimates in         Setup constraint          +0.1        -0.1
-                Estimates in         Hold constraint           -0.1        +0.1
-                Commits in           Setup constraint          -0.1        +0.0
-                Commits in           Hold constraint           +0.0        +0.0
-                Estimate ready out   Clock to output, late     +2.7        +2.9
-                Estimate ready out   Clock to output, early    +0.0        +0.0
-                Local estimates out  Clock to output, late     +3.0        +3.0
+                Estimates in         Hold constraint           -0.1        -0.1
+                Commits in           Setup constraint          -0.1        -0.1
+                Commits in           Hold constraint           +0.1        +0.1
+                Estimate ready out   Clock to output, late     +4.3        +3.7
+                Estimate ready out   Clock to output, early    -0.1        +0.0
+                Local estimates out  Clock to output, late     +2.8        +3.0
                 Local estimates out  Clock to output, early    -0.1        -0.2
-                Variances out        Clock to output, late     +3.1        +3.1
-                Variances out        Clock to output, early    -0.4        -0.2
-                Scan out             Clock to output, late     +6.5        +5.7
-                Scan out             Clock to output, early    -0.7        -0.3
+                Variances out        Clock to output, late     +3.5        +3.5
+                Variances out        Clock to output, early    -0.5        -0.3
+                Scan out             Clock to output, late     +6.2        +5.4
+                Scan out             Clock to output, early    -0.8        -0.2
    meq_top      Samples in           Setup constraint          -0.1        -0.1
-                Samples in           Hold constraint           +0.1        +0.1
-                Estimates in         Setup constraint          +0.1        +0.1
-                Estimates in         Hold constraint           -0.1        +0.1
-                Estimate ready out   Clock to output, late     +2.3        +2.3
-                Estimate ready out   Clock to output, early    -0.3        -0.2
-                Fused output         Clock to output, late     +3.1        +3.1
-                Fused output         Clock to output, early    -0.6        -0.3
-                Register port in     Setup constraint          -0.1        -0.1
-                Register port in     Hold constraint           -0.1        +0.1
-                Register port out    Clock to output, late     +4.2        +3.4
-                Register port out    Clock to output, early    -0.5        -0.3
+                Samples in           Hold constraint           +0.1        -0.1
+                Estimates in         Setup constraint          -0.1        +0.1
+                Estimates in         Hold constraint           +0.1        -0.1
+                Estimate ready out   Clock to output, late     +2.7        +2.5
+                Estimate ready out   Clock to output, early    -0.7        -0.2
+                Fused output         Clock to output, late     +3.2        +3.3
+                Fused output         Clock to output, early    -0.7        -0.4
+                Register port in     Setup constraint          +0.1        -0.1
+                Register port in     Hold constraint           +0.0        +0.1
+                Register port out    Clock to output, late     +4.9        +4.2
+                Register port out    Clock to output, early    -0.8        -0.3
    ===========  ===================  ========================  ==========  ==========
 
-Every functional group of both views lies within 4.2 ps of its layout, and
+Every functional group of both views lies within 4.9 ps of its layout, and
 every output on the safe side. The inputs differ by 0.1 ps at most. The
 outputs come a little late because the cell derate of 1.10 also acts on the
 wire inside each clock-to-output arc, which the layout derates by 1.05. The
 partition's scan outputs have the longest arcs, with about 100 ps of net
 delay in the clock tree and from the last flop of a chain to its pin, so
-they lie up to 6.5 ps late at SS and 5.7 ps at FF. That is beyond the
+they lie up to 6.2 ps late at SS and 5.4 ps at FF. That is beyond the
 tolerance, on the safe side, and the comparison fails on it, so it is listed
 as open. The view's writer leaves the session's derates out of every
 clock-to-output arc (views written with every derate at 1.0 and with a cell
@@ -516,43 +512,44 @@ With this writer, only less wire in the arc, which means a chain that ends
 nearer its pin, brings these outputs within the tolerance, and the layout
 was not changed for it. The partition's reset input and its test inputs have
 no arc in the view, since the functional mode holds the test inputs at 0 and
-the reset input is bounded inside (Section 3).
+the reset input is bounded inside (Section 3). An output's figure is its
+clock-to-output path, so the path from the top's ``rst_n`` through the gate
+on ``est_ready`` and ``out_valid`` is not compared.
 
 8 Known limits and open items
 =============================
 
 With 8 MAC lanes the design filters 87.5 M vectors a second, which carries
 one 100 MHz carrier at full rate. Two carriers need 157 M vectors a second
-over a slot. The partition is 111,496 cells at 8 lanes, against an estimate
+over a slot. The partition is 110,130 cells at 8 lanes, against an estimate
 of 76,000, and 16 lanes would take it to about 135,000 (design
 specification, Section 1.1).
 
-Release 1.0.1 is signed off: both levels pass the sign-off command under
-its release bars, and every own check of the specification's targets passes
-(run 022). The port comparison of the partition's view stands open in the
-project's pending list (Section 7.1). The items below are known limits, each
-with the run that measured it.
+Release 1.2 is signed off: both levels pass the sign-off command under its
+release bars, and every own check of the specification's targets passes
+(run 025). The port comparison of the partition's view stands open in the
+project's pending list (Section 7.1). The items below are known limits of
+the released layout.
 
 .. table:: Known limits
 
    ====================================  ==============================================  ==========
    Item                                  Figure                                          Source
    ====================================  ==============================================  ==========
-   Sample inputs' window, top            setup +4.4 ps at SS, hold +0.2 ps at FF         run 022
-   Skew across the hierarchy, SS         114.4 ps against 120 ps in flat timing          run 022
-   Partition's scan outputs in its view  6.5 ps late at SS, 5.7 ps at FF, on the safe    run 022
+   Sample inputs' window, top            setup +2.5 ps at SS, hold +1.85 ps at FF        run 025
+   Skew across the hierarchy             117.5 ps at SS and 108.8 ps at FF against       run 025
+                                         120 ps in flat timing
+   Partition's scan outputs in its view  6.2 ps late at SS, 5.4 ps at FF, on the safe    run 025
                                          side, against a tolerance of 5 ps
-   Views timed with no derates           outputs up to 97.6 ps early (partition's scan   run 022
-                                         outputs) and 68.4 ps (top's register port)
+   Views timed with no derates           outputs up to 107.9 ps early (partition's scan  run 025
+                                         outputs) and 83.7 ps (top's register port)
    ====================================  ==============================================  ==========
 
 The derated reports of the hand-off read the parasitics before the
 constraints, as sign-off does, so that the port budgets count from the
 register that sign-off picks on the routed wires. They find the top's
-functional setup at SS at +3.7 ps and hold at FF at +0.7 ps, as flat timing
-does (run 022).
+functional setup at SS at +4.4 ps and hold at FF at +1.8 ps
+(run 025).
 
-The measured figures of this datasheet are those of release 1.0.1. The top
-of release 1.1 is signed off on its own configuration,
-``signoff/meq_top_eco.toml``, and the ECO does not land unless flat timing
-and the skew across the hierarchy pass on its layout.
+The measured figures of this datasheet are those of release 1.2 (run 025),
+except where a row names another run.

@@ -44,3 +44,8 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 024,meq_top,signoff,all,4.6,0,1.2,0,,8869,68431,release 1.2 in the build folder without drc: 26 checks passed; failed lock (15 locked files changed) and levels (run ended before the partition's own run); drop 1.19%; figures recorded
 024,meq_cluster,signoff,all,10.5,0,9.3,0,0,25870,204999,release 1.2 from the patched sources: whole run with --record; SIGNOFF PASS in 28 checks; drop 0.34%; latency 298.2 ps; skew 29.0 ps
 024,meq_top,signoff,all,4.6,0,1.2,0,0,8869,68431,release 1.2 from the patched sources: whole run with --record and drc; SIGNOFF PASS in 29 checks; drop 1.27% VSS / 1.04% VDD; power 711.3 mW with the partitions
+025,meq_cluster,final,func,6.5,0,10.1,0,0,25870,204999,release 1.2: layout of run 024 rebuilt in an empty build folder with equal DEF at every stage
+025,meq_top,final,func,2.1,0,1.9,0,0,8819,67833,025a: register delay aimed at the partitions' latest registers with a lead of 113 ps; out_valid reset gate on a repeater line (placed -31.0 ps); flat skew across the hierarchy 122.9 ps SS; not kept
+025,meq_top,final,func,4.4,0,1.8,0,0,8784,67484,025: lead 107 ps; SLVT flops behind the sample inputs; placed -35.4 ps; flat skew across the hierarchy 117.5 ps SS / 108.8 ps FF; flat setup SS +4.4 ps and hold FF +1.8 ps
+025,meq_cluster,signoff,all,10.5,0,9.3,0,0,25870,204999,release 1.2: make signoff --release as one command from a clean clone of f736452 and an empty build folder; SIGNOFF PASS (28 checks; lock N/A outside the project's checkout); a first attempt with --record was refused
+025,meq_top,signoff,all,2.5,0,1.85,0,0,8784,67484,release 1.2: same command; SIGNOFF PASS (29 checks; lock N/A); drop 1.10% VDD / 1.05% VSS; power 711.2 mW; own checks, hand-off and reports pass; port comparison open on the partition's scan outputs only
