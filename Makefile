@@ -459,6 +459,57 @@ targets-check:
 	$(PYTHON) $(ROOT)/scripts/check_targets.py --grade $(GRADE_DIR) $(foreach level,$(LEVELS),$(LEVELS_DIR)/$(level))
 
 # =============================================================================
+# Slew of the routed levels against the constraints' limits
+# =============================================================================
+
+# Each level's final DEF is extracted once more by OpenROAD with the kit's
+# rules and cut resistances, whose long straight wires read slower than the
+# router's own extraction, and timed in every mode at each corner. The
+# target fails at the end if any of them fails.
+SLEW_DIR               = $(BUILD)/slew
+SLEW_CORNERS          := slow typical fast
+SLEW_LEFS_meq_cluster  = $(SYNTH_LEFS)
+SLEW_LEFS_meq_top      = $(VIEW_LEFS_meq_top)
+SLEW_LIBS_meq_cluster_slow    = $(SLOW_LIBS_meq_cluster)
+SLEW_LIBS_meq_cluster_typical = $(TYPICAL_LIBS)
+SLEW_LIBS_meq_cluster_fast    = $(FAST_LIBS_meq_cluster)
+SLEW_LIBS_meq_top_slow        = $(SLOW_LIBS_meq_top)
+SLEW_LIBS_meq_top_typical     = $(TYPICAL_LIBS) $(ABSTRACT_DIR)/meq_cluster_typical.lib
+SLEW_LIBS_meq_top_fast        = $(FAST_LIBS_meq_top)
+
+# slew_extract: level
+slew_extract = cd $(ROOT) && MEQ_LEFS="$(SLEW_LEFS_$(1))" MEQ_DEF=$(LEVEL_DIR_$(1))/final/$(1).def \
+    MEQ_RC=$(GRADE_DIR)/setRC.tcl MEQ_RULES=$(GRADE_DIR)/rcx_patterns.rules MEQ_SPEF=$(SLEW_DIR)/$(1).spef \
+    openroad -threads $(THREADS) -exit $(ROOT)/flow/scripts/extract_def.tcl > $(SLEW_DIR)/$(1)_extract.log 2>&1 \
+    || tail -5 $(SLEW_DIR)/$(1)_extract.log
+
+# slew_time: level, mode, corner
+slew_time = cd $(ROOT) && $(HANDOFF_GRADE) MEQ_ROOT=$(ROOT) MEQ_LEVEL=$(1) MEQ_MODE=$(2) MEQ_CORNER=$(3) \
+    MEQ_ODB=$(FINAL_$(1)).odb MEQ_SPEF=$(SLEW_DIR)/$(1).spef \
+    MEQ_OUT=$(SLEW_DIR)/$(1)_$(2)_$(3).txt MEQ_CORNER_LIBS="$(SLEW_LIBS_$(1)_$(3))" \
+    $(PLACE_ROUTE_TOOL) -threads 4 -exit $(ROOT)/flow/scripts/slew_check.tcl > $(SLEW_DIR)/$(1)_$(2)_$(3).log 2>&1
+
+# slew_level: level; extraction, then the corners side by side
+define slew_level
+	@echo "slew-check: $(1)"
+	@$(call slew_extract,$(1))
+	@$(foreach corner,$(SLEW_CORNERS),($(foreach mode,$(MODES),$(call slew_time,$(1),$(mode),$(corner));)) & ) wait
+
+endef
+
+# A run that writes no verdict fails.
+.PHONY: slew-check
+slew-check:
+	rm -rf $(SLEW_DIR)
+	mkdir -p $(SLEW_DIR)
+	$(foreach level,$(LEVELS),$(call slew_level,$(level)))
+	@status=0; for result in $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(SLEW_CORNERS), \
+	    $(SLEW_DIR)/$(level)_$(mode)_$(corner)))); do \
+	    if [ -f $$result.txt ]; then head -1 $$result.txt; else echo "FAIL $$result: no verdict"; tail -3 $$result.log; fi; \
+	    head -1 $$result.txt 2>/dev/null | grep -q "^PASS" || status=1; \
+	done; exit $$status
+
+# =============================================================================
 # Hand-off views of the routed levels, in an emptied folder: GDS, LEF,
 # Liberty for each corner, netlist, SPEF and the SDC of each mode, with a
 # manifest; the top's abstract is written like the partition's
@@ -624,7 +675,7 @@ signoff: flow grade
 	cd $(ROOT) && status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml --out $(BUILD)/signoff/$(config) \
 	    $(SIGNOFF_FLAGS) || status=1;) \
-	$(MAKE) --no-print-directory -k def-hashes flat-timing hierarchy-check targets-check reset-sim scan-sim \
+	$(MAKE) --no-print-directory -k def-hashes flat-timing hierarchy-check targets-check slew-check reset-sim scan-sim \
 	    equivalence THREADS=$(THREADS) ROUTE_GATE=$(ROUTE_GATE) || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_slack.py --pending $(ROOT)/signoff/pending \
 	    $(LEVELS_DIR)/meq_cluster $(LEVELS_DIR)/meq_top || status=1; \

@@ -87,6 +87,10 @@ step hierarchy_check make hierarchy-check
 
 step targets_check make targets-check
 
+# Slew of both routed levels against the constraints' limits, the clock
+# paths' 40 ps included, on an extraction like sign-off's
+step slew_check make slew-check THREADS="$THREADS"
+
 step bump_sources python3 scripts/bump_sources.py "$BUILD/meq_top/final/meq_top.def" \
   --output signoff/meq_top.bumps.toml --check
 
