@@ -589,6 +589,19 @@ the top's latency from 477 ps to about 400 ps at the slow corner.
 clk_reg has its own small tree in the register block. Clock gates turn off
 idle lanes, the solver stages and the Gram section.
 
+Every clock pin must see at most 40 ps of transition at each corner, as
+sign-off's extraction reads the routed wires. That extraction reads a tree
+net up to about 2 ps slower than the estimate on which the tree is built, and
+a long straight run far slower (52 ps at the end of a 95 um net that the
+router's own extraction read at 40 ps). The partition's tree is therefore
+built toward 34 ps. The top's tree keeps the 40 ps aim, because a lower one
+added latency, of which the derates take a share from each side of the
+sample inputs' window. An SRAM's feed buffer stands halfway to the SRAM where
+the driver above its nearest leaf lies more than 40 um away, and each net of
+clk_reg's tree that reaches more than 50 um to its loads gets a repeater
+halfway. After routing, a tree driver whose loads still read over 37 ps
+steps up one size.
+
 9 Power grid
 ============
 

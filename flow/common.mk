@@ -77,6 +77,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MEQ_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(MEQ_SCRIPTS)/cts_pre.tcl
+export MEQ_CLOCK_SLEW_AIM     = 34
 export POST_CTS_TCL           = $(MEQ_SCRIPTS)/cts_post.tcl
 export MEQ_TRUNK_LAYERS       = $(GRADE_TRUNK_LAYERS_$(DESIGN_NAME))
 export HOLD_SLACK_MARGIN      = 10
@@ -98,4 +99,7 @@ export POST_DETAIL_ROUTE_TCL  = $(MEQ_SCRIPTS)/route_eco.tcl
 export MEQ_ECO_HOLD_MARGIN        = 2
 export MEQ_ECO_SETUP_MARGIN       = 6
 export MEQ_ECO_FINAL_SETUP_MARGIN = 3
+# Clock slew at which a routed tree net's driver is resized: the grade's
+# 40 ps less 3 ps for what sign-off's extraction reads beyond the flow's
+export MEQ_ECO_CLOCK_SLEW         = 37
 export PRE_FINAL_REPORT_TCL   = $(MEQ_SCRIPTS)/final_pre.tcl

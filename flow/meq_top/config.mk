@@ -48,8 +48,20 @@ export MEQ_DELAY_TRIMS     = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t
 MEQ_PARTITION_CLOCK_LEAD ?= 107
 export MEQ_PARTITION_CLOCK_LEAD
 
+# The top's tree is aimed at the grade's clock limit itself. Aimed at 34 ps
+# like the partition's, it took 136 more buffers and 10 ps more latency, of
+# which the derates took a share from each side of the sample inputs' window.
+export MEQ_CLOCK_SLEW_AIM = 40
+
 # Registers on the top's ports within 30 ps of their mean arrival
 export CTS_ARGS          = -max_skew 30 -buf_list {$(MEQ_CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L
+
+# The register clock's tree runs from its pin on the north edge to the
+# register block with its first cells 66 to 95 um apart, and sign-off's
+# extraction read up to 52 ps on those nets against the 40 ps clock limit.
+# The top's hook after the tree puts a repeater halfway on each of them.
+export MEQ_SPAN_CLOCK     = clk_reg
+export MEQ_SPAN_LIMIT     = 50
 
 export MEQ_SCAN_CHAINS = {clk 64 5} {clk_reg 69 1}
 

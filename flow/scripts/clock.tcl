@@ -79,9 +79,10 @@ proc clock_leaf_drivers {root} {
 }
 
 # Each SRAM clock pin gets a strong buffer on the legal site nearest to it.
-# That buffer is fed by a second one beside the driver one level above the
-# nearest leaf driver, so that the SRAM passes as many stages as the registers
-# and no far load slows the tree's own nets.
+# That buffer is fed by a second one on the input net of the driver one level
+# above the nearest leaf driver, so that the SRAM passes as many stages as the
+# registers. The feed stands beside that driver, so that no far load slows
+# the tree's own nets, or halfway to the SRAM where that is far.
 proc sram_clocks_connect {} {
     if {![info exists ::sram_clocks]} {
         error "clock.tcl: no SRAM clock pins were taken off before the tree"
@@ -137,7 +138,15 @@ proc sram_clocks_connect {} {
             $source setSigType CLOCK
             [$feed findITerm A] connect [[$parent findITerm A] getNet]
             [$feed findITerm Y] connect $source
-            $feed setLocation {*}[$parent getLocation]
+            # A feed wire of over 40 um read over the 40 ps clock limit in
+            # sign-off's extraction, so a far feed stands halfway to the SRAM.
+            lassign [$parent getLocation] parent_x parent_y
+            set span [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+            if {$span > 40 * [$block getDbUnitsPerMicron]} {
+                $feed setLocation [expr {($parent_x + $x) / 2}] [expr {($parent_y + $y) / 2}]
+            } else {
+                $feed setLocation $parent_x $parent_y
+            }
             $feed setPlacementStatus PLACED
         }
         [$buffer findITerm A] connect $source

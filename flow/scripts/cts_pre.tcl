@@ -15,6 +15,16 @@ set_wire_rc -clock -layers [list $trunk_low $trunk_high]
 set_routing_layers -clock $trunk_low-$trunk_high
 
 # =============================================================================
+# Clock slew aim
+# =============================================================================
+
+# The tree aims its nets at the clock transition limit on estimated wires,
+# and routed nets that the estimate had put just under the 40 ps read up to
+# 42 ps in sign-off's extraction, so the tree is aimed lower. The constraints
+# are read again after the tree, with the grade's limit.
+set_max_transition $::env(MEQ_CLOCK_SLEW_AIM) -clock_path [all_clocks]
+
+# =============================================================================
 # SRAM clock pins
 # =============================================================================
 

@@ -86,6 +86,132 @@ proc hold_path_buffers {pin} {
 eco_figures routed
 
 # =============================================================================
+# Rerouting of changed cells
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Master and location of every cell, to find what a repair changed
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Nets of the cells that are new, moved or resized since the snapshot lose
+# their wires and are routed again, and the wires are extracted.
+proc route_changed {cells_before label} {
+    set touched [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "route_eco.tcl: $label, [dict size $touched] nets routed again"
+    global_route -end_incremental
+    set_max_transition 70 [current_design]
+    detailed_route {*}$::all_args
+    eco_parasitics
+}
+
+# =============================================================================
+# Clock slew
+# =============================================================================
+
+# The tree is aimed below the clock transition limit on estimated wires
+# (cts_pre.tcl), and a net can still come out near the limit once routed.
+# Drivers of clock nets with a load over this aim step up one size at a time
+# in their own flavour, and the nets of the cells that this resized or moved
+# are routed again, the trunk on its own layers.
+set clock_slew_aim $::env(MEQ_ECO_CLOCK_SLEW)
+set ::clock_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+source $::env(MEQ_SCRIPTS)/clock.tcl
+
+# Clock nets with a load over the aim, each with its worst slew in ps
+proc clock_slew_nets {aim} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $aim} {
+            lappend found [list $net $worst]
+        }
+    }
+    return $found
+}
+
+# The next larger clock buffer in the same flavour, or NULL
+proc clock_size_up {name} {
+    if {![regexp {^(BUFx\w+?)(_ASAP7_75t_\w+)$} $name -> size flavour]} {
+        return NULL
+    }
+    set index [lsearch -exact $::clock_sizes $size]
+    if {$index < 0 || $index == [llength $::clock_sizes] - 1} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster [lindex $::clock_sizes [expr {$index + 1}]]$flavour]
+}
+
+set over [clock_slew_nets $clock_slew_aim]
+puts "route_eco.tcl: [llength $over] clock nets with a load over $clock_slew_aim ps of slew"
+if {[llength $over]} {
+    set cells_before [cell_snapshot]
+    clock_trunk_layers
+    global_route -start_incremental
+    set resized 0
+    set left {}
+    for {set round 0} {$round < 4 && [llength $over]} {incr round} {
+        set left {}
+        foreach entry $over {
+            lassign $entry net worst
+            set driver [clock_driver $net]
+            set master [expr {$driver eq "NULL" ? "NULL" : [clock_size_up [[[$driver getInst] getMaster] getName]]}]
+            if {$master eq "NULL"} {
+                lappend left [format "%s %.1f ps" [$net getName] $worst]
+                continue
+            }
+            [$driver getInst] swapMaster $master
+            incr resized
+        }
+        set over [clock_slew_nets $clock_slew_aim]
+    }
+    detailed_placement
+    route_changed $cells_before "$resized clock buffers resized"
+    set over [clock_slew_nets $clock_slew_aim]
+    puts "route_eco.tcl: [llength $over] clock nets over $clock_slew_aim ps once routed"
+    if {[llength $left]} {
+        puts "route_eco.tcl: no larger driver for [join $left {, }]"
+    }
+    eco_figures "after clock slew"
+}
+
+# =============================================================================
 # SLVT share
 # =============================================================================
 
@@ -226,48 +352,6 @@ puts "route_eco.tcl: [llength $ends] endpoints below $hold_margin ps of hold"
 # =============================================================================
 # Buffers at the hold endpoints, slew repair, then routing of the touched nets
 # =============================================================================
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Master and location of every cell, to find what a repair changed
-proc cell_snapshot {} {
-    set cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return $cells
-}
-
-# Nets of the cells that are new, moved or resized since the snapshot lose
-# their wires and are routed again, and the wires are extracted.
-proc route_changed {cells_before label} {
-    set touched [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name] &&
-            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "route_eco.tcl: $label, [dict size $touched] nets routed again"
-    global_route -end_incremental
-    set_max_transition 70 [current_design]
-    detailed_route {*}$::all_args
-    eco_parasitics
-}
 
 set cells_before [cell_snapshot]
 
