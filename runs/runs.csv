@@ -49,3 +49,5 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 025,meq_top,final,func,4.4,0,1.8,0,0,8784,67484,025: lead 107 ps; SLVT flops behind the sample inputs; placed -35.4 ps; flat skew across the hierarchy 117.5 ps SS / 108.8 ps FF; flat setup SS +4.4 ps and hold FF +1.8 ps
 025,meq_cluster,signoff,all,10.5,0,9.3,0,0,25870,204999,release 1.2: make signoff --release as one command from a clean clone of f736452 and an empty build folder; SIGNOFF PASS (28 checks; lock N/A outside the project's checkout); a first attempt with --record was refused
 025,meq_top,signoff,all,2.5,0,1.85,0,0,8784,67484,release 1.2: same command; SIGNOFF PASS (29 checks; lock N/A); drop 1.10% VDD / 1.05% VSS; power 711.2 mW; own checks, hand-off and reports pass; port comparison open on the partition's scan outputs only
+026,meq_cluster,signoff,all,13.3,0,9.7,0,0,25737,,release 1.2.1: partition tree aimed at 34 ps and SRAM feeds halfway; make signoff --record in a checkout of 8f2f4c9; SIGNOFF PASS (27 checks); slew check worst clock pin 35.44 ps SS
+026,meq_top,signoff,all,-3.25,-3.25,1.37,0,0,8735,67555,release 1.2.1: clk_reg span repeaters and routed driver steps; SIGNOFF FAIL on one setup endpoint (u_cluster_3/est_ready to room[3]); slew check worst clock pin 37.57 ps SS; flat +3.7/+2.0 ps; skew across the hierarchy 116.2/106.7 ps
