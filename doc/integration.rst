@@ -531,6 +531,21 @@ release bars, and every own check of the specification's targets passes
 project's pending list (Section 7.1). The items below are known limits of
 the released layout.
 
+Release 1.2's clock trees break the grade's 40 ps clock transition limit,
+which sign-off's electrical check does not judge. The slew check of the
+project (``make slew-check``) gives these items on release 1.2's layout:
+``meq_cluster:electrical:slew/func/SS``, ``slew/shift/SS`` and
+``slew/capture/SS`` (19 clock pins each, worst 41.45 ps), and
+``meq_top:electrical:slew/func/SS``, ``slew/shift/SS`` and
+``slew/capture/SS`` (6 pins, worst ``clkbuf_1_0_0_clk_reg/A`` at 52.20 ps),
+``slew/func/TT``, ``slew/shift/TT`` and ``slew/capture/TT`` (2 pins, 48.59
+ps), and ``slew/func/FF``, ``slew/shift/FF`` and ``slew/capture/FF`` (1 pin,
+47.49 ps). Release 1.2.1 (run 026) brings every clock pin within the limit
+(worst 35.44 ps in the partition and 37.57 ps at the top), but its top is
+not signed off: setup at SS misses by 3.25 ps on one endpoint. Its views
+are not delivered, and the other figures of this datasheet remain release
+1.2's.
+
 .. table:: Known limits
 
    ====================================  ==============================================  ==========
