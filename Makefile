@@ -134,7 +134,7 @@ PLACE_HOOKS_$(1) := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,place_st
 CTS_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl clock.tcl) \
                     $$(CTS_HOOKS_EXTRA_$(1))
 GRT_HOOKS_$(1)   := $$(SETTINGS_$(1)) $(addprefix $(ROOT)/flow/scripts/,grt_pre.tcl grt_post.tcl clock.tcl)
-FINAL_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/scripts/final_pre.tcl
+FINAL_HOOKS_$(1) := $$(SETTINGS_$(1)) $(ROOT)/flow/scripts/final_pre.tcl $(ROOT)/flow/scripts/extract_def.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 synth-$(1):     $$(L_$(1))/synth/$(1).v
@@ -232,7 +232,7 @@ $$(L_$(1))/reports/route_gate.txt: $$(RESULTS_$(1))/5_1_grt.odb $$(STAMPS_$(1))/
 # Detailed route, hold repair on the routed layout, and fill
 $$(STAMPS_$(1))/route.stamp: FORCE $$(STAMPS_$(1))/grt.stamp
 	@$(STAMP) $$@ $$(STAMPS_$(1))/grt.stamp $(ROOT)/flow/scripts/route_eco.tcl $(ROOT)/flow/scripts/route_budgets.tcl \
-	    $$(ROUTE_HOOKS_EXTRA_$(1))
+	    $(ROOT)/flow/scripts/extract_def.tcl $$(ROUTE_HOOKS_EXTRA_$(1))
 
 $$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.stamp $$(RESULTS_$(1))/5_1_grt.odb $$(L_$(1))/reports/route_gate.txt
 	cd $(ROOT) && $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -244,6 +244,7 @@ $$(STAMPS_$(1))/final.stamp: FORCE $$(STAMPS_$(1))/route.stamp
 
 $$(RESULTS_$(1))/6_final.odb: $$(STAMPS_$(1))/final.stamp $$(RESULTS_$(1))/5_route.odb
 	cd $(ROOT) && $$(call orfs,$(1)) do-finish $(if $(SUPPLY_PIN_LENGTH_$(1)),MEQ_SUPPLY_PIN_LENGTH=$(SUPPLY_PIN_LENGTH_$(1)))
+	$$(call final_parasitics,$(1))
 	touch $$@
 
 $$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/6_final.odb $(GDS_EXTRA_$(1)) $(ROOT)/flow/scripts/merge_gds.py
@@ -261,6 +262,22 @@ $$(L_$(1))/reports/final.done: $$(RESULTS_$(1))/6_final.gds $$(STAMPS_$(1))/repo
 	$(PYTHON) $(ROOT)/scripts/trunk_layers.py $$(L_$(1))/final/$(1).def --layers $(TRUNK_LAYERS_$(1)) \
 	    | tee $$(L_$(1))/reports/trunk_layers.txt
 	touch $$@
+endef
+
+# final_parasitics: level
+# The final parasitics, which the views, the hand-off, flat timing and the
+# reports read, come from OpenROAD's extraction of the final DEF, as sign-off
+# extracts it, in place of the router's own: that one reads long straight
+# wires faster (a top path +2.3 ps against -3.2 ps in sign-off).
+define final_parasitics
+	$(call run_layout_script,$(ROOT)/flow/scripts/write_def.tcl,$(call results,$(1))/6_final_def.log, \
+	    MEQ_ODB=$(call results,$(1))/6_final.odb MEQ_DEF=$(call results,$(1))/6_final.def)
+	rm -f $(call results,$(1))/6_final.spef
+	cd $(ROOT) && MEQ_LEFS="$(VIEW_LEFS_$(1))" MEQ_DEF=$(call results,$(1))/6_final.def \
+	    MEQ_RC=$(GRADE_DIR)/setRC.tcl MEQ_RULES=$(GRADE_DIR)/rcx_patterns.rules \
+	    MEQ_SPEF=$(call results,$(1))/6_final.spef \
+	    openroad -threads $(THREADS) -exit $(ROOT)/flow/scripts/extract_def.tcl \
+	    > $(call results,$(1))/6_final_extract.log 2>&1 || { tail -5 $(call results,$(1))/6_final_extract.log; exit 1; }
 endef
 
 # stage_views: level, stage, database, SPEF (empty: placement estimate)

@@ -22,11 +22,25 @@ read_sdc $::env(MEQ_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 
-# The timer sees extracted wires once they are read back, for each corner.
+# Every repair here judges on OpenROAD's extraction of the written DEF, the
+# one that sign-off makes. The router's own extraction reads long straight
+# wires faster: a top path read +2.3 ps there and -3.2 ps in sign-off, and
+# a clock pin 39.5 ps against 52.2 ps.
 proc eco_parasitics {} {
+    set def  $::env(RESULTS_DIR)/5_2_route_eco.def
     set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    set log  $::env(LOG_DIR)/5_2_route_eco_extract.log
+    file delete -force $spef
+    write_def $def
+    set ::env(MEQ_LEFS)  [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set ::env(MEQ_DEF)   $def
+    set ::env(MEQ_RC)    $::env(SET_RC_TCL)
+    set ::env(MEQ_RULES) $::env(RCX_RULES)
+    set ::env(MEQ_SPEF)  $spef
+    if {[catch {exec openroad -threads $::env(NUM_CORES) -exit $::env(MEQ_SCRIPTS)/extract_def.tcl >& $log}] ||
+        ![file exists $spef]} {
+        error "route_eco.tcl: extraction of $def failed, see $log"
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -462,12 +476,13 @@ eco_figures "after flavour steps"
 # The slew repair above routes its nets again, and a new route can cost a
 # path more setup than it had (a filter write path of the partition lost
 # 28 ps this way). Such paths get one more incremental round of setup repair
-# on the extracted wires; with setup met, nothing changes.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+# on the extracted wires, and a second where the new routes still miss;
+# with setup met, nothing changes.
+for {set round 1} {$round <= 2 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
     set cells_before [cell_snapshot]
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     detailed_placement
-    route_changed $cells_before "setup repair"
-    eco_figures "after setup repair"
+    route_changed $cells_before "setup repair $round"
+    eco_figures "after setup repair $round"
 }
