@@ -602,6 +602,13 @@ clk_reg's tree that reaches more than 50 um to its loads gets a repeater
 halfway. After routing, a tree driver whose loads still read over 37 ps
 steps up one size.
 
+Every repair of the routed layout judges slack and slew on OpenROAD's
+extraction of its DEF, which is the extraction that sign-off makes, and the
+final parasitics of each level, which its views, the hand-off and flat
+timing read, come from the same extraction. The router's own extraction
+reads long straight wires faster, by up to 5.5 ps on a top path that crosses
+the strip.
+
 9 Power grid
 ============
 

@@ -100,6 +100,6 @@ export MEQ_ECO_HOLD_MARGIN        = 2
 export MEQ_ECO_SETUP_MARGIN       = 6
 export MEQ_ECO_FINAL_SETUP_MARGIN = 3
 # Clock slew at which a routed tree net's driver is resized: the grade's
-# 40 ps less 3 ps for what sign-off's extraction reads beyond the flow's
+# 40 ps less 3 ps, since the resized nets are routed again after the judgement
 export MEQ_ECO_CLOCK_SLEW         = 37
 export PRE_FINAL_REPORT_TCL   = $(MEQ_SCRIPTS)/final_pre.tcl

@@ -233,7 +233,7 @@ if {[llength $over]} {
 # logic cells may not pass 25%. Cells with setup to spare, the most first, go
 # back to LVT until the share is below the aim; a swap that takes a cell's
 # worst path below the margin, or the slew over 60 ps at its loads or theirs,
-# is undone; sign-off's extraction gave up to 6 ps more slew than the flow's.
+# is undone. The 10 ps below the limit cover what the later reroutes add.
 # Clock buffers stay as built.
 set slvt_aim        0.24
 set slvt_slack      30.0
@@ -369,8 +369,8 @@ puts "route_eco.tcl: [llength $ends] endpoints below $hold_margin ps of hold"
 
 set cells_before [cell_snapshot]
 
-# Loads over 62 ps of slew at the flow's extraction: sign-off's extraction
-# read up to 6 ps more than the flow's on the same wires.
+# Loads over 62 ps of slew: the nets that this repair touches are routed
+# again after it is judged, and a new route can read a few ps slower.
 set_max_transition 62 [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
 set slew_violators [regexp -all -line {^\S+/\S+\s+62\.0\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
