@@ -2,7 +2,7 @@ name,figure,value
 meq_cluster,bench_lanes,8
 meq_cluster,bench_latency_cycles,32
 meq_cluster,bench_vector_cycles,16
-meq_cluster,cell_area_um2,25737.3
+meq_cluster,cell_area_um2,25738
 meq_cluster,core_area_um2,57047.7
 meq_cluster,die_area_um2,58093.3
 meq_cluster,excepted_endpoints,2246
@@ -10,29 +10,29 @@ meq_cluster,exceptions,11
 meq_cluster,hold_slack_ns,0.009746
 meq_cluster,max_delays_ns,0.714
 meq_cluster,period_ns,0.714
-meq_cluster,power_mw,162.598
-meq_cluster,setup_slack_ns,0.01334
+meq_cluster,power_mw,162.597
+meq_cluster,setup_slack_ns,0.004104
 meq_cluster,synth_cells,110130
 meq_cluster,timed_endpoints,152158
-meq_cluster,wire_length_um,1.16139e+06
+meq_cluster,wire_length_um,1.16138e+06
 meq_top,array_cycles_per_vector,128
 meq_top,bench_lanes,8
 meq_top,bench_latency_cycles,32
 meq_top,bench_vector_cycles,16
-meq_top,cell_area_um2,8735.3
+meq_top,cell_area_um2,8740.13
 meq_top,core_area_um2,302774
 meq_top,die_area_um2,305223
 meq_top,excepted_endpoints,2894
 meq_top,exceptions,19
-meq_top,hold_slack_ns,0.001374
+meq_top,hold_slack_ns,0.001885
 meq_top,latency_beyond_vector_time,16
 meq_top,max_delays_ns,10.714
 meq_top,period_ns,0.714
-meq_top,power_mw,712.086
-meq_top,setup_slack_ns,-0.003254
+meq_top,power_mw,712.143
+meq_top,setup_slack_ns,0.0018
 meq_top,synth_cells,35322
 meq_top,timed_endpoints,54779
-meq_top,wire_length_um,568412
+meq_top,wire_length_um,569582
 meq_top_eco,array_cycles_per_vector,128
 meq_top_eco,bench_lanes,8
 meq_top_eco,bench_latency_cycles,32
