@@ -51,3 +51,7 @@ run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 025,meq_top,signoff,all,2.5,0,1.85,0,0,8784,67484,release 1.2: same command; SIGNOFF PASS (29 checks; lock N/A); drop 1.10% VDD / 1.05% VSS; power 711.2 mW; own checks, hand-off and reports pass; port comparison open on the partition's scan outputs only
 026,meq_cluster,signoff,all,13.3,0,9.7,0,0,25737,,release 1.2.1: partition tree aimed at 34 ps and SRAM feeds halfway; make signoff --record in a checkout of 8f2f4c9; SIGNOFF PASS (27 checks); slew check worst clock pin 35.44 ps SS
 026,meq_top,signoff,all,-3.25,-3.25,1.37,0,0,8735,67555,release 1.2.1: clk_reg span repeaters and routed driver steps; SIGNOFF FAIL on one setup endpoint (u_cluster_3/est_ready to room[3]); slew check worst clock pin 37.57 ps SS; flat +3.7/+2.0 ps; skew across the hierarchy 116.2/106.7 ps
+027,meq_cluster,signoff,all,4.1,0,9.7,0,0,25738,199522,release 1.2.1: routed repair and final parasitics on OpenROAD's extraction (sign-off's); flow of 399795b on run 026's build; whole sign-off with --record; SIGNOFF PASS (27 checks); the repair's slew step on 18 pins cost 9.2 ps of setup
+027,meq_top,signoff,all,1.8,0,1.89,0,0,8740,67314,release 1.2.1: top laid out again on the new partition views; SIGNOFF PASS (28 checks) with --record; drop 1.12% VSS / 0.96% VDD; 712.1 mW; flat +1.7/+1.4 ps; skew across the hierarchy 114.2/106.5 ps; slew check worst clock pin 37.14 ps; port comparison 5.4 ps on the register port outputs
+028,meq_cluster,signoff,all,4.1,0,9.7,0,0,25738,199522,release 1.2.1: make signoff --release as one command from a clean clone of bd887d2 and an empty build folder; SIGNOFF PASS (28 checks; lock N/A outside the project's checkout); every stage's DEF equals run 027's
+028,meq_top,signoff,all,1.8,0,1.89,0,0,8740,67314,release 1.2.1: same command; SIGNOFF PASS (29 checks; lock N/A); drop 1.12% VSS / 0.96% VDD; 712.1 mW; own checks pass; port comparison open at both levels (listed); make check 20 passed on the same commit
