@@ -33,13 +33,13 @@ Both outlines are rectangles. They are given below as width by height.
    ============  ====================  ==========  ==============  ===============  ==========
    Level         Die (um)              Area (um2)  Routing layers  Supply pins      Source
    ============  ====================  ==========  ==============  ===============  ==========
-   meq_top       436.8 x 698.8         305,223     M1 to M7        M9 straps        run 025
-   meq_cluster   211.4 x 274.9         58,093      M1 to M6        M6 straps        run 025
+   meq_top       436.8 x 698.8         305,223     M1 to M7        M9 straps        run 028
+   meq_cluster   211.4 x 274.9         58,093      M1 to M6        M6 straps        run 028
    ============  ====================  ==========  ==============  ===============  ==========
 
 The top places the partitions at its corners. The north pair stands at R0
 with its pins on its south edge, and the south pair is mirrored about the x
-axis (MX), so its pins face north. A channel of 11.89 um (run 025) separates
+axis (MX), so its pins face north. A channel of 11.89 um (run 028) separates
 the west and east columns, and a strip of about 133 um runs west to east
 between the rows with the top's logic and its three weight macros. The top
 routes signals on M1 to M7, and M8 and M9 carry its power mesh. Its abstract
@@ -110,7 +110,7 @@ repeaters carries it to the middle of each partition's pin edge, ahead of the
 top's own register tree, with its junction 6 um west of the weight macros'
 keep-out. The west branch has a buffer at the junction and one repeater, the
 east branch two repeaters, which brings the east partitions' registers
-within 8.9 ps of the west ones' at SS (run 025, flat). The top's registers
+within 9.2 ps of the west ones' at SS (run 028, flat). The top's registers
 are delayed until their mean comes 107 ps (the lead) ahead of the
 partitions' latest register arrival at SS. ``clk_reg`` enters the north edge
 at x = 218.4 um and has its own small tree in the register block.
@@ -126,15 +126,15 @@ figures are the clock tree paths of ``meq_top_slow.lib`` and
    ========================================  ==============  ==============  ==================
    Figure                                    SS              FF              Source
    ========================================  ==============  ==============  ==================
-   Top's registers, mean, derated            379.0 ps        230.9 ps        run 025, flat
-   Top's registers, mean                     399.4 ps        --              run 025, tree step
-   Partitions' registers, mean, derated      464.6 ps        314.9 ps        run 025, flat
-   Partitions' latest registers              506.6 ps        --              run 025, tree step
-   Partition's own tree from its clk pin     298.2 ps        --              run 025 sign-off
-   Skew across the hierarchy                 117.5 ps        108.8 ps        run 025, flat
-   Skew within a partition                   29.5 ps         18.6 ps         run 025, flat
-   Top view, clock tree path, min to max     344 to 474 ps   209 to 328 ps   run 025 views
-   clk_reg registers, mean, derated          209.2 ps        131.1 ps        run 025, flat
+   Top's registers, mean, derated            384.0 ps        235.2 ps        run 028, flat
+   Top's registers, mean                     405.1 ps        --              run 028, tree step
+   Partitions' registers, mean, derated      467.8 ps        318.0 ps        run 028, flat
+   Partitions' latest registers              509.8 ps        --              run 028, tree step
+   Partition's own tree from its clk pin     299.6 ps        --              run 028 sign-off
+   Skew across the hierarchy                 114.2 ps        106.5 ps        run 028, flat
+   Skew within a partition                   26.3 ps         18.9 ps         run 028, flat
+   Top view, clock tree path, min to max     341 to 478 ps   212 to 332 ps   run 028 views
+   clk_reg registers, mean, derated          302.5 ps        187.6 ps        run 028, flat
    ========================================  ==============  ==============  ==================
 
 2.2 Port budgets
@@ -144,7 +144,7 @@ Every port budget counts from the mean clock arrival at the top's own
 registers, not from the edge at the ``clk`` port. The constraints name the
 register nearest that mean at each corner as the reference. The chip's
 logic that drives or takes these ports must therefore be clocked at that
-mean arrival, which is about 379 ps after the ``clk`` port at SS and 231 ps
+mean arrival, which is about 384 ps after the ``clk`` port at SS and 235 ps
 at FF with the grade's derates. The budgets of the functional mode are
 given below.
 
@@ -273,11 +273,11 @@ below.
    ========  =======  ======================================  ==========================  ==========
    Chains    Clock    Registers                               Flops a chain               Source
    ========  =======  ======================================  ==========================  ==========
-   0 to 63   clk      Chain 16c + i is chain i of             1,522, and 1,515 in chain   run 025
+   0 to 63   clk      Chain 16c + i is chain i of             1,522, and 1,515 in chain   run 028
                       partition c                             15 (24,345 in 16 chains)
-   64 to 67  clk      The top's own                           1,601                       run 025
-   68        clk      The top's own                           1,597                       run 025
-   69        clk_reg  The register block                      175                         run 025
+   64 to 67  clk      The top's own                           1,601                       run 028
+   68        clk      The top's own                           1,597                       run 028
+   69        clk_reg  The register block                      175                         run 028
    ========  =======  ======================================  ==========================  ==========
 
 The test controls are listed below. Both are static in the functional mode,
@@ -297,8 +297,8 @@ Both test clocks run at 10 ns. A shift through all 70 chains end to end is
 simulated on the placed netlists by ``make scan-sim``. Every flop is in a
 chain except the synchronizer stages and the reset synchronizers' flops,
 whose asynchronous clear no scan flop has (16 flops at the top and 2 in
-each partition). The chain lengths differ from those of releases 1.0 to 1.1, so
-a tester's patterns must be generated again for release 1.2.
+each partition). The top's chains are stitched by location on its own placement,
+so a tester's patterns must be generated again for release 1.2.1.
 
 6 Power
 =======
@@ -322,13 +322,13 @@ macro is counted at the design specification's figure (6 mW for each
    ===============================  ===========  =================  ==========================
    Part                             Power        Current on a rail  Source
    ===============================  ===========  =================  ==========================
-   One partition                    162.4 mW     232 mA (est.)      run 025, partition
-   Four partitions                  649.4 mW     928 mA (est.)      run 025, partition
-   The top's own logic and macros   61.8 mW      88 mA (est.)       difference
-   Whole macro                      0.711 W      1.016 A (est.)     run 025, top sign-off
+   One partition                    162.6 mW     232 mA (est.)      run 028, partition
+   Four partitions                  650.4 mW     929 mA (est.)      run 028, partition
+   The top's own logic and macros   61.7 mW      88 mA (est.)       difference
+   Whole macro                      0.712 W      1.017 A (est.)     run 028, top sign-off
    ===============================  ===========  =================  ==========================
 
-Of a partition's 162.4 mW, 127.0 mW is drawn by its 13 SRAM macros.
+Of a partition's 162.6 mW, 127.0 mW is drawn by its 13 SRAM macros.
 
 6.3 Connection
 --------------
@@ -382,9 +382,9 @@ of these. The budget and the measured drop are compared below.
    ===============================  =================  =================================  ==========
    Portion                          Budget             Measured                           Source
    ===============================  =================  =================================  ==========
-   Inside a partition               0.5% (3.5 mV)      0.34% (2.37 mV) (est.)             run 025
-   Bumps to partition pins and      2.5% (17.5 mV)     1.10% (7.70 mV) VDD,               run 025
-   top cells                                           1.05% (7.36 mV) VSS, worst in
+   Inside a partition               0.5% (3.5 mV)      0.36% (2.53 mV) (est.)             run 028
+   Bumps to partition pins and      2.5% (17.5 mV)     0.96% (6.73 mV) VDD,               run 028
+   top cells                                           1.12% (7.84 mV) VSS, worst in
                                                        the strip (est.)
    Hierarchy, worst partition pin   3% (21 mV)         8.9 mV (1.3%) bound (est.)         design
                                                                                           spec. 9.3
@@ -459,58 +459,60 @@ reports are ``reports/meq_cluster_port_comparison.txt`` and
 ``reports/meq_top_port_comparison.txt``.
 
 The worst difference of each port group, view less layout, is given below
-for both levels (run 025).
+for both levels (run 028).
 
 .. table:: Views against layouts, worst port of each group
 
    ===========  ===================  ========================  ==========  ==========
    Level        Port group           Figure                    SS (ps)     FF (ps)
    ===========  ===================  ========================  ==========  ==========
-   meq_cluster  Samples in           Setup constraint          -0.1        -0.1
-                Samples in           Hold constraint           +0.1        +0.1
-                Estimates in         Setup constraint          +0.1        -0.1
-                Estimates in         Hold constraint           -0.1        -0.1
-                Commits in           Setup constraint          -0.1        -0.1
-                Commits in           Hold constraint           +0.1        +0.1
-                Estimate ready out   Clock to output, late     +4.3        +3.7
-                Estimate ready out   Clock to output, early    -0.1        +0.0
-                Local estimates out  Clock to output, late     +2.8        +3.0
-                Local estimates out  Clock to output, early    -0.1        -0.2
-                Variances out        Clock to output, late     +3.5        +3.5
-                Variances out        Clock to output, early    -0.5        -0.3
-                Scan out             Clock to output, late     +6.2        +5.4
-                Scan out             Clock to output, early    -0.8        -0.2
-   meq_top      Samples in           Setup constraint          -0.1        -0.1
-                Samples in           Hold constraint           +0.1        -0.1
+   meq_cluster  Samples in           Setup constraint          +0.1        +0.1
+                Samples in           Hold constraint           -0.1        +0.1
                 Estimates in         Setup constraint          -0.1        +0.1
                 Estimates in         Hold constraint           +0.1        -0.1
-                Estimate ready out   Clock to output, late     +2.7        +2.5
-                Estimate ready out   Clock to output, early    -0.7        -0.2
-                Fused output         Clock to output, late     +3.2        +3.3
-                Fused output         Clock to output, early    -0.7        -0.4
-                Register port in     Setup constraint          +0.1        -0.1
-                Register port in     Hold constraint           +0.0        +0.1
-                Register port out    Clock to output, late     +4.9        +4.2
-                Register port out    Clock to output, early    -0.8        -0.3
+                Commits in           Setup constraint          -0.1        +0.0
+                Commits in           Hold constraint           -0.1        +0.0
+                Estimate ready out   Clock to output, late     +4.4        +3.8
+                Estimate ready out   Clock to output, early    -0.4        -0.1
+                Local estimates out  Clock to output, late     +3.0        +3.1
+                Local estimates out  Clock to output, early    -0.1        -0.2
+                Variances out        Clock to output, late     +3.5        +3.4
+                Variances out        Clock to output, early    -0.5        -0.3
+                Scan out             Clock to output, late     +6.8        +6.0
+                Scan out             Clock to output, early    -0.4        -0.2
+   meq_top      Samples in           Setup constraint          -0.1        -0.1
+                Samples in           Hold constraint           +0.1        +0.1
+                Estimates in         Setup constraint          +0.1        -0.1
+                Estimates in         Hold constraint           +0.1        -0.1
+                Estimate ready out   Clock to output, late     +2.3        +2.6
+                Estimate ready out   Clock to output, early    -0.2        -0.1
+                Fused output         Clock to output, late     +3.7        +4.2
+                Fused output         Clock to output, early    -0.7        -0.3
+                Register port in     Setup constraint          +0.0        +0.1
+                Register port in     Hold constraint           -0.1        +0.1
+                Register port out    Clock to output, late     +5.4        +4.6
+                Register port out    Clock to output, early    -0.8        -0.2
    ===========  ===================  ========================  ==========  ==========
 
-Every functional group of both views lies within 4.9 ps of its layout, and
-every output on the safe side. The inputs differ by 0.1 ps at most. The
-outputs come a little late because the cell derate of 1.10 also acts on the
-wire inside each clock-to-output arc, which the layout derates by 1.05. The
-partition's scan outputs have the longest arcs, with about 100 ps of net
-delay in the clock tree and from the last flop of a chain to its pin, so
-they lie up to 6.2 ps late at SS and 5.4 ps at FF. That is beyond the
-tolerance, on the safe side, and the comparison fails on it, so it is listed
-as open. The view's writer leaves the session's derates out of every
+The inputs of both views differ from their layouts by 0.1 ps at most, and
+every output lies on the safe side. The outputs come a little late because
+the cell derate of 1.10 also acts on the wire inside each clock-to-output
+arc, which the layout derates by 1.05. The partition's functional outputs
+lie within 4.4 ps of its layout and the top's estimate ready and fused
+output within 4.2 ps. The arcs with the most wire pass the tolerance, on the
+safe side, and the comparison fails on them, so both are listed as open:
+the partition's scan outputs, with about 100 ps of net delay in the clock
+tree and from the last flop of a chain to its pin, lie up to 6.8 ps late at
+SS and 6.0 ps at FF, and the top's register port outputs, whose arcs hold
+clk_reg's tree and the nets to the north edge, up to 5.4 ps at SS (4.6 ps
+at FF). The view's writer leaves the session's derates out of every
 clock-to-output arc (views written with every derate at 1.0 and with a cell
 derate of 1.5 have the same output arcs), so no derate set while the view is
 written can share that wire out at 1.05. Nor can a view be written exactly
 for both analyses, because each arc has one delay table, and the grade
 derates cells and nets alike early (0.95) but apart late (1.10 and 1.05).
-With this writer, only less wire in the arc, which means a chain that ends
-nearer its pin, brings these outputs within the tolerance, and the layout
-was not changed for it. The partition's reset input and its test inputs have
+With this writer, only less wire in these arcs brings them within the
+tolerance, and the layout was not changed for it. The partition's reset input and its test inputs have
 no arc in the view, since the functional mode holds the test inputs at 0 and
 the reset input is bounded inside (Section 3). An output's figure is its
 clock-to-output path, so the path from the top's ``rst_n`` through the gate
@@ -525,46 +527,34 @@ over a slot. The partition is 110,130 cells at 8 lanes, against an estimate
 of 76,000, and 16 lanes would take it to about 135,000 (design
 specification, Section 1.1).
 
-Release 1.2 is signed off: both levels pass the sign-off command under its
-release bars, and every own check of the specification's targets passes
-(run 025). The port comparison of the partition's view stands open in the
-project's pending list (Section 7.1). The items below are known limits of
-the released layout.
-
-Release 1.2's clock trees break the grade's 40 ps clock transition limit,
-which sign-off's electrical check does not judge. The slew check of the
-project (``make slew-check``) gives these items on release 1.2's layout:
-``meq_cluster:electrical:slew/func/SS``, ``slew/shift/SS`` and
-``slew/capture/SS`` (19 clock pins each, worst 41.45 ps), and
-``meq_top:electrical:slew/func/SS``, ``slew/shift/SS`` and
-``slew/capture/SS`` (6 pins, worst ``clkbuf_1_0_0_clk_reg/A`` at 52.20 ps),
-``slew/func/TT``, ``slew/shift/TT`` and ``slew/capture/TT`` (2 pins, 48.59
-ps), and ``slew/func/FF``, ``slew/shift/FF`` and ``slew/capture/FF`` (1 pin,
-47.49 ps). Release 1.2.1 (run 026) brings every clock pin within the limit
-(worst 35.44 ps in the partition and 37.57 ps at the top), but its top is
-not signed off: setup at SS misses by 3.25 ps on one endpoint. Its views
-are not delivered, and the other figures of this datasheet remain release
-1.2's.
+Release 1.2.1 is signed off: both levels pass the sign-off command under its
+release bars, and every own check of the specification's targets passes,
+every clock pin within the 40 ps transition limit included (run 028). The
+port comparison of both levels' views stands open in the project's pending
+list (Section 7.1). The items below are known limits of the released
+layout.
 
 .. table:: Known limits
 
    ====================================  ==============================================  ==========
    Item                                  Figure                                          Source
    ====================================  ==============================================  ==========
-   Sample inputs' window, top            setup +2.5 ps at SS, hold +1.85 ps at FF        run 025
-   Skew across the hierarchy             117.5 ps at SS and 108.8 ps at FF against       run 025
+   Sample inputs' window, top            setup +1.8 ps at SS, hold +1.89 ps at FF        run 028
+   Skew across the hierarchy             114.2 ps at SS and 106.5 ps at FF against       run 028
                                          120 ps in flat timing
-   Partition's scan outputs in its view  6.2 ps late at SS, 5.4 ps at FF, on the safe    run 025
+   Partition's scan outputs in its view  6.8 ps late at SS, 6.0 ps at FF, on the safe    run 028
                                          side, against a tolerance of 5 ps
-   Views timed with no derates           outputs up to 107.9 ps early (partition's scan  run 025
-                                         outputs) and 83.7 ps (top's register port)
+   Top's register port outputs in its    5.4 ps late at SS, 4.6 ps at FF, on the safe    run 028
+   view                                  side, against a tolerance of 5 ps
+   Views timed with no derates           outputs up to 100.0 ps early (partition's scan  run 028
+                                         outputs) and 91.3 ps (top's register port)
    ====================================  ==============================================  ==========
 
 The derated reports of the hand-off read the parasitics before the
 constraints, as sign-off does, so that the port budgets count from the
 register that sign-off picks on the routed wires. They find the top's
-functional setup at SS at +4.4 ps and hold at FF at +1.8 ps
-(run 025).
+functional setup at SS at +1.7 ps and hold at FF at +1.4 ps
+(run 028).
 
-The measured figures of this datasheet are those of release 1.2 (run 025),
-except where a row names another run.
+The measured figures of this datasheet are those of release 1.2.1 (run
+028).
